@@ -1,0 +1,162 @@
+Goppingen-AMC implementation plan
+=================================
+
+Goppingen-AMC is the blind modulation classifier at the front of a DVB-S2X monitoring
+demodulator. It sits on one channelizer output, passes the symbol stream through to the
+demodulator with a fixed delay of 13 cycles, tags PL headers on the way, and sweeps a table
+of 48 carrier-offset candidates through ``LANES`` parallel hypothesis lanes. Each lane builds
+a histogram of the symbols over amplitude ring and phase sector, the histograms are scored
+against eight templates, and the best candidate of each sweep is sent upstream as a retune
+command. A cumulant engine measures the fourth-order statistics of every dwell alongside.
+
+The block is ``goppingen_amc``, a flat ASAP7 block with one clock, ``clk``, at 709 ps
+(1.41 GHz) in functional mode and 5 ns in scan shift. Everything visible at the ports is
+specified in the interface description (``doc/interface.rst``). This plan gives the
+arithmetic behind it, which the reference model in ``model/`` follows bit for bit, and the
+implementation: units, memories, floorplan, clocking, reset and modes.
+
+Function
+--------
+
+All arithmetic is on integers. ``>>`` is an arithmetic shift right (floor division by a
+power of two), and a field "modulo 2\ :sup:`n`" keeps the low *n* bits.
+
+Input stage
+~~~~~~~~~~~
+
+Each data symbol gives I and Q (12-bit two's complement), its power *p* = I\ :sup:`2` +
+Q\ :sup:`2` (24 bits unsigned), its ring and its phase.
+
+*Ring.* The 15 scaled thresholds are *S*\ :sub:`n` = (*T*\ :sub:`n` *P*\ :sub:`ref`) >> 12
+for *n* = 0 to 14, and the ring is the number of *n* with *p* >= *S*\ :sub:`n` (0 to 15).
+The thresholds need not be in order. *P*\ :sub:`ref` is the reference power: *P0* after
+reset and in the cycle of every write of register 2, and the mean power of a dwell in cycle
+*c*\ :sub:`last` + 64 of that dwell. When both happen in one cycle the write wins. The
+thresholds used by a dwell are those computed from *P*\ :sub:`ref` and *T* as they stand at
+the dwell's start; neither can change in the 900 cycles before a start.
+
+*Phase.* The phase code φ (12 bits, 4096 codes a turn) is computed as follows. It is close
+to floor(atan2(Q, I) 4096 / 2π) modulo 4096 and differs from it by at most one code, but
+only this algorithm is the reference.
+
+1. Exact cases. φ = 0 for (0, 0) and for Q = 0 with I > 0; 2048 for Q = 0 with I < 0;
+   1024 for I = 0 with Q > 0; 3072 for I = 0 with Q < 0. Where \|I\| = \|Q\|, φ is 512,
+   1536, 2560 or 3584 for (I > 0, Q > 0), (I < 0, Q > 0), (I < 0, Q < 0) and (I > 0, Q < 0).
+2. Fold. *x* = max(\|I\|, \|Q\|) and *y* = min(\|I\|, \|Q\|), so 0 < *y* < *x* <= 2048.
+3. Vectoring CORDIC. *X* = 256 *x*, *Y* = 256 *y*, *Z* = 0. For *i* = 0 to 13: with
+   *dx* = *Y* >> *i* and *dy* = *X* >> *i*, if *Y* >= 0 then *X* += *dx*, *Y* -= *dy*,
+   *Z* += *A*\ :sub:`i`, else *X* -= *dx*, *Y* += *dy*, *Z* -= *A*\ :sub:`i`. The angle
+   table, round(2\ :sup:`20` atan(2\ :sup:`-i`) / 2π), is 131072, 77376, 40884, 20753,
+   10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20. *X* and *Y* stay within 21-bit
+   two's complement and *Z* within 19 bits.
+4. Clamp. *a* = min(max(*Z*, 1), 2\ :sup:`17` - 1), the octant angle in units of
+   2\ :sup:`-20` turn.
+5. Unfold. *t* = 2\ :sup:`18` - *a* if \|Q\| > \|I\|, else *a*. Then θ = *t* for
+   (I > 0, Q > 0), 2\ :sup:`19` - *t* for (I < 0, Q > 0), 2\ :sup:`19` + *t* for
+   (I < 0, Q < 0), and 2\ :sup:`20` - *t* for (I > 0, Q < 0).
+6. φ = θ >> 8, modulo 4096.
+
+Lanes
+~~~~~
+
+Lane *l* in dwell *d* tests candidate *m* = *d* ``LANES`` + *l* with carrier offset *f*
+(24-bit two's complement, candidate table bits 23:0). A lane slot with *m* >= 48 is idle: it
+counts nothing, is never ranked and shows as 0 in the status report.
+
+The phase accumulator *A* (24 bits) is 0 for the dwell's first counted symbol and becomes
+(*A* + *f*) modulo 2\ :sup:`24` after each counted symbol, never in other cycles. Symbol
+number *j* of the dwell (from 0) therefore uses *A* = *j f* modulo 2\ :sup:`24`. The
+derotated phase is δ = (φ - *A* >> 12) modulo 4096, where *A* >> 12 takes the top 12 bits
+of *A* as an unsigned number, and the sector is δ >> 7 (0 to 31). The bin is *b* = 32 ring +
+sector (0 to 511).
+
+Each lane keeps one 16-bit count *h*\ [*b*] for each bin, saturating at 65535, all zero at
+the start of every dwell. Each counted symbol adds one to its bin. A dwell of 2\ :sup:`16`
+symbols can therefore saturate a bin.
+
+Scoring and ranking
+~~~~~~~~~~~~~~~~~~~
+
+Templates *T*\ :sub:`t`\ [*b*] are eight bytes for each bin, *t* = 0 to 7. After each
+dwell, lane *l* scores template *t* as
+
+    score(*l*, *t*) = sum over *b* of \| min(*h*\ [*b*] >> *s*, 255) - *T*\ :sub:`t`\ [*b*] \|
+
+with the score shift *s* of register 0, a 17-bit value (at most 130,560). The lane's best
+template is the one with the lowest score, the lower template on a tie.
+
+Over a sweep, every lane of every dwell that tested a candidate is ranked by the key
+(score, lane, candidate, template), lowest first: a lower score wins, then a lower lane, then
+a lower candidate index, then a lower template. The winner names the candidate and template
+of the retune command, whose carrier correction, timing mode and equalizer mode are that
+candidate's table entry.
+
+Cumulant engine
+~~~~~~~~~~~~~~~
+
+For the 2\ :sup:`k` symbols counted in a dwell, with *x* = I + *j*\ Q, *a* = I\ :sup:`2` -
+Q\ :sup:`2` and *b* = 2 I Q (so *x*\ :sup:`2` = *a* + *jb*), the engine sums exactly:
+
+==========  ==================================================
+Sum         Terms (real; imaginary)
+==========  ==================================================
+*S20*       *a*; *b*
+*S21*       *p*
+*S40*       *a*\ :sup:`2` - *b*\ :sup:`2`; 2 *ab*
+*S41*       *a p*; *b p*
+*S42*       *p*\ :sup:`2`
+==========  ==================================================
+
+With *N* = 2\ :sup:`k` and products of complex sums taken as complex products:
+
+* mean power *P* = *S21* >> *k*
+* *C40* = (*N* *S40* - 3 *S20*\ :sup:`2`) >> 2\ *k*
+* *C41* = (*N* *S41* - 3 *S20* *S21*) >> 2\ *k*
+* *C42* = (*N* *S42* - \|*S20*\|\ :sup:`2` - 2 *S21*\ :sup:`2`) >> 2\ *k*
+
+The shift applies to the real and the imaginary part alike. These are the second- and
+fourth-order cumulants of the dwell in units of the input LSB to the fourth power. Each
+reported cumulant part is (*C* >> 22) modulo 2\ :sup:`24`, read as two's complement: bits
+45 to 22 of the exact value. The 22 bits dropped are below the resolution that a classifier
+needs, and a value that does not fit 24 bits (only near full-scale input) wraps.
+
+Header decoder
+~~~~~~~~~~~~~~
+
+A PL header is 90 π/2-BPSK symbols: the 26-symbol start of frame (SOF), 0x18D2E82, followed
+by the 64-symbol PLS code. Both are sent first bit first (most significant bit of the hex
+value). The decoder sees data symbols only, so configuration words and empty cycles inside a
+header do no harm.
+
+*SOF detection.* Let *w*\ :sub:`0` to *w*\ :sub:`25` be the last 26 data symbols, *w*\
+:sub:`25` the newest, all zero after reset. Each is derotated by its place in the window:
+*d*\ :sub:`j` = (I, Q) for even *j* and (Q, -I) for odd *j*. The correlation is *R* = sum
+of (1 - 2 *z*\ :sub:`j`) *d*\ :sub:`j`, where *z*\ :sub:`j` is SOF bit *j* from the first,
+and the metric is \|Re *R*\| + \|Im *R*\|. An SOF is detected on the symbol *w*\ :sub:`25`
+whose metric is at least the SOF threshold (register 3), unless a PLS code is being
+collected.
+
+*PLS soft values.* The 64 data symbols after a detected SOF are the PLS symbols *k* = 0 to
+63. Each is derotated as above by the parity of *k* (*d*\ :sub:`k` = (I, Q) for even *k*,
+(Q, -I) for odd *k*), and its soft value is *v*\ :sub:`k` = *σ*\ :sub:`r` Re *d*\ :sub:`k`
++ *σ*\ :sub:`i` Im *d*\ :sub:`k`, where *σ*\ :sub:`r` and *σ*\ :sub:`i` are +1 where Re *R*
+and Im *R* of the detecting symbol are at least 0, else -1. This takes the phase reference
+from the quadrant of the SOF peak. A positive soft value means a 0 bit.
+
+*Decoding.* Descramble with the 64-bit sequence 0x719D83C953422DFA (bit *k* from the first):
+*y*\ :sub:`k` = *v*\ :sub:`k`, negated where the sequence bit is 1. Form the pair sums
+*u*\ :sub:`i` = *y*\ :sub:`2i` + *y*\ :sub:`2i+1` and differences *e*\ :sub:`i` = *y*\
+:sub:`2i` - *y*\ :sub:`2i+1` for *i* = 0 to 31, and their fast Hadamard transforms
+*F*\ :sub:`u`\ [*n*] = sum over *i* of (-1)\ :sup:`popcount(n AND i)` *u*\ :sub:`i`, and
+*F*\ :sub:`e` alike. Of the 64 magnitudes, index *g* = *n* for \|*F*\ :sub:`u`\ [*n*]\| and
+*g* = 32 + *n* for \|*F*\ :sub:`e`\ [*n*]\|, the largest wins, the lowest index on a tie.
+Then *b*\ :sub:`6` = 1 if *g* >= 32, *b*\ :sub:`m` = bit *m* of *g* modulo 32 for *m* = 0 to
+4, and *b*\ :sub:`5` = 1 if the winning transform value is negative. The PLS field in tag
+bits 15:9 is (*b*\ :sub:`0`, *b*\ :sub:`1`, ... *b*\ :sub:`6`) with *b*\ :sub:`0` in bit 15.
+
+This inverts the PLS code, in which bits *b*\ :sub:`0` to *b*\ :sub:`5` form a first-order
+Reed-Muller word *c*\ :sub:`i` = (*b*\ :sub:`0` *i*\ :sub:`0` + ... + *b*\ :sub:`4` *i*\
+:sub:`4` + *b*\ :sub:`5`) modulo 2, sent as the pairs (*c*\ :sub:`i`, *c*\ :sub:`i` XOR
+*b*\ :sub:`6`) and scrambled. The tag goes on PLS symbol 63, the header's last symbol, and
+the decoder then searches for the next SOF. Detections while a PLS code is being collected
+are ignored.
