@@ -160,3 +160,97 @@ Reed-Muller word *c*\ :sub:`i` = (*b*\ :sub:`0` *i*\ :sub:`0` + ... + *b*\ :sub:
 *b*\ :sub:`6`) and scrambled. The tag goes on PLS symbol 63, the header's last symbol, and
 the decoder then searches for the next SOF. Detections while a PLS code is being collected
 are ignored.
+
+Units
+-----
+
+=====================  =========  ============================================================
+Unit                   Instances  Contents
+=====================  =========  ============================================================
+``amc_west_port``      1          ``s_axis`` and ``retune`` port registers, reset fan-out head,
+                                  configuration packet parser, packet error counters
+``amc_input_stage``    1          power, scaled thresholds, ring, phase (``amc_phase``), mark
+                                  counter, broadcast register
+``amc_lane``           ``LANES``  phase accumulator, derotation, bin, histogram update, L1
+                                  scoring datapath, one ``amc_hist_ram``
+``amc_cumulant``       1          exact moment sums, dwell-end cumulants, published results
+``amc_header``         1          SOF correlator, PLS collection, two 32-point fast Hadamard
+                                  transforms, maximum search
+``amc_sequencer``      1          dwell and sweep control, count enable, template memories,
+                                  scoring control, ranking, retune command, status report,
+                                  candidate table and registers
+``amc_east_port``      1          pass-through stages, status insertion, tag merge, ``m_axis``
+                                  register
+=====================  =========  ============================================================
+
+Memories, clock gates and the cell library live behind three wrappers: ``amc_hist_ram``
+(one ``fakeregfile_128x64`` a lane), ``amc_template_ram`` (``fakeram_256x64`` with its clock
+gate) and ``amc_clock_gate`` (an ASAP7 ``ICG`` cell whose test enable is ``scan_en``).
+
+Pipeline
+~~~~~~~~
+
+The stream path is 13 register stages: the west port register, 11 pass-through stages
+that placement spreads along the central band, and the ``m_axis`` register. The header
+decoder reads I and Q from the west port register and has 11 cycles to the ``m_axis``
+register for the decode of the header's last symbol. Earlier PLS symbols are reduced to soft
+values as they arrive.
+
+The statistics path is not part of the 13 cycles. The input stage decides which data symbols
+are counted (the mark) as they leave the west port register, and the mark travels with each
+symbol through the phase unit to the broadcast register, 10 cycles later, and from there to
+every lane and the cumulant engine. The pipelines advance in every cycle and never stall.
+After the last mark of a dwell the sequencer waits for the longest statistics path to drain
+and then drops the count enable. While the enable is low, every stage valid and the bypass
+valid in the lanes are cleared, so nothing from before a freeze is written after it.
+
+Two structures are fixed by the architecture and cannot be pipelined away:
+
+* The count enable is computed by the sequencer from registered state only and is
+  registered once in each lane, once in the input stage and once in the cumulant engine.
+  Synthesis keeps the copies, and placement puts each copy at its lane, so the long wire
+  lies ahead of the register.
+* The histogram update is a one-cycle loop: read data, field select, same-bin bypass,
+  16-bit saturating increment and write data. Hold padding on the register file's inputs
+  goes on branches off this loop, never on the shared write-data wires.
+
+Memories
+--------
+
+================================  =========================  ======  ===============  ====================================
+Wrapper                           Macro                      Count   Size (um)        Use
+================================  =========================  ======  ===============  ====================================
+``amc_hist_ram``                  ``fakeregfile_128x64``     16      8.36 x 33.6      histogram, word = bin[8:2], field =
+                                                                                      bin[1:0], write mask per field
+``amc_template_ram``              ``fakeram_256x64``         2       16.72 x 42.0     even and odd bins, eight template
+                                                                                      bytes a word
+================================  =========================  ======  ===============  ====================================
+
+The platform's models of these macros are not usable (the register file's model has the
+wrong ports, and the RAM model ORs writes into the array), so the project has its own in
+``sim/``. Both return the old word on a read of an address written in the same cycle and
+hold their read data while the read port is idle. The platform's Liberty power tables for
+the macros are placeholders. The flow gives sign-off a run-time copy of each macro's
+Liberty with the same timing and no power groups, and sign-off adds the specification's
+macro power (1.5 mW a register file, 1.0 mW a template RAM). Power and IR figures that rest
+on this are estimates.
+
+Reset and modes
+---------------
+
+``rst_n`` is synchronous and active low. It enters one west port register and a second
+register there, and every unit registers the result once more before use, so every register
+enters and leaves reset on the same edge, three edges after ``rst_n`` is sampled. Clock
+gates are open while reset is asserted, so the synchronous reset reaches gated registers.
+
+=========  ============  ===========  ==========================================================
+Mode       Clock period  ``scan_en``  Use
+=========  ============  ===========  ==========================================================
+``func``   709 ps        0            normal operation
+``shift``  5 ns          timed        scan shift through 32 chains of at most 500 flops
+=========  ============  ===========  ==========================================================
+
+Every flop is a scan flop (``SDFH``, which has only an inverted output, so chains invert).
+Chains are stitched by location after a first global placement, with ``scan_in`` and
+``scan_out`` on the north edge, and ``scan_en`` gets its own buffer tree. The block must be
+reset after any scan operation.
