@@ -6,14 +6,18 @@ synth = "build/flow/results/1_synth.v"
 def = "build/flow/results/final.def"
 gds = "build/flow/results/final.gds"
 
+# Macros, timed by run-time Liberty copies without power groups
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+lib = "build/flow/macros/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
+lib = "build/flow/macros/fakeram_256x64.lib"
 
+# Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/goppingen_amc_func.sdc"]
@@ -21,3 +25,14 @@ sdc = ["constraints/goppingen_amc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/goppingen_amc_shift.sdc"]
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan; scan_out is tied low in the RTL"
+
+# Power
+[power]
+mode = "func"
