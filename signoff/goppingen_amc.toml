@@ -10,12 +10,12 @@ gds = "build/flow/results/final.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
-lib = "build/flow/macros/fakeregfile_128x64.lib"
+lib = "build/flow/lib/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
-lib = "build/flow/macros/fakeram_256x64.lib"
+lib = "build/flow/lib/fakeram_256x64.lib"
 
 # Modes
 [[mode]]
