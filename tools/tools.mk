@@ -1,0 +1,8 @@
+# Tool commands of the flow
+
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
+PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
+
+# Hooks: a layout stage sources HOOK_<STAGE> at its end where one is set
+PNR_HOOK_FILES = $(wildcard tools/hooks/*.tcl)
