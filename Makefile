@@ -1,0 +1,93 @@
+# Goppingen-AMC build
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD ?= build/flow
+RESULTS = $(BUILD)/results
+REPORTS = $(BUILD)/reports
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+SDC_FILE ?= constraints/goppingen_amc_func.sdc
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_LIBS = $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
+STAMP = flow/stamp.sh
+
+export DESIGN_TOP DESIGN_PARAMETERS DESIGN_FILES PLATFORM_DIR THREADS SDC_FILE
+export TECH_LEF SC_LEFS MACRO_LEFS DONT_USE_CELLS SYNTH_DONT_USE_CELLS SYNTH_EFFORT
+export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO SEQUENCER_X SEQUENCER_CHANNEL
+export TAP_CELL TAP_DISTANCE IO_LAYER_H IO_LAYER_V SCAN_CHAINS SCAN_CHAIN_MAX
+export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export FLOW_DIR = $(CURDIR)/flow
+export RESULTS_DIR = $(CURDIR)/$(RESULTS)
+export REPORTS_DIR = $(CURDIR)/$(REPORTS)
+export SYNTH_DIR = $(CURDIR)/$(BUILD)/synth
+export SYNTH_LIBS = $(CELL_LIBS) $(DRIVER_LIBS) $(abspath $(MACRO_LIBS))
+export LIB_FILES = $(SYNTH_LIBS)
+
+# Settings that each stage depends on, besides its files
+SETTINGS_SYNTH = $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE_CELLS) $(SYNTH_LIBS)
+SETTINGS_FLOORPLAN = $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) \
+  $(SEQUENCER_X) $(SEQUENCER_CHANNEL) $(TAP_CELL) $(TAP_DISTANCE) $(IO_LAYER_H) $(IO_LAYER_V) $(SCAN_CHAINS)
+SETTINGS_PLACE = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CHAIN_MAX) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+COMMON_SCRIPTS = flow/setup.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: all libs synth floorplan scan pdn place cts route final early run clean FORCE
+all: place
+
+libs: $(MACRO_LIBS)
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_1_floorplan.odb
+scan: $(RESULTS)/2_2_scan.odb
+pdn: $(RESULTS)/2_3_pdn.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/final.def
+
+# Macro Liberty copies without power groups
+$(STAMPS)/libs.stamp: FORCE
+	@$(STAMP) $@ flow/macro_liberty.py $(PLATFORM_MACRO_LIBS)
+$(MACRO_LIBS) &: $(STAMPS)/libs.stamp
+	python3 flow/macro_liberty.py $(BUILD)/lib $(PLATFORM_MACRO_LIBS)
+
+# Synthesis
+$(STAMPS)/synth.stamp: FORCE $(MACRO_LIBS)
+	@$(STAMP) $@ $(DESIGN_FILES) $(SDC_FILE) $(MACRO_LIBS) $(SYNTH_SCRIPT) -- $(SYNTH_RUN) $(SETTINGS_SYNTH)
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.stamp
+	@mkdir -p $(LOGS) $(RESULTS) $(REPORTS)
+	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+	cp $(SYNTH_DIR)/1_synth.v $@
+	python3 flow/unit_cells.py $@ > $(REPORTS)/synth_units.txt
+	@grep -h 'FLOW-040' $(LOGS)/1_synth.log || true
+
+# Layout stages: each reads the database of the one before
+define stage
+$(STAMPS)/$(1).stamp: FORCE $(2)
+	@$$(STAMP) $$@ $(2) $(SDC_FILE) flow/$(3).tcl $(COMMON_SCRIPTS) $(PNR_HOOK_FILES) $(MACRO_LIBS) -- $$(PNR_RUN) $(4)
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1).stamp
+	@mkdir -p $(LOGS)
+	$$(PNR_RUN) -log $(LOGS)/$(1).log flow/$(3).tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
+endef
+
+$(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.v,floorplan,$(SETTINGS_FLOORPLAN)))
+$(eval $(call stage,2_2_scan,$(RESULTS)/2_1_floorplan.odb,scan_swap,))
+$(eval $(call stage,2_3_pdn,$(RESULTS)/2_2_scan.odb,pdn,))
+$(eval $(call stage,3_place,$(RESULTS)/2_3_pdn.odb,place,$(SETTINGS_PLACE)))
+$(eval $(call stage,4_cts,$(RESULTS)/3_place.odb,cts,))
+$(eval $(call stage,5_route,$(RESULTS)/4_cts.odb,route,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call stage,6_final,$(RESULTS)/5_route.odb,final,))
+
+$(RESULTS)/final.def: $(RESULTS)/6_final.odb
+
+# Constraints and taps of the placed design
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/goppingen_amc.toml --early $(RESULTS)/3_place.def
+
+# Run any layout script in the flow's settings, such as an ECO (make run SCRIPT=...)
+run:
+	$(PNR_RUN) $(SCRIPT)
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps $(BUILD)/synth $(BUILD)/lib

@@ -1,0 +1,52 @@
+# Goppingen-AMC flow settings
+
+DESIGN_TOP = goppingen_amc
+DESIGN_PARAMETERS = LANES=16
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+THREADS = 8
+
+# Libraries, slow corner
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS = LVT SLVT
+CELL_LIBS = $(foreach vt,$(VT_TAGS),\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# RVT buffers only as the drivers that the constraints name
+DRIVER_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+MACROS = fakeregfile_128x64 fakeram_256x64
+PLATFORM_MACRO_LIBS = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Synthesis
+# Flops stay LVT and map to DFFHQN, whose scan twin is SDFH.
+SYNTH_EFFORT = medium
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL *_ASAP7_75t_R
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
+
+# Floorplan
+CORE_UTILIZATION = 0.63
+CORE_ASPECT_RATIO = 1.6
+CORE_MARGIN = 1.08
+MACRO_HALO = 2.0
+SEQUENCER_X = 0.55
+SEQUENCER_CHANNEL = 30.0
+TAP_CELL = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE = 25
+IO_LAYER_H = M4
+IO_LAYER_V = M5
+
+# Scan
+SCAN_CHAINS = 32
+SCAN_CHAIN_MAX = 500
+
+# Placement and repair
+PLACE_DENSITY = 0.62
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7

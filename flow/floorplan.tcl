@@ -1,0 +1,153 @@
+# Floorplan
+
+source $::env(FLOW_DIR)/setup.tcl
+read_physical
+read_views
+read_verilog $results/1_synth.v
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.270
+set site_width 0.054
+
+# Sum the cell area with scan flops in place of plain ones
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+    incr flop_count
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size the core for the target utilization and aspect ratio
+set utilization $::env(CORE_UTILIZATION)
+set aspect $::env(CORE_ASPECT_RATIO)
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {sqrt($core_area * $aspect)}]
+set core_height [expr {$core_width / $aspect}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set x0 $margin
+set y0 $margin
+set x1 [expr {$margin + $core_width}]
+set y1 [expr {$margin + $core_height}]
+
+set summary [open $reports/floorplan.txt w]
+puts $summary [format "flops swapped to scan  %d" $flop_count]
+puts $summary [format "cell area (scan)       %.1f um2" $cell_area]
+puts $summary [format "macro area             %.1f um2" $macro_area]
+puts $summary [format "core                   %.3f x %.3f um (%d rows)" $core_width $core_height $rows]
+puts $summary [format "die                    %.3f x %.3f um" $die_width $die_height]
+puts $summary [format "utilization            %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $summary
+puts [exec cat $reports/floorplan.txt]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $x0 $y0 $x1 $y1] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Find the macros by master and lane index
+set register_files {}
+set template_rams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeregfile_128x64"} {
+    if {![regexp {\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> lane]} {
+      error "register file [$inst getName] has no lane index"
+    }
+    lappend register_files [list $lane [$inst getName]]
+  } elseif {$master eq "fakeram_256x64"} {
+    lappend template_rams [$inst getName]
+  }
+}
+set register_files [lsort -integer -index 0 $register_files]
+set template_rams [lsort -dictionary $template_rams]
+set lane_count [llength $register_files]
+set per_row [expr {($lane_count + 1) / 2}]
+set tile_width [expr {$core_width / $per_row}]
+
+# Place the register files at the east end of each lane tile, pins facing west
+set halo $::env(MACRO_HALO)
+set file_width 8.36
+set file_height 33.6
+set gaps {}
+foreach entry $register_files {
+  lassign $entry lane name
+  set column [expr {$lane % $per_row}]
+  set x [expr {$x0 + ($column + 1) * $tile_width - $file_width - $halo}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  if {$lane < $per_row} {
+    place_macro -macro_name $name -location [list $x [expr {$y1 - $file_height}]] -orientation R0 -exact
+    lappend gaps [list [expr {$x0 + $column * $tile_width + $halo}] [expr {$x - $halo}]]
+  } else {
+    place_macro -macro_name $name -location [list $x $y0] -orientation MX -exact
+  }
+}
+
+# Place the template RAMs either side of the sequencer, pins facing it
+set ram_width 16.72
+set ram_height 42.0
+set channel $::env(SEQUENCER_CHANNEL)
+set middle [expr {$x0 + $core_width * $::env(SEQUENCER_X)}]
+set ram_y [expr {$y0 + round(($core_height - $ram_height) / 2 / $row_height) * $row_height}]
+set west_x [expr {round(($middle - $channel / 2 - $ram_width) / $site_width) * $site_width}]
+set east_x [expr {round(($middle + $channel / 2) / $site_width) * $site_width}]
+place_macro -macro_name [lindex $template_rams 0] -location [list $west_x $ram_y] -orientation MY -exact
+place_macro -macro_name [lindex $template_rams 1] -location [list $east_x $ram_y] -orientation R0 -exact
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Cut rows at the macros and place taps
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Pin the stream ports to the middle third of the west and east edges
+set west_pins [concat clk rst_n s_axis_tvalid s_axis_tuser s_axis_tdata* retune_*]
+set east_pins m_axis_*
+set low [expr {$die_height / 3}]
+set high [expr {2 * $die_height / 3}]
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$low-$high
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$low-$high
+
+# Spread the scan pins over the gaps between the north register files
+set chains $::env(SCAN_CHAINS)
+set per_gap [expr {int(ceil(double($chains) / [llength $gaps]))}]
+for {set g 0} {$g < [llength $gaps]} {incr g} {
+  set names {}
+  for {set c [expr {$g * $per_gap}]} {$c < min($chains, ($g + 1) * $per_gap)} {incr c} {
+    lappend names scan_in\[$c\] scan_out\[$c\]
+  }
+  if {$g == [llength $gaps] / 2} {
+    lappend names scan_en
+  }
+  lassign [lindex $gaps $g] left right
+  set_io_pin_constraint -pin_names [get_ports $names] -region top:$left-$right
+}
+place_pins -hor_layers $::env(IO_LAYER_H) -ver_layers $::env(IO_LAYER_V)
+
+run_hook floorplan
+report_design_area
+save_stage 2_1_floorplan
