@@ -29,11 +29,296 @@ module amc_input_stage (
   output logic [11:0] bc_q
 );
 
-  assign dwell_last = 1'b0;
-  assign bc_mark = 1'b0;
-  assign bc_phase = '0;
-  assign bc_ring = '0;
-  assign bc_i = '0;
-  assign bc_q = '0;
+  localparam int THRESHOLDS = 15;
+  localparam int DEPTH = 10;
+  localparam logic [23:0] POWER_RESET = 24'h100000;
+
+  // Local reset
+  logic reset_local_n;
+
+  always_ff @(posedge clk) begin
+    reset_local_n <= reset_fanout_n;
+  end
+
+  // Count enable copy
+  logic count_enable;
+
+  always_ff @(posedge clk) begin
+    count_enable <= count_enable_d;
+  end
+
+  // Mark counter
+  logic        mark_now;
+  logic        dwell_full;
+  logic        mark_final;
+  logic [15:0] mark_count;
+  logic [15:0] final_count;
+
+  assign final_count = 16'((17'd1 << dwell_log2) - 17'd1);
+  assign mark_now = beat_valid & !beat_config & dwell_open & !dwell_full;
+  assign mark_final = mark_count == final_count;
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n || !dwell_open) begin
+      mark_count <= '0;
+      dwell_full <= 1'b0;
+    end else if (mark_now) begin
+      mark_count <= mark_count + 16'd1;
+      dwell_full <= mark_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n)
+      dwell_last <= 1'b0;
+    else
+      dwell_last <= mark_now & mark_final;
+  end
+
+  // Mark pipeline
+  logic [DEPTH-1:1] mark_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      mark_pipe <= '0;
+      bc_mark <= 1'b0;
+    end else begin
+      mark_pipe <= {mark_pipe[DEPTH-2:1], mark_now};
+      bc_mark <= mark_pipe[DEPTH-1];
+    end
+  end
+
+  // Gate the symbol datapath while no mark is in flight
+  // The marks in flight keep the gate open on their own, so a late or early count enable
+  // can never lose the data of a marked symbol.
+  logic data_enable;
+  logic data_clk;
+
+  assign data_enable = count_enable | mark_now | (|mark_pipe) | !reset_local_n;
+
+  amc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  // Symbol delay line
+  logic [23:0] symbol_pipe [1:DEPTH-1];
+
+  always_ff @(posedge data_clk) begin
+    symbol_pipe[1] <= beat_data;
+    for (int r = 2; r < DEPTH; r++)
+      symbol_pipe[r] <= symbol_pipe[r - 1];
+  end
+
+  // Phase
+  logic [11:0] phase;
+
+  amc_phase u_phase (
+    .clk   (data_clk),
+    .in_i  (beat_data[11:0]),
+    .in_q  (beat_data[23:12]),
+    .phase (phase)
+  );
+
+  // Power partial products from rank 6
+  logic signed [5:0]  high_i;
+  logic signed [5:0]  high_q;
+  logic [5:0]         low_i;
+  logic [5:0]         low_q;
+  logic [10:0]        square_high_i;
+  logic [10:0]        square_high_q;
+  logic signed [11:0] cross_i;
+  logic signed [11:0] cross_q;
+  logic [11:0]        square_low_i;
+  logic [11:0]        square_low_q;
+
+  assign high_i = symbol_pipe[6][11:6];
+  assign high_q = symbol_pipe[6][23:18];
+  assign low_i = symbol_pipe[6][5:0];
+  assign low_q = symbol_pipe[6][17:12];
+
+  always_ff @(posedge data_clk) begin
+    square_high_i <= 11'(12'(high_i) * 12'(high_i));
+    square_high_q <= 11'(12'(high_q) * 12'(high_q));
+    cross_i <= high_i * signed'({1'b0, low_i});
+    cross_q <= high_q * signed'({1'b0, low_q});
+    square_low_i <= low_i * low_i;
+    square_low_q <= low_q * low_q;
+  end
+
+  // Sum the power, p = I^2 + Q^2
+  logic [23:0] power;
+
+  always_ff @(posedge data_clk) begin
+    power <= {1'b0, square_high_i, 12'd0} + {1'b0, square_high_q, 12'd0}
+             + 24'(signed'({cross_i, 7'd0})) + 24'(signed'({cross_q, 7'd0}))
+             + 24'(square_low_i) + 24'(square_low_q);
+  end
+
+  // Threshold table
+  logic [15:0] threshold [THRESHOLDS];
+  logic        threshold_write;
+  logic        power_write;
+
+  assign threshold_write = cfg_write && cfg_target == 3'd3;
+  assign power_write = cfg_write && cfg_target == 3'd1 && cfg_address == 10'd2;
+
+  for (genvar n = 0; n < THRESHOLDS; n++) begin : g_threshold
+    logic threshold_clk;
+
+    amc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((threshold_write && cfg_address == 10'(n)) || !reset_local_n),
+      .test_enable (scan_en),
+      .gated_clk   (threshold_clk)
+    );
+
+    logic [15:0] value;
+
+    always_ff @(posedge threshold_clk) begin
+      if (!reset_local_n)
+        value <= 16'(512 * (n + 1));
+      else
+        value <= cfg_data[15:0];
+    end
+
+    assign threshold[n] = value;
+  end
+
+  // Reference power
+  logic [23:0] reference_power;
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n)
+      reference_power <= POWER_RESET;
+    else if (power_write)
+      reference_power <= cfg_data[23:0];
+    else if (power_complete_valid)
+      reference_power <= power_complete;
+  end
+
+  // Restart the scaling pass after every change of T or Pref
+  logic       scale_busy;
+  logic [3:0] scale_index;
+  logic [1:0] scale_digit;
+  logic       scale_restart;
+
+  assign scale_restart = threshold_write | power_write | power_complete_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      scale_busy <= 1'b0;
+      scale_index <= '0;
+      scale_digit <= '0;
+    end else if (scale_restart) begin
+      scale_busy <= 1'b1;
+      scale_index <= '0;
+      scale_digit <= 2'd3;
+    end else if (scale_busy) begin
+      scale_digit <= scale_digit - 2'd1;
+      if (scale_digit == 2'd0) begin
+        scale_index <= scale_index + 4'd1;
+        scale_busy <= scale_index != 4'(THRESHOLDS - 1);
+      end
+    end
+  end
+
+  // Multiply Pref by one 4-bit digit of T, most significant digit first
+  logic [15:0] scale_threshold;
+  logic [3:0]  scale_nibble;
+  logic [27:0] partial;
+  logic        partial_valid;
+  logic        partial_first;
+  logic        partial_last;
+  logic [3:0]  partial_index;
+
+  assign scale_threshold = threshold[scale_index];
+  assign scale_nibble = scale_threshold[scale_digit * 4 +: 4];
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n)
+      partial_valid <= 1'b0;
+    else
+      partial_valid <= scale_busy;
+  end
+
+  always_ff @(posedge clk) begin
+    partial <= scale_nibble * reference_power;
+    partial_first <= scale_digit == 2'd3;
+    partial_last <= scale_digit == 2'd0;
+    partial_index <= scale_index;
+  end
+
+  // Accumulate the digits
+  logic [39:0] product;
+  logic        product_done;
+  logic [3:0]  product_index;
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n)
+      product_done <= 1'b0;
+    else
+      product_done <= partial_valid & partial_last;
+  end
+
+  always_ff @(posedge clk) begin
+    product <= partial_first ? 40'(partial) : {product[35:0], 4'd0} + 40'(partial);
+    product_index <= partial_index;
+  end
+
+  // Store S_n = (T_n Pref) >> 12, saturated above the largest power
+  logic [23:0] scaled [THRESHOLDS];
+  logic [23:0] scaled_value;
+
+  assign scaled_value = |product[39:36] ? 24'hFFFFFF : product[35:12];
+
+  for (genvar n = 0; n < THRESHOLDS; n++) begin : g_scaled
+    logic scaled_clk;
+
+    amc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((product_done && product_index == 4'(n)) || !reset_local_n),
+      .test_enable (scan_en),
+      .gated_clk   (scaled_clk)
+    );
+
+    // Reset to the value of the reset T_n and Pref, so no pass is needed after reset
+    logic [23:0] value;
+
+    always_ff @(posedge scaled_clk) begin
+      if (!reset_local_n)
+        value <= 24'((64'(512 * (n + 1)) * 64'(POWER_RESET)) >> 12);
+      else
+        value <= scaled_value;
+    end
+
+    assign scaled[n] = value;
+  end
+
+  // Compare the power with every scaled threshold
+  logic [THRESHOLDS-1:0] above;
+
+  always_ff @(posedge data_clk) begin
+    for (int n = 0; n < THRESHOLDS; n++)
+      above[n] <= power >= scaled[n];
+  end
+
+  // Broadcast register
+  logic [3:0] ring;
+
+  always_comb begin
+    ring = '0;
+    for (int n = 0; n < THRESHOLDS; n++)
+      ring = ring + 4'(above[n]);
+  end
+
+  always_ff @(posedge data_clk) begin
+    bc_phase <= phase;
+    bc_ring <= ring;
+    bc_i <= symbol_pipe[DEPTH-1][11:0];
+    bc_q <= symbol_pipe[DEPTH-1][23:12];
+  end
 
 endmodule
