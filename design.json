@@ -23,7 +23,17 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=gaps",
+                 "+test=boundary",
+                 "+test=sweeps",
+                 "+test=reset",
+                 "+test=saturation",
+                 "+test=packets",
+                 "+test=hold",
+                 "+test=cancel",
+                 "+test=ties",
+                 "+test=header"]
   },
   "spec": "doc/plan.rst",
   "model": "model/amc_model.py",

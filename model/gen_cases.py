@@ -1,0 +1,1313 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model.amc_model import (AmcModel, CANDIDATES, MASK24, header_points,  # noqa: E402
+                             lane_histograms, signed)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+LATENCY = 13
+
+# input record kinds
+IN_END, IN_HEADER, IN_PAIR, IN_ONE, IN_REPEAT, IN_LOOP, IN_MARK, IN_OPEN, IN_CLOSE = range(9)
+# expected record kinds
+EX_END, EX_IGNORE, EX_ECHO, EX_ZERO, EX_BEAT, EX_TAG, EX_RETUNE = range(7)
+
+
+# constellations of unit mean power
+def ring(count, radius, start):
+    return [radius * complex(math.cos(start + 2 * math.pi * n / count),
+                             math.sin(start + 2 * math.pi * n / count)) for n in range(count)]
+
+
+def apsk(counts, ratios, starts):
+    weight = sum(c * r * r for c, r in zip(counts, ratios))
+    scale = math.sqrt(sum(counts) / weight)
+    points = []
+    for c, r, s in zip(counts, ratios, starts):
+        points += ring(c, r * scale, s)
+    return points
+
+
+CONSTELLATIONS = {
+    "qpsk": ring(4, 1.0, math.pi / 4),
+    "8psk": ring(8, 1.0, 0.0),
+    "16apsk": apsk((4, 12), (1.0, 2.57), (math.pi / 4, math.pi / 12)),
+    "32apsk": apsk((4, 12, 16), (1.0, 2.84, 5.27), (math.pi / 4, math.pi / 12, 0.0)),
+    "qpsk_axes": ring(4, 1.0, 0.0),
+    "8psk_turned": ring(8, 1.0, math.pi / 8),
+    "bpsk": ring(2, 1.0, math.pi / 4),
+    "tone": [complex(math.cos(math.pi / 16 + 0.02), math.sin(math.pi / 16 + 0.02))],
+}
+TEMPLATE_SET = ("qpsk", "8psk", "16apsk", "32apsk", "qpsk_axes", "8psk_turned", "bpsk", "tone")
+
+
+def data_word(i, q, flags):
+    return (i & 0xFFF) | ((q & 0xFFF) << 12) | ((flags & 0xFF) << 24)
+
+
+class Channel:
+    def __init__(self, rng, modulation="qpsk", amplitude=1024.0, noise=0.06, residual=0):
+        self.rng = rng
+        self.modulation = modulation
+        self.amplitude = amplitude
+        self.noise = noise
+        self.residual = residual
+        self.phase = 0.0
+
+    def emit(self, point):
+        rotated = point * complex(math.cos(2 * math.pi * self.phase), math.sin(2 * math.pi * self.phase))
+        self.phase = (self.phase + self.residual / float(1 << 24)) % 1.0
+        sample = self.amplitude * rotated
+        if self.noise:
+            sample += complex(*self.rng.normal(0.0, self.noise * self.amplitude / math.sqrt(2), 2))
+        i = int(min(max(round(sample.real), -2048), 2047))
+        q = int(min(max(round(sample.imag), -2048), 2047))
+        return i, q
+
+    def next(self):
+        points = CONSTELLATIONS[self.modulation]
+        return self.emit(points[self.rng.integers(len(points))])
+
+
+class Controller:
+    """Upstream carrier loop: derotates by its own frequency and adds every correction."""
+
+    def __init__(self, channel, carrier):
+        self.channel = channel
+        self.carrier = carrier
+        self.derotation = 0
+        self.corrections = []
+        self.update()
+
+    def update(self):
+        self.channel.residual = signed(self.carrier - self.derotation, 24)
+
+    def apply(self, command):
+        correction = signed(command & MASK24, 24)
+        self.corrections.append(correction)
+        self.derotation = (self.derotation + correction) & MASK24
+        self.update()
+
+
+class Stimulus:
+    def __init__(self, name, lanes=16, seed=1, modulation="qpsk", amplitude=1024.0, noise=0.06,
+                 carrier=0):
+        self.name = name
+        self.lanes = lanes
+        self.model = AmcModel(lanes)
+        self.rng = np.random.default_rng(seed)
+        self.channel = Channel(self.rng, modulation, amplitude, noise)
+        self.controller = Controller(self.channel, carrier)
+        self.inputs = []
+        self.outputs = []
+        self.ready = 1
+        self.marks = {}
+        self.loops = {}
+        self.idle_word = 0x5A5A0F0F
+        self.idle_user = 0
+        self.frames = None
+        self.cursor = 0
+        self.window = False
+        self.last_symbol = None
+        self.phase_lock = False
+
+    @property
+    def cycle(self):
+        return len(self.inputs)
+
+    def tick(self, rst_n=1, tvalid=0, tuser=0, tdata=0, ready=None):
+        ready = self.ready if ready is None else ready
+        n = self.cycle
+        self.model.transfer = None
+        out = self.model.step(int(rst_n), int(tvalid), int(tuser), int(tdata), int(ready))
+        self.inputs.append((int(rst_n), int(tvalid), int(tuser), int(tdata) & 0xFFFFFFFF, int(ready)))
+        self.outputs.append(out)
+        if self.model.transfer == n:
+            self.controller.apply(out[4])
+        return out
+
+    def mark(self, kind):
+        self.marks.setdefault(self.cycle, []).append(kind)
+
+    # traffic
+    def idle(self, count=1):
+        for _ in range(count):
+            self.tick(tdata=self.idle_word, tuser=self.idle_user)
+
+    def symbol(self, i, q, flags=None):
+        flags = self.rng.integers(256) if flags is None else flags
+        self.last_symbol = (i, q)
+        self.tick(tvalid=1, tdata=data_word(i, q, flags))
+
+    def dwell_fresh(self):
+        # true when the next data symbol is the first one of a dwell
+        model = self.model
+        n = self.cycle
+        if model.dwell is not None and model.dwell.last is None and not model.dwell.i:
+            return True
+        if model.next_start is not None and model.next_start[0] == n:
+            return True
+        return (model.publish_at == n and model.dwell is not None
+                and model.dwell.index + 1 < model.dwells_per_sweep)
+
+    def data(self, count=1):
+        for _ in range(count):
+            if self.phase_lock and self.dwell_fresh():
+                self.channel.phase = 0.0
+            self.symbol(*self.channel.next())
+
+    def header(self, pls):
+        for point in header_points(pls):
+            self.header_symbol(point)
+
+    def header_symbol(self, point):
+        if self.phase_lock and self.dwell_fresh():
+            self.channel.phase = 0.0
+        self.symbol(*self.channel.emit(complex(*point) / math.sqrt(2)))
+
+    def reset(self, length, traffic="idle"):
+        for _ in range(length):
+            if traffic == "data":
+                i, q = self.channel.next()
+                self.tick(rst_n=0, tvalid=1, tdata=data_word(i, q, self.rng.integers(256)))
+            elif traffic == "config":
+                self.tick(rst_n=0, tvalid=1, tuser=1, tdata=0x1000_0001)
+            else:
+                self.tick(rst_n=0, tdata=self.idle_word)
+
+    def fill(self, count, traffic):
+        for _ in range(count):
+            if callable(traffic):
+                traffic(self)
+            elif traffic == "idle":
+                self.idle()
+            elif self.frames is not None:
+                self.frames.step()
+            else:
+                self.data()
+
+    def until(self, cycle, traffic="data"):
+        while self.cycle < cycle:
+            self.fill(1, traffic)
+
+    # packets
+    def packet(self, words):
+        if self.window:
+            self.mark("close")
+        for w in words:
+            self.tick(tvalid=1, tuser=1, tdata=w)
+        if self.window:
+            self.mark("open")
+
+    def send(self, opcode, index, payload, count=None, spare=0):
+        count = len(payload) if count is None else count
+        self.packet([(opcode << 28) | (spare << 24) | (index << 12) | count] + list(payload))
+
+    def registers(self, run=1, exponent=8, shift=0, settle=None, power=None, sof=None):
+        words = [run | (exponent << 4) | (shift << 12)]
+        extra = [settle, power, sof]
+        while extra and extra[-1] is None:
+            extra.pop()
+        defaults = [64, 0x100000, 20000]
+        words += [defaults[n] if v is None else v for n, v in enumerate(extra)]
+        if len(words) == 1:
+            self.send(1, 0, words)
+        else:
+            self.send(1, 1, words[1:])
+            self.separate()
+            self.send(1, 0, words[:1])
+
+    def separate(self):
+        self.idle(1)
+
+    def candidates(self, offsets, index=0, modes=None):
+        words = []
+        for n, f in enumerate(offsets):
+            timing, equalizer = modes[n] if modes else ((index + n) % 16, (index + n) * 7 % 16)
+            words.append((f & MASK24) | (timing << 24) | (equalizer << 28))
+        self.send(2, index, words)
+
+    def thresholds(self, values, index=0):
+        self.send(3, index, [v & 0xFFFF for v in values])
+
+    def templates(self, table, first=0, count=None):
+        count = 512 - first if count is None else count
+        words = []
+        for b in range(first, first + count):
+            words.append(sum(int(table[t][b]) << (8 * t) for t in range(4)))
+            words.append(sum(int(table[t + 4][b]) << (8 * t) for t in range(4)))
+        self.send(4, first, words)
+
+    def status(self, length=None, count=None):
+        length = self.model.report_words if length is None else length
+        count = length - 1 if count is None else count
+        self.send(0, 0, [0xC0DE0000 | n for n in range(length - 1)], count=count)
+
+    # events
+    def sync(self):
+        self.cursor = len(self.model.log)
+
+    def wait_for(self, kind, traffic="data", limit=400000):
+        stop = self.cycle + limit
+        while True:
+            log = self.model.log
+            for k in range(self.cursor, len(log)):
+                if log[k][0] == kind:
+                    self.cursor = k + 1
+                    return log[k]
+            if self.cycle >= stop:
+                raise RuntimeError("%s: no %s within %d cycles" % (self.name, kind, limit))
+            self.fill(1, traffic)
+
+
+class Frames:
+    """PL frames: a header, then payload symbols of the frame's modulation."""
+
+    def __init__(self, stim, lengths=(200, 900), modulations=None):
+        self.stim = stim
+        self.lengths = lengths
+        self.modulations = modulations
+        self.queue = []
+        self.count = 0
+
+    def step(self):
+        stim = self.stim
+        if not self.queue:
+            pls = int(stim.rng.integers(128))
+            if self.modulations:
+                stim.channel.modulation = self.modulations[pls % len(self.modulations)]
+            self.queue = [("header", p) for p in header_points(pls)]
+            self.queue += [("data", None)] * int(stim.rng.integers(*self.lengths))
+            self.queue.reverse()
+            self.count += 1
+        kind, point = self.queue.pop()
+        if kind == "header":
+            stim.header_symbol(point)
+        else:
+            stim.data()
+
+
+# templates from expected histograms
+def expected_templates(exponent, shift, scaled, amplitude=1024.0, noise=0.06, samples=1 << 16,
+                       seed=99, names=TEMPLATE_SET):
+    rng = np.random.default_rng(seed)
+    table = np.zeros((8, 512), dtype=np.int64)
+    for t, name in enumerate(names):
+        points = np.array(CONSTELLATIONS[name])
+        chosen = points[rng.integers(len(points), size=samples)] * amplitude
+        chosen = chosen + rng.normal(0.0, noise * amplitude / math.sqrt(2), samples) \
+            + 1j * rng.normal(0.0, noise * amplitude / math.sqrt(2), samples)
+        i = np.clip(np.round(chosen.real), -2048, 2047).astype(np.int64)
+        q = np.clip(np.round(chosen.imag), -2048, 2047).astype(np.int64)
+        histogram = lane_histograms(i, q, scaled, [0])[0].astype(np.float64)
+        expected = np.round(histogram * (1 << exponent) / samples).astype(np.int64)
+        table[t] = np.minimum(expected >> shift, 255)
+    return table
+
+
+def scaled_thresholds(thresholds, power):
+    return [(t * power) >> 12 for t in thresholds]
+
+
+DEFAULT_THRESHOLDS = [512 * (n + 1) for n in range(15)]
+RING_THRESHOLDS = [300, 700, 1100, 1500, 1900, 2300, 2700, 3100, 3500, 3900, 4400, 5000, 5800, 6900, 8400]
+
+
+# vector files
+def encode_inputs(stim):
+    records = [(IN_HEADER, (len(stim.inputs) << 32) | stim.lanes)]
+    inputs = stim.inputs
+    n = 0
+    total = len(inputs)
+
+    def plain(k):
+        r, v, u, _, _ = inputs[k]
+        return r == 1 and v == 1 and u == 0
+
+    def one(k):
+        r, v, u, d, rdy = inputs[k]
+        return (r << 67) | (v << 66) | (u << 65) | (rdy << 64) | d
+
+    def encode_span(start, stop, out):
+        k = start
+        while k < stop:
+            for kind in stim.marks.get(k, []):
+                if out is not records:
+                    raise ValueError("a mark inside a loop")
+                out.append(({"latency": IN_MARK, "open": IN_OPEN, "close": IN_CLOSE}[kind], 0))
+            r, v, u, d, rdy = inputs[k]
+            if (k + 1 < stop and plain(k) and plain(k + 1) and inputs[k + 1][4] == rdy
+                    and (k + 1) not in stim.marks):
+                out.append((IN_PAIR, (rdy << 64) | (d << 32) | inputs[k + 1][3]))
+                k += 2
+                continue
+            run = 1
+            while (k + run < stop and inputs[k + run] == inputs[k] and run < 0xFFFFFFFF
+                   and (k + run) not in stim.marks):
+                run += 1
+            if run > 2:
+                out.append((IN_REPEAT, (one(k) & ~((1 << 64) - 1)) | (run << 32) | d))
+                k += run
+                continue
+            out.append((IN_ONE, one(k)))
+            k += 1
+
+    while n < total:
+        if n in stim.loops:
+            length, times = stim.loops[n]
+            body = []
+            encode_span(n, n + length, body)
+            for k in range(n, n + length * times):
+                if inputs[k] != inputs[n + (k - n) % length]:
+                    raise ValueError("loop body does not repeat")
+            records.append((IN_LOOP, (times << 32) | len(body)))
+            records += body
+            n += length * times
+            continue
+        stop = min([k for k in stim.loops if k > n] + [total])
+        # stop a span at the next loop
+        encode_span(n, stop, records)
+        n = stop
+    records.append((IN_END, 0))
+    return records
+
+
+def decode_inputs(records):
+    cycles = []
+    marks = {}
+    k = 1
+    loop = None
+    while True:
+        kind, value = records[k]
+        if loop is not None and k == loop[0] + loop[1]:
+            if loop[2] > 1:
+                loop = (loop[0], loop[1], loop[2] - 1)
+                k = loop[0]
+                continue
+            loop = None
+        kind, value = records[k]
+        if kind == IN_END:
+            break
+        if kind == IN_PAIR:
+            rdy = (value >> 64) & 1
+            cycles.append((1, 1, 0, (value >> 32) & 0xFFFFFFFF, rdy))
+            cycles.append((1, 1, 0, value & 0xFFFFFFFF, rdy))
+        elif kind in (IN_ONE, IN_REPEAT):
+            beat = ((value >> 67) & 1, (value >> 66) & 1, (value >> 65) & 1, value & 0xFFFFFFFF,
+                    (value >> 64) & 1)
+            cycles += [beat] * (((value >> 32) & 0xFFFFFFFF) if kind == IN_REPEAT else 1)
+        elif kind == IN_LOOP:
+            loop = (k + 1, value & 0xFFFFFFFF, value >> 32)
+        else:
+            marks.setdefault(len(cycles), []).append(kind)
+        k += 1
+    return cycles, marks
+
+
+def echo(inputs, n, tag):
+    if n < LATENCY:
+        return (0, 0, 0)
+    _, v, u, d, _ = inputs[n - LATENCY]
+    if v and not u:
+        return (1, d, tag << 1)
+    return (0, 0, 0)
+
+
+def encode_expected(stim, ignore_until):
+    records = []
+    tag = 0
+    retune = (0, 0)
+    run_kind = None
+    run_length = 0
+
+    def flush():
+        nonlocal run_kind, run_length
+        if run_kind is not None:
+            records.append((run_kind, run_length))
+        run_kind = None
+        run_length = 0
+
+    for n, out in enumerate(stim.outputs):
+        mv, md, mu, rv, rd = out
+        if n < ignore_until:
+            kind = EX_IGNORE
+        else:
+            if (rv, rd) != retune:
+                flush()
+                records.append((EX_RETUNE, (rv << 48) | rd))
+                retune = (rv, rd)
+            if mv and not mu & 1 and not mu >> 9 and (mu >> 1) & 0xFF != tag:
+                flush()
+                tag = (mu >> 1) & 0xFF
+                records.append((EX_TAG, tag))
+            if out[:3] == echo(stim.inputs, n, tag):
+                kind = EX_ECHO
+            elif out[:3] == (0, 0, 0):
+                kind = EX_ZERO
+            else:
+                flush()
+                records.append((EX_BEAT, (mv << 49) | (mu << 32) | md))
+                continue
+        if kind != run_kind:
+            flush()
+            run_kind = kind
+        run_length += 1
+    flush()
+    records.append((EX_END, 0))
+    return records
+
+
+def decode_expected(records, inputs):
+    cycles = []
+    tag = 0
+    retune = (0, 0)
+    for kind, value in records:
+        if kind == EX_END:
+            break
+        if kind == EX_TAG:
+            tag = value
+        elif kind == EX_RETUNE:
+            retune = ((value >> 48) & 1, value & ((1 << 48) - 1))
+        elif kind == EX_BEAT:
+            cycles.append(((value >> 49) & 1, value & 0xFFFFFFFF, (value >> 32) & 0x1FFFF) + retune)
+        else:
+            for _ in range(value):
+                n = len(cycles)
+                if kind == EX_IGNORE:
+                    cycles.append(None)
+                elif kind == EX_ECHO:
+                    cycles.append(echo(inputs, n, tag) + retune)
+                else:
+                    cycles.append((0, 0, 0) + retune)
+    return cycles
+
+
+def write_records(path, records, title):
+    with open(path, "w") as f:
+        f.write("// %s\n" % title)
+        for kind, value in records:
+            f.write("%018x\n" % ((kind << 68) | value))
+
+
+def save(stim, folder, command):
+    if stim.inputs[0][0] != 0:
+        raise ValueError("a run starts in reset")
+    ignore_until = 4
+    inputs = encode_inputs(stim)
+    expected = encode_expected(stim, ignore_until)
+
+    # check that the files decode to the model's cycles
+    cycles, marks = decode_inputs(inputs)
+    if cycles != stim.inputs:
+        raise ValueError("%s: input records do not decode" % stim.name)
+    decoded = decode_expected(expected, stim.inputs)
+    if len(decoded) != len(stim.outputs):
+        raise ValueError("%s: expected records have the wrong length" % stim.name)
+    for n, (want, got) in enumerate(zip(stim.outputs, decoded)):
+        if got is not None and tuple(want) != got:
+            raise ValueError("%s: expected record mismatch at cycle %d" % (stim.name, n))
+
+    title = "generated by %s, do not edit" % command
+    write_records(os.path.join(folder, stim.name + ".in.hex"), inputs, title)
+    write_records(os.path.join(folder, stim.name + ".exp.hex"), expected, title)
+    return len(inputs), len(expected)
+
+
+# scenarios
+NOMINAL_POWER = 1 << 20
+
+
+def grid(spacing, centre=24):
+    return [(m - centre) * spacing for m in range(CANDIDATES)]
+
+
+def setup(stim, exponent=8, shift=0, thresholds=RING_THRESHOLDS, offsets=None, table=None,
+          settle=64, power=NOMINAL_POWER, sof=20000, run=1, modes=None):
+    stim.reset(4)
+    stim.idle(8)
+    if table is not None:
+        stim.templates(table)
+        stim.separate()
+    if thresholds is not None:
+        stim.thresholds(thresholds)
+        stim.separate()
+    if offsets is not None:
+        stim.candidates(offsets, modes=modes)
+        stim.separate()
+    stim.registers(run, exponent, shift, settle, power, sof)
+    stim.separate()
+
+
+def detections(stim):
+    return sum(1 for out in stim.outputs if out[0] and (out[2] >> 16) & 1)
+
+
+def issued(stim):
+    return [e for e in stim.model.log if e[0] == "issue"]
+
+
+def finish(stim):
+    stim.data(4)
+    stim.status()
+    stim.idle(20)
+    return stim
+
+
+def open_window(stim):
+    stim.marks.setdefault(stim.cycle - 1, []).append("open")
+    stim.window = True
+
+
+def close_window(stim):
+    stim.mark("close")
+    stim.window = False
+
+
+def workload(lanes):
+    stim = Stimulus("workload", lanes, seed=11, modulation="8psk", carrier=203)
+    table = expected_templates(13, 5, scaled_thresholds(RING_THRESHOLDS, NOMINAL_POWER))
+    setup(stim, exponent=13, shift=5, offsets=grid(16), table=table, settle=200, sof=24000)
+    stim.frames = Frames(stim, lengths=(700, 2500))
+
+    # latency marker before the sweep
+    stim.data(30)
+    stim.mark("latency")
+    stim.data(1)
+    stim.status()
+    stim.sync()
+    for d in range(stim.model.dwells_per_sweep):
+        stim.wait_for("start")
+        open_window(stim)
+        stim.wait_for("complete")
+        close_window(stim)
+
+        # status reads between dwells
+        stim.fill(120, "data")
+        stim.status()
+        stim.fill(1, "data")
+        stim.status(3)
+        stim.until(stim.model.publish_at - 1)
+    stim.wait_for("transfer")
+    stim.fill(40, "data")
+    stim.status()
+    stim.wait_for("start")
+    stim.fill(1500, "data")
+    return finish(stim)
+def program(stim, exponent=8, shift=0, settle=64, power=NOMINAL_POWER, sof=24000, run=1,
+            offsets=None, thresholds=None, table=None):
+    if table is not None:
+        stim.templates(table)
+        stim.separate()
+    if thresholds is not None:
+        stim.thresholds(thresholds)
+        stim.separate()
+    if offsets is not None:
+        stim.candidates(offsets)
+        stim.separate()
+    stim.registers(run, exponent, shift, settle, power, sof)
+    stim.separate()
+
+
+def k8_templates(thresholds=RING_THRESHOLDS, power=NOMINAL_POWER, zero_last=True, noise=0.06):
+    table = expected_templates(8, 0, scaled_thresholds(thresholds, power), noise=noise)
+    if zero_last:
+        table[7] = 0
+    return table
+
+
+def gap_unit(stim):
+    """One piece of traffic inside a dwell: symbols of same and different bins, gaps and
+    configuration words that write nothing."""
+    rng = stim.rng
+    choice = rng.integers(12)
+    if choice < 4:
+        stim.data(1)
+    elif choice < 6:
+        # same symbol again, so the same bin
+        last = stim.last_symbol
+        if last is None:
+            stim.data(1)
+        else:
+            stim.symbol(*last)
+    elif choice == 6:
+        stim.idle(int(rng.integers(1, 6)))
+    elif choice == 7:
+        stim.status(int(rng.integers(1, 4)))
+    elif choice == 8:
+        stim.send(int(rng.integers(5, 16)), 0, [0xFFFFFFFF])
+    elif choice == 9:
+        stim.send(1, 0, [0x0000F000, 0x0], count=0)
+    elif choice == 10:
+        stim.send(2, 0, [0x00123456], spare=int(rng.integers(1, 16)))
+    else:
+        stim.send(0, int(rng.integers(4096)), [], count=int(rng.integers(4096)))
+    if choice >= 7:
+        # a packet ends at the next cycle without a configuration word
+        if rng.integers(2):
+            stim.idle(1)
+        else:
+            stim.data(1)
+
+
+def gaps(lanes):
+    stim = Stimulus("gaps", lanes, seed=21, modulation="qpsk", carrier=3 * 2048 + 500, noise=0.05)
+    offsets = grid(2048)
+    offsets[0] = 0x7FFFFF
+    offsets[1] = -0x800000
+    offsets[2] = 1
+    offsets[3] = 0x123457
+    offsets[4] = -12345
+    offsets[17] = 4095
+    offsets[33] = 4097
+    setup(stim, exponent=3, shift=0, offsets=offsets, table=k8_templates(), sof=24000)
+    stim.sync()
+    for sweep in range(2):
+        for d in range(stim.model.dwells_per_sweep):
+            stim.wait_for("complete", gap_unit)
+            stim.data(30)
+            stim.status()
+            stim.wait_for("publish", gap_unit)
+            stim.data(2)
+            stim.status()
+    return finish(stim)
+
+
+def boundary(lanes):
+    stim = Stimulus("boundary", lanes, seed=31, modulation="tone", noise=0.0, carrier=0)
+    offsets = grid(1500)
+    for m in (5, 24, 40):
+        offsets[m] = 0
+    setup(stim, exponent=8, shift=0, offsets=offsets, table=k8_templates(zero_last=False, noise=0.03), settle=5,
+          sof=24000)
+    noisy = Channel(stim.rng, "qpsk", 1024.0, 0.08)
+
+    def traffic(stim):
+        dwell = stim.model.dwell
+        counted = 0 if dwell is None or dwell.last is not None else len(dwell.i)
+        if 40 <= counted < 200:
+            stim.symbol(*noisy.next())
+        else:
+            stim.data(1)
+
+    def quiet_boundary(stim):
+        # configuration words and gaps right at the boundary
+        dwell = stim.model.dwell
+        counted = 0 if dwell is None or dwell.last is not None else len(dwell.i)
+        if counted in (254, 255) or stim.model.publish_at in (stim.cycle + 1, stim.cycle + 2):
+            stim.status(2)
+            stim.idle(1)
+        traffic(stim)
+
+    stim.sync()
+    for sweep in range(3):
+        unit = quiet_boundary if sweep == 1 else traffic
+        for d in range(stim.model.dwells_per_sweep):
+            stim.wait_for("complete", unit)
+            stim.fill(20, unit)
+            stim.status()
+            if sweep == 2 and d == stim.model.dwells_per_sweep - 1:
+                # the controller takes the command three cycles late
+                stim.ready = 0
+                stim.wait_for("publish", unit)
+                stim.fill(3, unit)
+                stim.ready = 1
+            else:
+                stim.wait_for("publish", unit)
+        stim.wait_for("transfer", unit)
+        stim.wait_for("start", unit)
+        stim.fill(60, unit)
+    return finish(stim)
+
+
+def sweeps(lanes):
+    spacing = 4096
+    stim = Stimulus("sweeps", lanes, seed=41, modulation="qpsk", carrier=5 * spacing + 700,
+                    noise=0.06)
+    setup(stim, exponent=8, shift=0, offsets=grid(spacing), table=k8_templates(), settle=80,
+          sof=24000)
+    stim.frames = Frames(stim, lengths=(150, 400))
+    stim.phase_lock = True
+    stim.ready = 0
+    stim.sync()
+    for sweep in range(3):
+        for d in range(stim.model.dwells_per_sweep):
+            stim.wait_for("complete")
+            publish = stim.model.publish_at
+            if (sweep + d) % 3 == 0:
+                # header exactly in the publication cycle, then one cycle later
+                stim.until(publish)
+                stim.status()
+                stim.data(1)
+                stim.status()
+            elif (sweep + d) % 3 == 1:
+                # a report that leaves while the publication happens
+                stim.until(publish - 5)
+                stim.status(40)
+            else:
+                stim.until(publish - 1)
+                stim.data(1)
+                stim.data(3)
+                stim.status()
+            stim.data(5)
+        # the controller takes the command some cycles later
+        stim.fill(int(stim.rng.integers(0, 40)), "data")
+        stim.ready = 1
+        stim.wait_for("transfer")
+        stim.ready = 0
+        stim.fill(10, "data")
+        stim.status()
+    corrections = stim.controller.corrections
+    if corrections[1:] != [0] * (len(corrections) - 1) or corrections[0] != 5 * spacing:
+        raise RuntimeError("sweeps: closed loop did not settle: %s" % corrections)
+    return finish(stim)
+
+
+def reset(lanes):
+    stim = Stimulus("reset", lanes, seed=51, modulation="8psk", carrier=2 * 4096 + 300,
+                    noise=0.05)
+    table = k8_templates(zero_last=False)
+    setup(stim, exponent=8, shift=0, offsets=grid(4096), table=table, settle=40, sof=24000)
+    stim.frames = Frames(stim, lengths=(120, 300))
+    stim.sync()
+
+    # pulse of one cycle in mid-traffic, in the middle of a dwell
+    stim.wait_for("publish")
+    stim.data(60)
+    stim.reset(1, "data")
+    stim.data(40)
+
+    # configuration words right after reset are discarded until a cycle without one
+    stim.reset(2, "data")
+    stim.packet([0x1000_1001] + [0x0000_0081] * 6)
+    stim.data(1)
+    stim.status()
+    stim.idle(1)
+    program(stim, offsets=grid(4096), thresholds=RING_THRESHOLDS, settle=40)
+
+    # a command pending at reset, and reset in the middle of a packet
+    stim.ready = 0
+    stim.wait_for("issue")
+    stim.fill(30, "data")
+    stim.status()
+    stim.data(1)
+    stim.packet([0x0000_0020] + [0xABCD0000 + n for n in range(12)])
+    stim.reset(3, "config")
+    stim.packet([0xDEAD0000 + n for n in range(8)])
+    stim.data(1)
+    stim.status(5)
+    stim.data(2)
+    stim.ready = 1
+
+    # templates survive reset: a sweep after it uses them unchanged
+    program(stim, offsets=grid(4096), thresholds=RING_THRESHOLDS, settle=40)
+    stim.wait_for("issue")
+    stim.wait_for("transfer")
+    stim.data(50)
+
+    # pulses with one and two cycles between them, and a long reset with a configuration
+    # word as the first accepted beat
+    stim.reset(1, "data")
+    stim.data(1)
+    stim.reset(1, "data")
+    stim.data(2)
+    stim.reset(2, "data")
+    stim.data(30)
+    stim.reset(40, "data")
+    stim.packet([0x1000_0001] + [0x81] * 4)
+    stim.idle(1)
+    stim.status()
+    stim.data(1)
+
+    # reset during scoring, so the dwell is never published
+    program(stim, offsets=grid(4096), thresholds=RING_THRESHOLDS, settle=40)
+    stim.wait_for("complete")
+    stim.data(300)
+    stim.reset(5, "idle")
+    stim.packet([0x1000_0001, 0x81])
+    stim.data(3)
+    stim.status()
+    stim.data(1200)
+    return finish(stim)
+
+
+def saturation(lanes):
+    stim = Stimulus("saturation", lanes, seed=61, modulation="qpsk", noise=0.0, carrier=0)
+    offsets = [0, 0, 1, -1, 16, -16, 256, 4096, 0x10000, 2, 3, 5, 100, 1000, 77777, -5] + grid(3000)[16:]
+    table = expected_templates(16, 12, scaled_thresholds(RING_THRESHOLDS, NOMINAL_POWER),
+                               names=("tone", "qpsk", "8psk", "16apsk", "32apsk", "qpsk_axes",
+                                      "8psk_turned", "bpsk"), noise=0.004)
+    setup(stim, exponent=20, shift=12, offsets=offsets, table=table, sof=24000)
+
+    # a tight cluster inside one bin of the zero-offset lanes
+    pattern = [(908 + dx, 485 + dy) for dx, dy in ((0, 0), (1, 0), (0, 1), (-1, 0), (0, -1), (2, 1),
+                                                   (-2, -1), (1, -2), (-1, 2), (3, 0), (0, -3),
+                                                   (2, 2), (-2, -2), (1, 1), (-1, -1), (0, 2))]
+    start = stim.model.next_start[0]
+    stim.idle(start - stim.cycle)
+    stim.sync()
+    times = 4096 + 64
+    stim.loops[stim.cycle] = (len(pattern), times)
+    for _ in range(times):
+        for n, (i, q) in enumerate(pattern):
+            stim.symbol(i, q, flags=n * 17)
+    stim.wait_for("publish", "idle")
+    stim.idle(3)
+    stim.status()
+    stim.idle(1)
+    stim.registers(run=0, exponent=16, shift=12)
+    stim.idle(2)
+    stim.status()
+    return finish(stim)
+
+
+def packets(lanes):
+    stim = Stimulus("packets", lanes, seed=71, modulation="qpsk", carrier=3 * 4096 + 100,
+                    noise=0.06)
+    table = k8_templates()
+    setup(stim, exponent=8, shift=0, offsets=grid(4096), table=table, sof=24000)
+    stim.sync()
+    stim.wait_for("start")
+
+    # malformed packets write nothing and do not cancel the sweep
+    malformed = []
+    for opcode in range(5, 16):
+        malformed.append((opcode, 0, [0x0000_0000] * 2, None, 0))
+    for opcode in range(5):
+        malformed.append((opcode, 0, [0x0000_0000], None, 1 + opcode * 3))
+    malformed += [(1, 3, [0, 0], None, 0), (1, 4, [0], None, 0), (1, 0, [0] * 5, None, 0),
+                  (2, 40, [0x7FFFFF] * 9, None, 0), (2, 47, [0, 0], None, 0),
+                  (3, 14, [0, 0], None, 0), (3, 0, [0] * 16, None, 0),
+                  (4, 511, [0, 0, 0], None, 0), (4, 600, [], 0, 0), (4, 0, [0] * 3, 0x401, 0)]
+    for opcode, index, payload, count, spare in malformed:
+        stim.send(opcode, index, payload, count=count, spare=spare)
+        stim.data(int(stim.rng.integers(1, 4)))
+
+    # well-formed packets at the table limits that write nothing
+    for opcode, index in ((1, 4), (2, 48), (3, 15), (4, 512), (0, 0xFFF)):
+        stim.send(opcode, index, [], count=0 if opcode else 0xFFF)
+        stim.idle(1)
+    stim.wait_for("issue")
+    stim.data(20)
+    stim.status()
+    stim.data(1)
+
+    # short packets keep the words that arrived
+    stim.send(2, 20, [(-2 * 4096 & MASK24) | 0x5A000000] * 4, count=10)
+    stim.data(1)
+    stim.send(3, 0, [250, 600], count=15)
+    stim.idle(1)
+    stim.send(1, 1, [90], count=3)
+    stim.data(1)
+    stim.send(4, 332, [0x0F0F0F0F], count=4)
+    stim.idle(1)
+
+    # long packets ignore the words past their count
+    stim.send(3, 2, [1000, 1400, 0xFFFF, 0xFFFF, 0xFFFF], count=2)
+    stim.data(1)
+    stim.send(2, 46, [(3 * 4096) & MASK24, (3 * 4096) & MASK24, 0x0, 0x0], count=2)
+    stim.idle(1)
+    stim.send(4, 324, [0x10101010, 0x20202020, 0xFFFFFFFF, 0xFFFFFFFF], count=2)
+    stim.data(1)
+    stim.send(4, 325, [0x01020304], count=1)
+    stim.idle(1)
+    stim.send(1, 0, [1 | (8 << 4), 0x0], count=1)
+    stim.data(1)
+    stim.wait_for("issue")
+    stim.data(20)
+    stim.status()
+    stim.data(1)
+
+    # counters wrap modulo 256
+    for n in range(260):
+        stim.send(5 + n % 11, n, [])
+        stim.idle(1)
+    for n in range(257):
+        stim.send(3, 0, [], count=1 + n % 3)
+        stim.data(1)
+    for n in range(258):
+        stim.send(1, 0, [0x5], count=0)
+        stim.idle(1)
+    stim.status()
+    stim.data(2)
+
+    # status reads of several lengths, past the report too
+    report = stim.model.report_words
+    for length in (1, 2, 9, report - 1, report, report + 1, 40):
+        stim.status(length)
+        stim.data(int(stim.rng.integers(1, 3)))
+
+    # status reads whose count differs from their length
+    stim.send(0, 0, [0] * 24, count=0)
+    stim.idle(1)
+    stim.send(0, 7, [0] * 3, count=100)
+    stim.idle(1)
+    stim.status()
+    return finish(stim)
+
+
+def hold(lanes):
+    stim = Stimulus("hold", lanes, seed=81, modulation="8psk", carrier=-4 * 4096 - 900, noise=0.05)
+    table = k8_templates()
+    setup(stim, exponent=8, shift=0, offsets=grid(4096), table=table, settle=300, sof=24000)
+    stim.frames = Frames(stim, lengths=(100, 700))
+    stim.sync()
+    stim.ready = 0
+
+    def hold_traffic(stim, length, write_at=None, write=None):
+        start = stim.cycle
+        while stim.cycle < start + length:
+            if write_at is not None and stim.cycle >= start + write_at:
+                write(stim)
+                stim.data(1)
+                write_at = None
+            elif stim.rng.integers(200) == 0:
+                stim.status()
+                stim.data(1)
+            elif stim.rng.integers(300) == 0:
+                stim.send(9, 0, [1, 2, 3])
+                stim.data(1)
+            else:
+                stim.fill(1, "data")
+
+    # early write during the hold: the sweep restarts after the settle time
+    stim.wait_for("issue")
+    hold_traffic(stim, 1800, 100, lambda s: s.thresholds(RING_THRESHOLDS[:4]))
+    stim.ready = 1
+    stim.wait_for("transfer")
+    stim.ready = 0
+    stim.status()
+    stim.data(1)
+
+    # late write during the hold: the sweep restarts 1024 cycles after it
+    stim.wait_for("issue")
+    hold_traffic(stim, 1500, 1300, lambda s: s.candidates(grid(4096)[10:12], index=10))
+    stim.ready = 1
+    stim.wait_for("transfer")
+    stim.ready = 0
+    stim.status()
+    stim.data(1)
+
+    # run = 0 during the hold: no sweep after the transfer until run is set again
+    stim.wait_for("issue")
+    hold_traffic(stim, 600, 200, lambda s: s.registers(run=0, exponent=8, shift=0))
+    stim.ready = 1
+    stim.wait_for("transfer")
+    stim.fill(1500, "data")
+    stim.status()
+    stim.data(1)
+    stim.registers(run=1, exponent=8, shift=0)
+    stim.wait_for("issue")
+    stim.data(10)
+    return finish(stim)
+
+
+def cancel(lanes):
+    stim = Stimulus("cancel", lanes, seed=91, modulation="qpsk", carrier=6 * 4096 - 400, noise=0.06)
+    table = k8_templates()
+    other = k8_templates(noise=0.12)
+    setup(stim, exponent=8, shift=0, offsets=grid(4096), table=table, sof=24000)
+    stim.frames = Frames(stim, lengths=(150, 500))
+    stim.sync()
+
+    def write_after(kind, delay, action):
+        event = stim.wait_for(kind)
+        stim.until(event[1] + delay)
+        action(stim)
+        stim.data(1)
+
+    # template writes while dwell 0 is scored: all templates, then a few bins
+    write_after("complete", 5, lambda s: s.templates(other))
+    stim.status()
+    stim.data(1)
+    write_after("complete", 1, lambda s: s.templates(table, first=40, count=24))
+    write_after("complete", 1019, lambda s: s.templates(table, first=0, count=2))
+    stim.status()
+    stim.data(1)
+
+    # candidate write in the middle of dwell 1, after dwell 0 was published
+    stim.wait_for("publish")
+    stim.data(100)
+    stim.candidates(grid(4096)[16:20], index=16)
+    stim.data(1)
+    stim.status()
+    stim.data(1)
+
+    # threshold and register writes in mid-dwell, each moving the start again
+    stim.wait_for("start")
+    stim.data(80)
+    stim.thresholds(RING_THRESHOLDS[5:9], index=5)
+    stim.data(500)
+    stim.registers(run=1, exponent=8, shift=0, settle=64)
+    stim.data(1)
+
+    # write during the last dwell's scoring, just before the command would be issued
+    for _ in range(stim.model.dwells_per_sweep):
+        stim.wait_for("complete")
+    stim.until(stim.model.publish_at - 3)
+    stim.candidates([0], index=47)
+    stim.data(1)
+    stim.status()
+    stim.data(1)
+
+    # initial power written in cycle c_last + 63 loses, and in c_last + 64 wins
+    for delay in (63, 64):
+        write_after("complete", delay - 1, lambda s: s.send(1, 2, [NOMINAL_POWER * 2]))
+        stim.wait_for("publish")
+        stim.data(3)
+        stim.status()
+        stim.data(1)
+
+    # run = 0 stops the sweeps until it is written again
+    stim.wait_for("start")
+    stim.data(50)
+    stim.registers(run=0, exponent=8, shift=0)
+    stim.fill(1500, "data")
+    stim.status()
+    stim.data(1)
+    stim.registers(run=1, exponent=8, shift=0)
+    stim.wait_for("issue")
+    stim.data(10)
+    return finish(stim)
+
+
+def ties(lanes):
+    stim = Stimulus("ties", lanes, seed=101, modulation="qpsk", noise=0.07, carrier=0)
+    block = [stim.channel.next() for _ in range(256)]
+    block_i = np.array([p[0] for p in block])
+    block_q = np.array([p[1] for p in block])
+    power = int((block_i * block_i + block_q * block_q).sum()) >> 8
+    scaled = scaled_thresholds(RING_THRESHOLDS, power)
+    table = expected_templates(8, 0, scaled, names=("8psk", "qpsk", "16apsk", "32apsk",
+                                                    "qpsk_axes", "8psk_turned", "qpsk", "bpsk"))
+    far = [(m - 24) * 5000 + 2500 for m in range(CANDIDATES)]
+
+    def dwell_blocks(stim, count):
+        # the same block of symbols in every dwell, from its first cycle on
+        for _ in range(count):
+            start = stim.model.next_start[0] if stim.model.next_start else stim.model.publish_at
+            stim.until(start, "idle")
+            for i, q in block:
+                stim.symbol(i, q, flags=(i ^ q) & 0xFF)
+            stim.wait_for("complete", "idle")
+            stim.idle(10)
+            stim.status()
+            stim.idle(1)
+
+    # equal scores in lanes 3 and 2 of several dwells: lane 2, then candidate 18 wins
+    offsets = list(far)
+    for m in (3, 18, 34):
+        offsets[m] = 0
+    setup(stim, exponent=8, shift=0, offsets=offsets, table=table, power=power, sof=24000)
+    stim.sync()
+    dwell_blocks(stim, stim.model.dwells_per_sweep)
+    stim.wait_for("issue", "idle")
+    stim.idle(20)
+
+    # equal scores in one lane over all dwells, and two templates with equal scores
+    histogram = lane_histograms(block_i, block_q, scaled, [0])[0]
+    levels = np.minimum(histogram, 255)
+    mirror = np.where((2 * levels - table[1] >= 0) & (2 * levels - table[1] <= 255),
+                      2 * levels - table[1], table[1])
+    table2 = table.copy()
+    table2[0] = mirror
+    table2[6] = expected_templates(8, 0, scaled, names=("32apsk",) * 8)[0]
+    offsets = list(far)
+    for m in (5, 21, 37):
+        offsets[m] = 0
+    program(stim, offsets=offsets, table=table2, power=power)
+    dwell_blocks(stim, stim.model.dwells_per_sweep)
+    stim.wait_for("issue", "idle")
+    stim.idle(20)
+
+    # equal scores of two lanes in one dwell
+    offsets = list(far)
+    for m in (7, 9, 23):
+        offsets[m] = 0
+    program(stim, offsets=offsets, power=power)
+    dwell_blocks(stim, stim.model.dwells_per_sweep)
+    stim.wait_for("issue", "idle")
+    stim.idle(20)
+    winners = [(e[2] >> 35) & 63 for e in issued(stim)]
+    templates = [(e[2] >> 32) & 7 for e in issued(stim)]
+    if winners != [18, 5, 7] or templates[1] != 0:
+        raise RuntimeError("ties: winners %s templates %s" % (winners, templates))
+    return finish(stim)
+
+
+def exact_power_points(target):
+    points = []
+    for i in range(0, 2048):
+        rest = target - i * i
+        if rest < 0:
+            break
+        q = math.isqrt(rest)
+        if q * q == rest and q < 2048:
+            points.append((i, q))
+            if len(points) == 3:
+                break
+    return points
+
+
+BOUNDARY_POINTS = []
+for a in (1, 2, 3, 100, 724, 1023, 1024, 1448, 2047):
+    BOUNDARY_POINTS += [(a, 0), (-a, 0), (0, a), (0, -a), (a, a), (-a, a), (-a, -a), (a, -a),
+                        (a, 1), (a, -1), (1, a), (-1, a), (-a, 1), (-a, -1), (1, -a), (-1, -a),
+                        (a, a - 1), (a - 1, a), (-a, a - 1), (-(a - 1), a), (a, -(a - 1)),
+                        (-a, -(a - 1))]
+BOUNDARY_POINTS += [(-2048, 0), (0, -2048), (-2048, -2048), (-2048, 2047), (2047, -2048),
+                    (-2048, 1), (1, -2048), (0, 0), (2047, 2047), (-2047, -2048)]
+
+
+def checker_templates():
+    # every template scores a move across a sector or ring boundary
+    bins = np.arange(512)
+    sector = bins % 32
+    ring_index = bins // 32
+    table = np.zeros((8, 512), dtype=np.int64)
+    for n, width in enumerate((1, 2, 4)):
+        pattern = (sector // width + ring_index) % 2
+        table[2 * n] = np.where(pattern == 0, 255, 0)
+        table[2 * n + 1] = np.where(pattern == 1, 255, 0)
+    pattern = ((sector + 1) // 2 + ring_index) % 2
+    table[6] = np.where(pattern == 0, 255, 0)
+    table[7] = np.where(pattern == 1, 255, 0)
+    return table
+
+
+def header(lanes):
+    stim = Stimulus("header", lanes, seed=111, modulation="qpsk", carrier=700, noise=0.06)
+    setup(stim, exponent=8, shift=0, offsets=grid(1024), table=checker_templates(), sof=24000)
+    rng = stim.rng
+    order = [int(v) for v in rng.permutation(128)]
+
+    def phase_block(stim):
+        points = list(BOUNDARY_POINTS)
+        dwell = stim.model.dwell
+        if dwell is not None:
+            for level in dwell.scaled:
+                for target in (level - 1, level, level + 1):
+                    for i, q in exact_power_points(target)[:2]:
+                        points += [(i, q), (-q, i)]
+        for n in rng.permutation(len(points)):
+            stim.symbol(*points[n])
+
+    def header_with_breaks(stim, pls):
+        for k, point in enumerate(header_points(pls)):
+            if k in (10, 30, 70):
+                stim.status(2)
+                stim.idle(int(rng.integers(1, 4)))
+            stim.header_symbol(point)
+
+    stim.sync()
+    for n, pls in enumerate(order):
+        stim.channel.phase = float(rng.random())
+        stim.channel.noise = 0.03 + 0.1 * rng.random()
+        stim.channel.modulation = ("qpsk", "8psk", "16apsk", "32apsk")[n % 4]
+        if n % 9 == 4:
+            header_with_breaks(stim, pls)
+        else:
+            stim.header(pls)
+        if n % 5 == 0:
+            phase_block(stim)
+        stim.data(int(rng.integers(0, 40)))
+    stim.channel.noise = 0.05
+
+    # back-to-back headers
+    stim.header(0x55)
+    stim.header(0x2A)
+
+    # equal transform magnitudes: the lowest index wins
+    def crafted(stim, soft):
+        for point in header_points(0)[:26]:
+            stim.symbol(int(point[0] * 700), int(point[1] * 700))
+        for k, y in enumerate(soft):
+            v = -y if (0x719D83C953422DFA >> (63 - k)) & 1 else y
+            a = v // 2
+            b = v - a
+            if k % 2 == 0:
+                stim.symbol(a, b)
+            else:
+                stim.symbol(-b, a)
+
+    walsh = [[1 - 2 * (bin(n & i).count("1") % 2) for i in range(32)] for n in range(32)]
+    cases = (((3, 200), (9, 200), None), ((0, 200), (31, -200), None), ((12, 200), None, (17, -200)),
+             ((6, -200), None, (6, 200)))
+    for first, second, diff in cases:
+        sums = [first[1] * walsh[first[0]][i] + (second[1] * walsh[second[0]][i] if second else 0)
+                for i in range(32)]
+        diffs = [diff[1] * walsh[diff[0]][i] if diff else 0 for i in range(32)]
+        soft = []
+        for u, e in zip(sums, diffs):
+            soft += [(u + e) // 2, (u - e) // 2]
+        crafted(stim, soft)
+        stim.data(30)
+    crafted(stim, [0] * 64)
+    stim.data(30)
+
+    # an SOF inside a PLS code being collected is ignored
+    stim.header(0x11)
+    for point in header_points(0)[:26] + header_points(0x33)[:38]:
+        stim.header_symbol(point)
+    stim.data(40)
+
+    # threshold 0 detects on every symbol that is not collected
+    stim.registers(run=1, exponent=8, shift=0, sof=0)
+    stim.data(200)
+    stim.registers(run=1, exponent=8, shift=0, sof=0x3FFFF)
+    stim.header(0x7F)
+    stim.data(20)
+    stim.registers(run=1, exponent=8, shift=0, sof=24000)
+    stim.data(100)
+    stim.header(0x01)
+    stim.data(10)
+    return finish(stim)
+
+
+SCENARIOS = {
+    "workload": workload,
+    "gaps": gaps,
+    "boundary": boundary,
+    "sweeps": sweeps,
+    "reset": reset,
+    "saturation": saturation,
+    "packets": packets,
+    "hold": hold,
+    "cancel": cancel,
+    "ties": ties,
+    "header": header,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vector files.")
+    parser.add_argument("--lanes", type=int, default=16)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--raw", action="store_true", help="also write each cycle's outputs")
+    parser.add_argument("runs", nargs="*")
+    args = parser.parse_args()
+    names = args.runs or list(SCENARIOS)
+    os.makedirs(args.out, exist_ok=True)
+    command = "model/gen_cases.py" + ("" if args.lanes == 16 else " --lanes %d" % args.lanes)
+    for name in names:
+        stim = SCENARIOS[name](args.lanes)
+        counts = save(stim, args.out, command)
+        if args.raw:
+            with open(os.path.join(args.out, name + ".raw.hex"), "w") as f:
+                for mv, md, mu, rv, rd in stim.outputs:
+                    f.write("%025x\n" % ((mv << 98) | (mu << 81) | (md << 49) | (rv << 48) | rd))
+        print("%-10s %7d cycles, %6d input and %5d expected records, %d commands, %d headers found"
+              % (name, stim.cycle, counts[0], counts[1], len(issued(stim)), detections(stim)),
+              flush=True)
+
+
+if __name__ == "__main__":
+    main()
