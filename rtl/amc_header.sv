@@ -13,35 +13,12 @@ module amc_header (
 
   localparam logic [25:0] SOF = 26'h18D2E82;
   localparam logic [63:0] SCRAMBLE = 64'h719D83C953422DFA;
-  localparam int SOF_LENGTH = 26;
+  localparam int WINDOW = 25;
   localparam int CORRELATION_WIDTH = 17;
   localparam int SOFT_WIDTH = 14;
   localparam int PAIR_WIDTH = 15;
   localparam int TRANSFORM_WIDTH = 20;
   localparam int MAGNITUDE_WIDTH = 19;
-
-  // Width of a partial correlation over m window places
-  function automatic int partial_width(int m);
-    int width;
-    width = 2;
-    for (int k = 0; k < 24; k++) begin
-      if ((1 << k) <= 2048 * m) begin
-        width = k + 2;
-      end
-    end
-    return width;
-  endfunction
-
-  function automatic int partial_offset(int m);
-    int offset;
-    offset = 0;
-    for (int k = 1; k < m; k++) begin
-      offset += partial_width(k);
-    end
-    return offset;
-  endfunction
-
-  localparam int CHAIN_BITS = partial_offset(SOF_LENGTH);
 
   logic reset_local_n;
 
@@ -54,8 +31,8 @@ module amc_header (
   logic                                data_beat;
   logic signed [11:0]                  symbol_i;
   logic signed [11:0]                  symbol_q;
-  logic [CHAIN_BITS-1:0]               chain_re;
-  logic [CHAIN_BITS-1:0]               chain_im;
+  logic signed [11:0]                  window_i [WINDOW];
+  logic signed [11:0]                  window_q [WINDOW];
   logic signed [CORRELATION_WIDTH-1:0] correlation_re_next;
   logic signed [CORRELATION_WIDTH-1:0] correlation_im_next;
   logic signed [CORRELATION_WIDTH-1:0] correlation_re;
@@ -65,64 +42,73 @@ module amc_header (
   assign symbol_i = beat_data[11:0];
   assign symbol_q = beat_data[23:12];
 
-  // Advance the transposed correlator by one data symbol
-  for (genvar m = 1; m < SOF_LENGTH; m++) begin : g_chain
-    localparam int WIDTH = partial_width(m);
-    localparam int OFFSET = partial_offset(m);
-    localparam int PLACE = m - 1;
-    localparam bit FLIP = SOF[SOF_LENGTH - 1 - PLACE];
-    localparam bit ODD = PLACE[0];
-
-    logic signed [WIDTH-1:0] term_re;
-    logic signed [WIDTH-1:0] term_im;
-    logic signed [WIDTH-1:0] sum_re;
-    logic signed [WIDTH-1:0] sum_im;
-
-    if (ODD) begin : g_odd
-      assign term_re = FLIP ? -WIDTH'(symbol_q) : WIDTH'(symbol_q);
-      assign term_im = FLIP ? WIDTH'(symbol_i) : -WIDTH'(symbol_i);
-    end else begin : g_even
-      assign term_re = FLIP ? -WIDTH'(symbol_i) : WIDTH'(symbol_i);
-      assign term_im = FLIP ? -WIDTH'(symbol_q) : WIDTH'(symbol_q);
-    end
-
-    if (m == 1) begin : g_first
-      assign sum_re = term_re;
-      assign sum_im = term_im;
-    end else begin : g_next
-      localparam int PREVIOUS_WIDTH = partial_width(m - 1);
-      localparam int PREVIOUS_OFFSET = partial_offset(m - 1);
-      logic signed [PREVIOUS_WIDTH-1:0] previous_re;
-      logic signed [PREVIOUS_WIDTH-1:0] previous_im;
-      assign previous_re = chain_re[PREVIOUS_OFFSET +: PREVIOUS_WIDTH];
-      assign previous_im = chain_im[PREVIOUS_OFFSET +: PREVIOUS_WIDTH];
-      assign sum_re = WIDTH'(previous_re) + term_re;
-      assign sum_im = WIDTH'(previous_im) + term_im;
-    end
-
-    always_ff @(posedge clk) begin
-      if (!reset_local_n) begin
-        chain_re[OFFSET +: WIDTH] <= '0;
-        chain_im[OFFSET +: WIDTH] <= '0;
-      end else if (data_beat) begin
-        chain_re[OFFSET +: WIDTH] <= sum_re;
-        chain_im[OFFSET +: WIDTH] <= sum_im;
+  // Shift the last 25 data symbols
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      for (int j = 0; j < WINDOW; j++) begin
+        window_i[j] <= '0;
+        window_q[j] <= '0;
       end
+    end else if (data_beat) begin
+      for (int j = 0; j < WINDOW - 1; j++) begin
+        window_i[j] <= window_i[j + 1];
+        window_q[j] <= window_q[j + 1];
+      end
+      window_i[WINDOW - 1] <= symbol_i;
+      window_q[WINDOW - 1] <= symbol_q;
     end
   end
 
-  // Close the window on the newest symbol
-  localparam int LAST_OFFSET = partial_offset(SOF_LENGTH - 1);
-  localparam int LAST_WIDTH = partial_width(SOF_LENGTH - 1);
-  localparam bit LAST_FLIP = SOF[0];
+  // Sum the older window places a cycle ahead
+  localparam int EARLY = 21;
 
-  logic signed [LAST_WIDTH-1:0] last_re;
-  logic signed [LAST_WIDTH-1:0] last_im;
+  logic signed [CORRELATION_WIDTH-1:0] early_re_next;
+  logic signed [CORRELATION_WIDTH-1:0] early_im_next;
+  logic signed [CORRELATION_WIDTH-1:0] early_re;
+  logic signed [CORRELATION_WIDTH-1:0] early_im;
 
-  assign last_re = chain_re[LAST_OFFSET +: LAST_WIDTH];
-  assign last_im = chain_im[LAST_OFFSET +: LAST_WIDTH];
-  assign correlation_re_next = LAST_FLIP ? CORRELATION_WIDTH'(last_re) - CORRELATION_WIDTH'(symbol_q) : CORRELATION_WIDTH'(last_re) + CORRELATION_WIDTH'(symbol_q);
-  assign correlation_im_next = LAST_FLIP ? CORRELATION_WIDTH'(last_im) + CORRELATION_WIDTH'(symbol_i) : CORRELATION_WIDTH'(last_im) - CORRELATION_WIDTH'(symbol_i);
+  function automatic logic signed [CORRELATION_WIDTH-1:0] place_re(int j, logic signed [11:0] i, logic signed [11:0] q);
+    logic signed [CORRELATION_WIDTH-1:0] value;
+    value = j % 2 == 0 ? CORRELATION_WIDTH'(i) : CORRELATION_WIDTH'(q);
+    return SOF[WINDOW - j] ? -value : value;
+  endfunction
+
+  function automatic logic signed [CORRELATION_WIDTH-1:0] place_im(int j, logic signed [11:0] i, logic signed [11:0] q);
+    logic signed [CORRELATION_WIDTH-1:0] value;
+    value = j % 2 == 0 ? CORRELATION_WIDTH'(q) : -CORRELATION_WIDTH'(i);
+    return SOF[WINDOW - j] ? -value : value;
+  endfunction
+
+  always_comb begin
+    early_re_next = '0;
+    early_im_next = '0;
+    for (int j = 0; j < EARLY; j++) begin
+      early_re_next = early_re_next + place_re(j, window_i[j + 1], window_q[j + 1]);
+      early_im_next = early_im_next + place_im(j, window_i[j + 1], window_q[j + 1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      early_re <= '0;
+      early_im <= '0;
+    end else if (data_beat) begin
+      early_re <= early_re_next;
+      early_im <= early_im_next;
+    end
+  end
+
+  // Add the newest places to close the correlation
+  always_comb begin
+    correlation_re_next = early_re;
+    correlation_im_next = early_im;
+    for (int j = EARLY; j < WINDOW; j++) begin
+      correlation_re_next = correlation_re_next + place_re(j, window_i[j], window_q[j]);
+      correlation_im_next = correlation_im_next + place_im(j, window_i[j], window_q[j]);
+    end
+    correlation_re_next = correlation_re_next + place_re(WINDOW, symbol_i, symbol_q);
+    correlation_im_next = correlation_im_next + place_im(WINDOW, symbol_i, symbol_q);
+  end
 
   logic               detect_beat;
   logic signed [11:0] detect_i;
@@ -243,7 +229,7 @@ module amc_header (
   logic                         add_second;
   logic                         add_first;
   logic                         add_last;
-  logic [4:0]                   add_pair;
+  logic [31:0]                  add_flip;
 
   assign pair_ready = soft_valid & soft_odd;
   assign pair_sum = PAIR_WIDTH'(soft_even) + PAIR_WIDTH'(soft_value);
@@ -274,11 +260,14 @@ module amc_header (
     end
   end
 
+  // Hold the Hadamard signs of the pair, (-1) to the popcount of n AND i
   always_ff @(posedge clk) begin
     if (pair_ready) begin
       addend <= bank_phase ? pair_difference : pair_sum;
       addend_other <= bank_phase ? pair_sum : pair_difference;
-      add_pair <= soft_pair;
+      for (int n = 0; n < 32; n++) begin
+        add_flip[n] <= ^(soft_pair & 5'(n));
+      end
     end else if (add_active && !add_second) begin
       addend <= addend_other;
     end else begin
@@ -289,171 +278,198 @@ module amc_header (
   // Hadamard transforms by accumulation
   logic signed [TRANSFORM_WIDTH-1:0] bank_a [32];
   logic signed [TRANSFORM_WIDTH-1:0] bank_b [32];
+  logic [TRANSFORM_WIDTH-1:0]        addend_wide;
+
+  assign addend_wide = TRANSFORM_WIDTH'(addend);
 
   for (genvar n = 0; n < 32; n++) begin : g_accumulate
-    logic                              flip;
-    logic signed [TRANSFORM_WIDTH-1:0] base;
-    logic signed [TRANSFORM_WIDTH-1:0] term;
+    logic [TRANSFORM_WIDTH-1:0] base;
 
-    assign flip = ^(add_pair & 5'(n));
     assign base = add_first ? '0 : bank_a[n];
-    assign term = flip ? -TRANSFORM_WIDTH'(addend) : TRANSFORM_WIDTH'(addend);
 
     always_ff @(posedge clk) begin
       bank_a[n] <= bank_b[n];
-      bank_b[n] <= base + term;
+      bank_b[n] <= base + (addend_wide ^ {TRANSFORM_WIDTH{add_flip[n]}}) + TRANSFORM_WIDTH'(add_flip[n]);
     end
   end
 
-  // Take magnitudes of the finished bank
-  logic                             final_bank;
-  logic                             final_second;
-  logic                             magnitude_valid;
-  logic                             magnitude_second;
-  logic                             magnitude_high;
-  logic [MAGNITUDE_WIDTH-1:0]       magnitude [32];
-  logic                             magnitude_negative [32];
+  logic final_bank;
+  logic final_second;
 
   always_ff @(posedge clk) begin
     if (!reset_local_n) begin
       final_bank <= 1'b0;
-      magnitude_valid <= 1'b0;
     end else begin
       final_bank <= add_active & add_last;
-      magnitude_valid <= final_bank;
     end
   end
 
   always_ff @(posedge clk) begin
     final_second <= add_second;
-    magnitude_second <= final_second;
-    magnitude_high <= bank_phase;
   end
 
-  for (genvar n = 0; n < 32; n++) begin : g_magnitude
+  // Maximum of the magnitudes
+
+  // A magnitude travels as its ones' complement and its sign, so that no
+  // increment stands before the first comparison. The sign doubles as the
+  // missing one.
+  function automatic logic not_smaller(
+    input logic [MAGNITUDE_WIDTH-1:0] left_folded,
+    input logic                       left_negative,
+    input logic [MAGNITUDE_WIDTH-1:0] right_folded,
+    input logic                       right_negative
+  );
+    logic [MAGNITUDE_WIDTH:0] difference;
+    difference = {1'b0, left_folded} + {1'b0, ~right_folded} + (MAGNITUDE_WIDTH + 1)'(left_negative) + (MAGNITUDE_WIDTH + 1)'(!right_negative);
+    return difference[MAGNITUDE_WIDTH];
+  endfunction
+
+  logic [MAGNITUDE_WIDTH-1:0] folded [32];
+  logic                       folded_negative [32];
+
+  for (genvar n = 0; n < 32; n++) begin : g_fold
+    assign folded_negative[n] = bank_b[n][TRANSFORM_WIDTH-1];
+    assign folded[n] = bank_b[n][MAGNITUDE_WIDTH-1:0] ^ {MAGNITUDE_WIDTH{folded_negative[n]}};
+  end
+
+  // Reduce 32 to 16 in the cycle after the bank is final
+  logic                       level1_valid;
+  logic                       level1_second;
+  logic                       level1_high;
+  logic [MAGNITUDE_WIDTH-1:0] level1_folded [16];
+  logic                       level1_negative [16];
+  logic                       level1_index [16];
+
+  for (genvar g = 0; g < 16; g++) begin : g_level1
+    logic pick_left;
+
+    assign pick_left = not_smaller(folded[2 * g], folded_negative[2 * g], folded[2 * g + 1], folded_negative[2 * g + 1]);
+
     always_ff @(posedge clk) begin
-      magnitude[n] <= bank_b[n][TRANSFORM_WIDTH-1] ? MAGNITUDE_WIDTH'(-bank_b[n]) : MAGNITUDE_WIDTH'(bank_b[n]);
-      magnitude_negative[n] <= bank_b[n][TRANSFORM_WIDTH-1];
+      level1_folded[g] <= pick_left ? folded[2 * g] : folded[2 * g + 1];
+      level1_negative[g] <= pick_left ? folded_negative[2 * g] : folded_negative[2 * g + 1];
+      level1_index[g] <= !pick_left;
     end
   end
 
-  // Maximum over 32 magnitudes, two levels a cycle
+  // Reduce 16 to 4
+  logic                       level3_valid;
+  logic                       level3_second;
+  logic                       level3_high;
+  logic [MAGNITUDE_WIDTH-1:0] level3_folded [4];
+  logic                       level3_negative [4];
+  logic [2:0]                 level3_index [4];
 
-  logic                       quarter_valid;
-  logic                       quarter_second;
-  logic                       quarter_high;
-  logic [MAGNITUDE_WIDTH-1:0] quarter_magnitude [8];
-  logic                       quarter_negative [8];
-  logic [1:0]                 quarter_index [8];
-
-  for (genvar g = 0; g < 8; g++) begin : g_quarter
+  for (genvar g = 0; g < 4; g++) begin : g_level3
     logic                       left_wins;
     logic                       right_wins;
     logic                       pick_left;
-    logic [MAGNITUDE_WIDTH-1:0] left_magnitude;
-    logic [MAGNITUDE_WIDTH-1:0] right_magnitude;
+    logic [MAGNITUDE_WIDTH-1:0] left_folded;
+    logic [MAGNITUDE_WIDTH-1:0] right_folded;
     logic                       left_negative;
     logic                       right_negative;
+    logic [1:0]                 left_index;
+    logic [1:0]                 right_index;
 
-    assign left_wins = magnitude[4 * g] >= magnitude[4 * g + 1];
-    assign right_wins = magnitude[4 * g + 2] >= magnitude[4 * g + 3];
-    assign left_magnitude = left_wins ? magnitude[4 * g] : magnitude[4 * g + 1];
-    assign left_negative = left_wins ? magnitude_negative[4 * g] : magnitude_negative[4 * g + 1];
-    assign right_magnitude = right_wins ? magnitude[4 * g + 2] : magnitude[4 * g + 3];
-    assign right_negative = right_wins ? magnitude_negative[4 * g + 2] : magnitude_negative[4 * g + 3];
-    assign pick_left = left_magnitude >= right_magnitude;
+    assign left_wins = not_smaller(level1_folded[4 * g], level1_negative[4 * g], level1_folded[4 * g + 1], level1_negative[4 * g + 1]);
+    assign right_wins = not_smaller(level1_folded[4 * g + 2], level1_negative[4 * g + 2], level1_folded[4 * g + 3], level1_negative[4 * g + 3]);
+    assign left_folded = left_wins ? level1_folded[4 * g] : level1_folded[4 * g + 1];
+    assign left_negative = left_wins ? level1_negative[4 * g] : level1_negative[4 * g + 1];
+    assign left_index = left_wins ? {1'b0, level1_index[4 * g]} : {1'b1, level1_index[4 * g + 1]};
+    assign right_folded = right_wins ? level1_folded[4 * g + 2] : level1_folded[4 * g + 3];
+    assign right_negative = right_wins ? level1_negative[4 * g + 2] : level1_negative[4 * g + 3];
+    assign right_index = right_wins ? {1'b0, level1_index[4 * g + 2]} : {1'b1, level1_index[4 * g + 3]};
+    assign pick_left = not_smaller(left_folded, left_negative, right_folded, right_negative);
 
     always_ff @(posedge clk) begin
-      quarter_magnitude[g] <= pick_left ? left_magnitude : right_magnitude;
-      quarter_negative[g] <= pick_left ? left_negative : right_negative;
-      quarter_index[g] <= pick_left ? {1'b0, !left_wins} : {1'b1, !right_wins};
+      level3_folded[g] <= pick_left ? left_folded : right_folded;
+      level3_negative[g] <= pick_left ? left_negative : right_negative;
+      level3_index[g] <= pick_left ? {1'b0, left_index} : {1'b1, right_index};
     end
   end
 
-  logic                       half_valid;
-  logic                       half_second;
-  logic                       half_high;
-  logic [MAGNITUDE_WIDTH-1:0] half_magnitude [2];
-  logic                       half_negative [2];
-  logic [3:0]                 half_index [2];
+  // Reduce 4 to 1
+  logic                       level5_valid;
+  logic                       level5_second;
+  logic                       level5_high;
+  logic [MAGNITUDE_WIDTH-1:0] level5_folded;
+  logic                       level5_negative;
+  logic [4:0]                 level5_index;
 
-  for (genvar g = 0; g < 2; g++) begin : g_half
-    logic                       left_wins;
-    logic                       right_wins;
-    logic                       pick_left;
-    logic [MAGNITUDE_WIDTH-1:0] left_magnitude;
-    logic [MAGNITUDE_WIDTH-1:0] right_magnitude;
-    logic                       left_negative;
-    logic                       right_negative;
-    logic [2:0]                 left_index;
-    logic [2:0]                 right_index;
+  logic                       top_left_wins;
+  logic                       top_right_wins;
+  logic                       top_pick_left;
+  logic [MAGNITUDE_WIDTH-1:0] top_left_folded;
+  logic [MAGNITUDE_WIDTH-1:0] top_right_folded;
+  logic                       top_left_negative;
+  logic                       top_right_negative;
+  logic [3:0]                 top_left_index;
+  logic [3:0]                 top_right_index;
 
-    assign left_wins = quarter_magnitude[4 * g] >= quarter_magnitude[4 * g + 1];
-    assign right_wins = quarter_magnitude[4 * g + 2] >= quarter_magnitude[4 * g + 3];
-    assign left_magnitude = left_wins ? quarter_magnitude[4 * g] : quarter_magnitude[4 * g + 1];
-    assign left_negative = left_wins ? quarter_negative[4 * g] : quarter_negative[4 * g + 1];
-    assign left_index = left_wins ? {1'b0, quarter_index[4 * g]} : {1'b1, quarter_index[4 * g + 1]};
-    assign right_magnitude = right_wins ? quarter_magnitude[4 * g + 2] : quarter_magnitude[4 * g + 3];
-    assign right_negative = right_wins ? quarter_negative[4 * g + 2] : quarter_negative[4 * g + 3];
-    assign right_index = right_wins ? {1'b0, quarter_index[4 * g + 2]} : {1'b1, quarter_index[4 * g + 3]};
-    assign pick_left = left_magnitude >= right_magnitude;
+  assign top_left_wins = not_smaller(level3_folded[0], level3_negative[0], level3_folded[1], level3_negative[1]);
+  assign top_right_wins = not_smaller(level3_folded[2], level3_negative[2], level3_folded[3], level3_negative[3]);
+  assign top_left_folded = top_left_wins ? level3_folded[0] : level3_folded[1];
+  assign top_left_negative = top_left_wins ? level3_negative[0] : level3_negative[1];
+  assign top_left_index = top_left_wins ? {1'b0, level3_index[0]} : {1'b1, level3_index[1]};
+  assign top_right_folded = top_right_wins ? level3_folded[2] : level3_folded[3];
+  assign top_right_negative = top_right_wins ? level3_negative[2] : level3_negative[3];
+  assign top_right_index = top_right_wins ? {1'b0, level3_index[2]} : {1'b1, level3_index[3]};
+  assign top_pick_left = not_smaller(top_left_folded, top_left_negative, top_right_folded, top_right_negative);
 
-    always_ff @(posedge clk) begin
-      half_magnitude[g] <= pick_left ? left_magnitude : right_magnitude;
-      half_negative[g] <= pick_left ? left_negative : right_negative;
-      half_index[g] <= pick_left ? {1'b0, left_index} : {1'b1, right_index};
-    end
+  always_ff @(posedge clk) begin
+    level5_folded <= top_pick_left ? top_left_folded : top_right_folded;
+    level5_negative <= top_pick_left ? top_left_negative : top_right_negative;
+    level5_index <= top_pick_left ? {1'b0, top_left_index} : {1'b1, top_right_index};
   end
 
   always_ff @(posedge clk) begin
     if (!reset_local_n) begin
-      quarter_valid <= 1'b0;
-      half_valid <= 1'b0;
+      level1_valid <= 1'b0;
+      level3_valid <= 1'b0;
+      level5_valid <= 1'b0;
     end else begin
-      quarter_valid <= magnitude_valid;
-      half_valid <= quarter_valid;
+      level1_valid <= final_bank;
+      level3_valid <= level1_valid;
+      level5_valid <= level3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    quarter_second <= magnitude_second;
-    quarter_high <= magnitude_high;
-    half_second <= quarter_second;
-    half_high <= quarter_high;
+    level1_second <= final_second;
+    level1_high <= bank_phase;
+    level3_second <= level1_second;
+    level3_high <= level1_high;
+    level5_second <= level3_second;
+    level5_high <= level3_high;
   end
 
   // Join the two transforms, the lower index on a tie
-  logic                       bank_pick_left;
-  logic [MAGNITUDE_WIDTH-1:0] bank_magnitude;
-  logic                       bank_negative;
-  logic [4:0]                 bank_index;
-  logic [MAGNITUDE_WIDTH-1:0] held_magnitude;
+  logic [MAGNITUDE_WIDTH-1:0] held_folded;
   logic                       held_negative;
   logic [4:0]                 held_index;
   logic                       held_high;
+  logic                       held_not_smaller;
+  logic                       latest_not_smaller;
   logic                       held_wins;
   logic                       winner_negative;
   logic [4:0]                 winner_index;
   logic                       winner_high;
 
-  assign bank_pick_left = half_magnitude[0] >= half_magnitude[1];
-  assign bank_magnitude = bank_pick_left ? half_magnitude[0] : half_magnitude[1];
-  assign bank_negative = bank_pick_left ? half_negative[0] : half_negative[1];
-  assign bank_index = bank_pick_left ? {1'b0, half_index[0]} : {1'b1, half_index[1]};
-
   always_ff @(posedge clk) begin
-    if (half_valid && !half_second) begin
-      held_magnitude <= bank_magnitude;
-      held_negative <= bank_negative;
-      held_index <= bank_index;
-      held_high <= half_high;
+    if (level5_valid && !level5_second) begin
+      held_folded <= level5_folded;
+      held_negative <= level5_negative;
+      held_index <= level5_index;
+      held_high <= level5_high;
     end
   end
 
-  assign held_wins = held_high ? held_magnitude > bank_magnitude : held_magnitude >= bank_magnitude;
-  assign winner_negative = held_wins ? held_negative : bank_negative;
-  assign winner_index = held_wins ? held_index : bank_index;
-  assign winner_high = held_wins ? held_high : half_high;
+  assign held_not_smaller = not_smaller(held_folded, held_negative, level5_folded, level5_negative);
+  assign latest_not_smaller = not_smaller(level5_folded, level5_negative, held_folded, held_negative);
+  assign held_wins = held_high ? !latest_not_smaller : held_not_smaller;
+  assign winner_negative = held_wins ? held_negative : level5_negative;
+  assign winner_index = held_wins ? held_index : level5_index;
+  assign winner_high = held_wins ? held_high : level5_high;
 
   // Publish the PLS field with b0 first
   always_ff @(posedge clk) begin
@@ -461,7 +477,7 @@ module amc_header (
       header_found <= 1'b0;
       header_field <= '0;
     end else begin
-      header_found <= half_valid & half_second;
+      header_found <= level5_valid & level5_second;
       header_field <= {winner_index[0], winner_index[1], winner_index[2], winner_index[3], winner_index[4], winner_negative, winner_high};
     end
   end
