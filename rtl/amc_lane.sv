@@ -144,7 +144,7 @@ module amc_lane #(
     end
   end
 
-  // Histogram pipeline: read, data, merge
+  // Track each symbol through the read, data and merge stages
   always_ff @(posedge gated_clk) begin
     if (!reset_local_n) begin
       read_valid <= 1'b0;
@@ -181,12 +181,12 @@ module amc_lane #(
   // Cover the write that the read of this symbol missed
   assign bypass_far_hit = bypass_valid && (bypass_bin == data_bin);
 
-  // Saturating increment, a one-cycle loop through the bypass
+  // Increment with saturation in a one-cycle loop through the bypass
   assign merge_old = merge_near_hit ? bypass_count : merge_count;
   assign merge_new = (&merge_old) ? merge_old : merge_old + 16'd1;
   assign merge_write = merge_valid & count_enable_q;
 
-  // Histogram memory ports
+  // Drive the histogram memory
   assign ram_read_enable = (read_valid & count_enable_q) | hist_read;
   assign ram_read_address = hist_read ? hist_word : read_bin[8:2];
   assign ram_write_enable = merge_write | hist_clear;
@@ -237,7 +237,7 @@ module amc_lane #(
     end
   end
 
-  // Distance to each template, then accumulate
+  // Accumulate the distance to each template
   for (genvar t = 0; t < 8; t++) begin : g_template
     logic [8:0]  difference;
     logic [7:0]  distance;
@@ -272,7 +272,7 @@ module amc_lane #(
     end
   end
 
-  // Histogram access stays with marked symbols while counting
+  // Check that only marked symbols use the histogram while counting
   assert property (@(posedge clk) disable iff (!reset_local_n)
     !(count_enable_q && (hist_read || hist_clear || score_valid || load_valid)));
   assert property (@(posedge clk) disable iff (!reset_local_n)

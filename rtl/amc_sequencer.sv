@@ -75,7 +75,7 @@ module amc_sequencer #(
   localparam int DWELLS = (CANDIDATES + LANES - 1) / LANES;
   localparam int BINS = 512;
 
-  // Sweep schedule in cycles after the last counted symbol reaches the sequencer
+  // Sweep schedule, in cycles after dwell_last
   localparam int DRAIN_CYCLES = 32;
   localparam int RESTART_COUNT = 1021;
   localparam int ISSUE_COUNT = 1020;
@@ -83,7 +83,7 @@ module amc_sequencer #(
   localparam int START_NOTICE = 16;
   localparam int OPEN_LEAD = 4;
 
-  // Scoring schedule in steps of the score phase
+  // Scoring schedule, in steps of the score phase
   localparam int BEST_FIRST = BINS + 3;
   localparam int RANK_FIRST = BEST_FIRST + 11;
   localparam int SCORE_LAST = RANK_FIRST + LANES + 1;
@@ -226,7 +226,7 @@ module amc_sequencer #(
     reset_local_n <= reset_fanout_n;
   end
 
-  // Registers 0, 1 and 3
+  // Hold registers 0, 1 and 3
   assign register_write = cfg_write && cfg_target == 3'd1;
 
   always_ff @(posedge clk) begin
@@ -250,7 +250,7 @@ module amc_sequencer #(
     end
   end
 
-  // Candidate table
+  // Write the candidate table
   assign candidate_write = cfg_write && cfg_target == 3'd2;
 
   always_ff @(posedge clk) begin
@@ -263,6 +263,7 @@ module amc_sequencer #(
     end
   end
 
+  // Read one entry for a lane load or the command
   assign table_index = (phase == PHASE_LOAD) ? 6'(load_index) : rank_candidate;
 
   always_comb begin
@@ -296,7 +297,7 @@ module amc_sequencer #(
     end
   end
 
-  // Template memories, even bins in 0 and odd bins in 1
+  // Read even bins from memory 0 and odd bins from memory 1
   // Scoring reads one memory a cycle, so the buffer waits at most one cycle for the other.
   assign score_read = phase == PHASE_SCORE && step >= 10'd1 && step <= 10'(BINS);
   assign score_bin = 9'(step - 10'd1);
@@ -339,7 +340,7 @@ module amc_sequencer #(
     end
   end
 
-  // Sweep phases
+  // Step through the sweep phases
   assign settle_count = (settle < 16'd16) ? 16'd15 : settle - 16'd1;
   assign open_ok = phase == PHASE_READY && run && !pending && !cfg_write;
   assign open_now = open_ok && start_count == 16'd0;
@@ -453,7 +454,7 @@ module amc_sequencer #(
 
   assign count_enable_d = count_enable_q;
 
-  // Lane control, two register stages to the lanes
+  // Send lane control through two register stages
   assign load_index = int'(dwell) * LANES + int'(step);
   assign control_busy = phase == PHASE_CLEAR || phase == PHASE_LOAD || phase == PHASE_SCORE;
   assign control_load_valid = phase == PHASE_LOAD;
@@ -558,7 +559,7 @@ module amc_sequencer #(
     pick_candidate <= 6'(int'(dwell) * LANES + rank_index);
   end
 
-  // A later dwell of the same lane has a higher candidate, so the earlier one keeps a tie
+  // A later dwell of the same lane has a higher candidate, so the earlier one keeps a tie.
   assign rank_wins = !rank_valid || pick_score < rank_score
                      || (pick_score == rank_score && pick_lane < rank_lane);
 
@@ -581,9 +582,10 @@ module amc_sequencer #(
     end
   end
 
-  // Publication schedule of a complete dwell
-  // A write is seen three cycles after its port cycle, so the decision falls four cycles
-  // before the publication.
+  // Schedule the publication of a complete dwell
+  // A write reaches the sequencer two cycles after its port cycle and the retune port
+  // registers the command once more, so the decision falls four cycles before the
+  // publication and a write in the last three cycles before it cannot stop it.
   assign issue = post_count == 11'(ISSUE_COUNT) && publish_ok && !cfg_write && post_last;
   assign sequence_next = sequence_number + 7'd1;
 
@@ -620,7 +622,7 @@ module amc_sequencer #(
     end
   end
 
-  // Retune command
+  // Issue the retune command
   always_ff @(posedge clk) begin
     if (!reset_local_n) begin
       retune_load <= 1'b0;
@@ -641,7 +643,7 @@ module amc_sequencer #(
     end
   end
 
-  // Published state
+  // Update the published state
   always_ff @(posedge clk) begin
     if (!reset_local_n) begin
       published_count <= '0;
@@ -688,7 +690,7 @@ module amc_sequencer #(
     end
   end
 
-  // Status read, the word two cycles after the request
+  // Answer a status read two cycles later
   always_comb begin
     report_word = '0;
     case (position_q)
@@ -738,7 +740,7 @@ module amc_sequencer #(
     end
   end
 
-  // Invariants of the schedule
+  // Check the schedule
   assert property (@(posedge clk) disable iff (!reset_local_n)
     !(dwell_start && results_due));
   assert property (@(posedge clk) disable iff (!reset_local_n)

@@ -88,7 +88,7 @@ module goppingen_amc #(
   logic [LANES-1:0][16:0]  lane_best_score;
   logic [LANES-1:0][2:0]   lane_best_template;
 
-  // Scan chains are stitched in layout
+  // Tie off the scan outputs, which layout stitches
   assign scan_out = '0;
 
   amc_west_port u_west_port (
