@@ -122,39 +122,16 @@ module amc_input_stage (
     .phase (phase)
   );
 
-  // Power partial products from rank 6
-  logic signed [5:0]  high_i;
-  logic signed [5:0]  high_q;
-  logic [5:0]         low_i;
-  logic [5:0]         low_q;
-  logic [10:0]        square_high_i;
-  logic [10:0]        square_high_q;
-  logic signed [11:0] cross_i;
-  logic signed [11:0] cross_q;
-  logic [11:0]        square_low_i;
-  logic [11:0]        square_low_q;
+  // Power p = I^2 + Q^2 from rank 7
+  logic signed [11:0] power_i;
+  logic signed [11:0] power_q;
+  logic [23:0]        power;
 
-  assign high_i = symbol_pipe[6][11:6];
-  assign high_q = symbol_pipe[6][23:18];
-  assign low_i = symbol_pipe[6][5:0];
-  assign low_q = symbol_pipe[6][17:12];
+  assign power_i = symbol_pipe[7][11:0];
+  assign power_q = symbol_pipe[7][23:12];
 
   always_ff @(posedge data_clk) begin
-    square_high_i <= 11'(12'(high_i) * 12'(high_i));
-    square_high_q <= 11'(12'(high_q) * 12'(high_q));
-    cross_i <= high_i * signed'({1'b0, low_i});
-    cross_q <= high_q * signed'({1'b0, low_q});
-    square_low_i <= low_i * low_i;
-    square_low_q <= low_q * low_q;
-  end
-
-  // Sum the power, p = I^2 + Q^2
-  logic [23:0] power;
-
-  always_ff @(posedge data_clk) begin
-    power <= {1'b0, square_high_i, 12'd0} + {1'b0, square_high_q, 12'd0}
-             + 24'(signed'({cross_i, 7'd0})) + 24'(signed'({cross_q, 7'd0}))
-             + 24'(square_low_i) + 24'(square_low_q);
+    power <= 24'(power_i * power_i) + 24'(power_q * power_q);
   end
 
   // Threshold table
@@ -207,12 +184,9 @@ module amc_input_stage (
 
   assign scale_restart = threshold_write | power_write | power_complete_valid;
 
+  // Run one pass after reset too, because the scaled thresholds have no reset
   always_ff @(posedge clk) begin
-    if (!reset_local_n) begin
-      scale_busy <= 1'b0;
-      scale_index <= '0;
-      scale_digit <= '0;
-    end else if (scale_restart) begin
+    if (!reset_local_n || scale_restart) begin
       scale_busy <= 1'b1;
       scale_index <= '0;
       scale_digit <= 2'd3;
@@ -225,30 +199,45 @@ module amc_input_stage (
     end
   end
 
-  // Multiply Pref by one 4-bit digit of T, most significant digit first
+  // Select one 4-bit digit of T, most significant digit first
   logic [15:0] scale_threshold;
-  logic [3:0]  scale_nibble;
+  logic [3:0]  nibble;
+  logic        nibble_valid;
+  logic        nibble_first;
+  logic        nibble_last;
+  logic [3:0]  nibble_index;
+
+  assign scale_threshold = threshold[scale_index];
+
+  always_ff @(posedge clk) begin
+    nibble <= scale_threshold[scale_digit * 4 +: 4];
+    nibble_first <= scale_digit == 2'd3;
+    nibble_last <= scale_digit == 2'd0;
+    nibble_index <= scale_index;
+  end
+
+  // Multiply Pref by the digit
   logic [27:0] partial;
   logic        partial_valid;
   logic        partial_first;
   logic        partial_last;
   logic [3:0]  partial_index;
 
-  assign scale_threshold = threshold[scale_index];
-  assign scale_nibble = scale_threshold[scale_digit * 4 +: 4];
-
   always_ff @(posedge clk) begin
-    if (!reset_local_n)
+    if (!reset_local_n) begin
+      nibble_valid <= 1'b0;
       partial_valid <= 1'b0;
-    else
-      partial_valid <= scale_busy;
+    end else begin
+      nibble_valid <= scale_busy;
+      partial_valid <= nibble_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    partial <= scale_nibble * reference_power;
-    partial_first <= scale_digit == 2'd3;
-    partial_last <= scale_digit == 2'd0;
-    partial_index <= scale_index;
+    partial <= nibble * reference_power;
+    partial_first <= nibble_first;
+    partial_last <= nibble_last;
+    partial_index <= nibble_index;
   end
 
   // Accumulate the digits
@@ -279,19 +268,15 @@ module amc_input_stage (
 
     amc_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((product_done && product_index == 4'(n)) || !reset_local_n),
+      .enable      (product_done && product_index == 4'(n)),
       .test_enable (scan_en),
       .gated_clk   (scaled_clk)
     );
 
-    // Reset to the value of the reset T_n and Pref, so no pass is needed after reset
     logic [23:0] value;
 
     always_ff @(posedge scaled_clk) begin
-      if (!reset_local_n)
-        value <= 24'((64'(512 * (n + 1)) * 64'(POWER_RESET)) >> 12);
-      else
-        value <= scaled_value;
+      value <= scaled_value;
     end
 
     assign scaled[n] = value;
