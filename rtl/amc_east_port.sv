@@ -62,13 +62,7 @@ module amc_east_port (
   end
 
   // Request the status word of a configuration word
-  always_ff @(posedge clk) begin
-    if (!reset_local_n) begin
-      status_read <= 1'b0;
-    end else begin
-      status_read <= stage_config[FIRST];
-    end
-  end
+  assign status_read = stage_config[FIRST + 1];
 
   always_ff @(posedge clk) begin
     status_position <= word_position;

@@ -229,7 +229,7 @@ module amc_header (
   logic                         add_second;
   logic                         add_first;
   logic                         add_last;
-  logic [31:0]                  add_flip;
+  logic [31:1]                  add_flip;
 
   assign pair_ready = soft_valid & soft_odd;
   assign pair_sum = PAIR_WIDTH'(soft_even) + PAIR_WIDTH'(soft_value);
@@ -265,7 +265,7 @@ module amc_header (
     if (pair_ready) begin
       addend <= bank_phase ? pair_difference : pair_sum;
       addend_other <= bank_phase ? pair_sum : pair_difference;
-      for (int n = 0; n < 32; n++) begin
+      for (int n = 1; n < 32; n++) begin
         add_flip[n] <= ^(soft_pair & 5'(n));
       end
     end else if (add_active && !add_second) begin
@@ -284,12 +284,19 @@ module amc_header (
 
   for (genvar n = 0; n < 32; n++) begin : g_accumulate
     logic [TRANSFORM_WIDTH-1:0] base;
+    logic                       flip;
+
+    if (n == 0) begin : g_plain
+      assign flip = 1'b0;
+    end else begin : g_signed
+      assign flip = add_flip[n];
+    end
 
     assign base = add_first ? '0 : bank_a[n];
 
     always_ff @(posedge clk) begin
       bank_a[n] <= bank_b[n];
-      bank_b[n] <= base + (addend_wide ^ {TRANSFORM_WIDTH{add_flip[n]}}) + TRANSFORM_WIDTH'(add_flip[n]);
+      bank_b[n] <= base + (addend_wide ^ {TRANSFORM_WIDTH{flip}}) + TRANSFORM_WIDTH'(flip);
     end
   end
 
@@ -478,7 +485,9 @@ module amc_header (
       header_field <= '0;
     end else begin
       header_found <= level5_valid & level5_second;
-      header_field <= {winner_index[0], winner_index[1], winner_index[2], winner_index[3], winner_index[4], winner_negative, winner_high};
+      if (level5_valid && level5_second) begin
+        header_field <= {winner_index[0], winner_index[1], winner_index[2], winner_index[3], winner_index[4], winner_negative, winner_high};
+      end
     end
   end
 
