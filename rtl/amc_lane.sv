@@ -40,7 +40,10 @@ module amc_lane #(
   logic        load_here;
   logic        active;
   logic [23:0] offset;
-  logic [23:0] phase_accumulator;
+  logic [11:0] accumulator_low;
+  logic [11:0] accumulator_high;
+  logic        accumulator_carry;
+  logic [12:0] accumulator_sum;
 
   logic        mark_valid;
   logic [11:0] mark_phase;
@@ -53,13 +56,12 @@ module amc_lane #(
   logic [8:0]  data_bin;
   logic        merge_valid;
   logic [8:0]  merge_bin;
-  logic [15:0] merge_count;
+  logic [15:0] merge_increment;
   logic        merge_near_hit;
   logic        bypass_valid;
   logic [8:0]  bypass_bin;
   logic [15:0] bypass_count;
   logic        bypass_far_hit;
-  logic [15:0] merge_old;
   logic [15:0] merge_new;
   logic        merge_write;
 
@@ -79,6 +81,10 @@ module amc_lane #(
   logic [7:0]  scaled;
   logic        distance_valid;
   logic [7:0][16:0] scores;
+
+  function automatic logic [15:0] increment(input logic [15:0] count);
+    return (&count) ? count : count + 16'd1;
+  endfunction
   logic [16:0] indexed_score;
 
   // Register reset and count enable on the free clock
@@ -132,17 +138,26 @@ module amc_lane #(
     end
   end
 
-  // Derotate and advance the accumulator once a counted symbol
-  assign sector = 5'((mark_phase - phase_accumulator[23:12]) >> 7);
+  // Advance the accumulator once a counted symbol
+  // The carry out of the low half reaches the high half one symbol later, so the high
+  // half plus the pending carry is the phase, and the derotation adds both in one sum.
+  assign accumulator_sum = {1'b0, accumulator_low} + {1'b0, offset[11:0]};
 
   always_ff @(posedge gated_clk) begin
     if (load_here) begin
       offset <= load_offset;
-      phase_accumulator <= '0;
+      accumulator_low <= '0;
+      accumulator_high <= '0;
+      accumulator_carry <= 1'b0;
     end else if (mark_valid) begin
-      phase_accumulator <= phase_accumulator + offset;
+      accumulator_low <= accumulator_sum[11:0];
+      accumulator_high <= accumulator_high + offset[23:12] + 12'(accumulator_carry);
+      accumulator_carry <= accumulator_sum[12];
     end
   end
+
+  // Derotate by the top 12 bits of the accumulator
+  assign sector = 5'((mark_phase + ~accumulator_high + 12'(!accumulator_carry)) >> 7);
 
   // Track each symbol through the read, data and merge stages
   always_ff @(posedge gated_clk) begin
@@ -170,7 +185,7 @@ module amc_lane #(
     end
     if (data_valid) begin
       merge_bin <= data_bin;
-      merge_count <= bypass_far_hit ? bypass_count : read_field;
+      merge_increment <= increment(bypass_far_hit ? bypass_count : read_field);
     end
     if (merge_write) begin
       bypass_bin <= merge_bin;
@@ -182,8 +197,7 @@ module amc_lane #(
   assign bypass_far_hit = bypass_valid && (bypass_bin == data_bin);
 
   // Increment with saturation in a one-cycle loop through the bypass
-  assign merge_old = merge_near_hit ? bypass_count : merge_count;
-  assign merge_new = (&merge_old) ? merge_old : merge_old + 16'd1;
+  assign merge_new = merge_near_hit ? increment(bypass_count) : merge_increment;
   assign merge_write = merge_valid & count_enable_q;
 
   // Drive the histogram memory
@@ -238,10 +252,14 @@ module amc_lane #(
   end
 
   // Accumulate the distance to each template
+  // The low byte carries into the high part one cycle later, which settles before the pick.
   for (genvar t = 0; t < 8; t++) begin : g_template
     logic [8:0]  difference;
     logic [7:0]  distance;
-    logic [16:0] score;
+    logic [8:0]  low_sum;
+    logic [7:0]  score_low;
+    logic        score_carry;
+    logic [8:0]  score_high;
 
     assign difference = {1'b0, scaled} - {1'b0, template_word[8 * t +: 8]};
 
@@ -251,15 +269,23 @@ module amc_lane #(
       end
     end
 
+    assign low_sum = {1'b0, score_low} + {1'b0, distance};
+
     always_ff @(posedge gated_clk) begin
       if (score_clear) begin
-        score <= '0;
-      end else if (distance_valid) begin
-        score <= score + 17'(distance);
+        score_low <= '0;
+        score_carry <= 1'b0;
+        score_high <= '0;
+      end else begin
+        if (distance_valid) begin
+          score_low <= low_sum[7:0];
+        end
+        score_carry <= distance_valid & low_sum[8];
+        score_high <= score_high + 9'(score_carry);
       end
     end
 
-    assign scores[t] = score;
+    assign scores[t] = {score_high, score_low};
   end
 
   // Keep the lowest score, the lower template on a tie

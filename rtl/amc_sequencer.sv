@@ -84,7 +84,7 @@ module amc_sequencer #(
   localparam int OPEN_LEAD = 4;
 
   // Scoring schedule, in steps of the score phase
-  localparam int BEST_FIRST = BINS + 3;
+  localparam int BEST_FIRST = BINS + 5;
   localparam int RANK_FIRST = BEST_FIRST + 11;
   localparam int SCORE_LAST = RANK_FIRST + LANES + 1;
 
@@ -108,6 +108,9 @@ module amc_sequencer #(
 
   logic [31:0] candidate [CANDIDATES];
   logic [5:0]  table_index;
+  logic        load_valid;
+  logic [4:0]  load_lane;
+  logic        load_active;
   logic [31:0] table_entry;
 
   logic [31:0] even_half;
@@ -264,7 +267,20 @@ module amc_sequencer #(
   end
 
   // Read one entry for a lane load or the command
-  assign table_index = (phase == PHASE_LOAD) ? 6'(load_index) : rank_candidate;
+  // The index is registered, so the load controls wait one cycle for the entry.
+  always_ff @(posedge clk) begin
+    table_index <= (phase == PHASE_LOAD) ? 6'(load_index) : rank_candidate;
+    load_lane <= step[4:0];
+    load_active <= load_index < CANDIDATES;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= phase == PHASE_LOAD;
+    end
+  end
 
   always_comb begin
     table_entry = '0;
@@ -456,10 +472,10 @@ module amc_sequencer #(
 
   // Send lane control through two register stages
   assign load_index = int'(dwell) * LANES + int'(step);
-  assign control_busy = phase == PHASE_CLEAR || phase == PHASE_LOAD || phase == PHASE_SCORE;
-  assign control_load_valid = phase == PHASE_LOAD;
-  assign control_load_lane = step[4:0];
-  assign control_load_active = load_index < CANDIDATES;
+  assign control_busy = phase == PHASE_CLEAR || phase == PHASE_LOAD || phase == PHASE_SCORE || load_valid;
+  assign control_load_valid = load_valid;
+  assign control_load_lane = load_lane;
+  assign control_load_active = load_active;
   assign control_load_offset = table_entry[23:0];
   assign control_hist_read = phase == PHASE_SCORE && step[1:0] == 2'd0 && step < 10'(BINS);
   assign control_hist_clear = phase == PHASE_CLEAR || control_hist_read;
