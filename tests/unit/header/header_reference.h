@@ -117,6 +117,7 @@ struct Generator {
   std::mt19937 random;
   std::deque<Beat> queue;
   std::vector<int> sent_fields;
+  std::vector<size_t> sent_beats;
 
   explicit Generator(uint32_t seed) : random(seed) {}
 
@@ -168,11 +169,12 @@ struct Generator {
       }
     }
     sent_fields.push_back(field);
+    sent_beats.push_back(queue.size() - 1);
   }
 
   void push_noise(int count, int amplitude) {
     for (int n = 0; n < count; n++) {
-      push_symbol(uniform(-amplitude, amplitude), uniform(-amplitude, amplitude));
+      push_symbol(clip(uniform(-amplitude, amplitude)), clip(uniform(-amplitude, amplitude)));
     }
   }
 };

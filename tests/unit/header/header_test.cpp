@@ -20,7 +20,7 @@ int main(int argc, char **argv) {
 
   // Build the stimulus in phases
   for (int n = 0; n < 60; n++) {
-    generator.push_noise(generator.uniform(0, 40), 300);
+    generator.push_noise(generator.uniform(70, 110), 300);
     int amplitude = generator.uniform(1000, 1900);
     int angle_re = generator.uniform(-amplitude, amplitude);
     int angle_im = (generator.uniform(0, 1) ? 1 : -1) * (amplitude - abs(angle_re));
@@ -82,7 +82,7 @@ int main(int argc, char **argv) {
   dut.reset_fanout_n = 1;
   tick();
 
-  printf("header test: seed %u, %zu beats\n", seed, generator.queue.size());
+  printf("header test: seed %u, %zu beats, headers end at %zu\n", seed, generator.queue.size(), header_beats);
   int tail = LATENCY + 2;
   while (!generator.queue.empty() || tail-- > 0) {
     Beat beat = {false, false, 0, 0};
@@ -116,14 +116,17 @@ int main(int argc, char **argv) {
     }
     if (found) {
       tags++;
-      if (sent_index < generator.sent_fields.size() && beat_number <= header_beats + LATENCY + 1) {
-        if (field == generator.sent_fields[sent_index]) {
-          matched_sent++;
-        } else {
-          printf("header test: header %zu sent as %d decoded as %d\n", sent_index, generator.sent_fields[sent_index], field);
-        }
-        sent_index++;
+    }
+
+    // Compare with the field that the generator encoded on this beat
+    size_t tagged_beat = beat_number - 1 - LATENCY;
+    if (beat_number >= LATENCY + 1 && sent_index < generator.sent_beats.size() && tagged_beat == generator.sent_beats[sent_index]) {
+      if (found && field == generator.sent_fields[sent_index]) {
+        matched_sent++;
+      } else {
+        printf("header test: header %zu sent as %d, found %d field %d\n", sent_index, generator.sent_fields[sent_index], found, field);
       }
+      sent_index++;
     }
     if (beat_number > 200000) {
       break;
@@ -131,8 +134,7 @@ int main(int argc, char **argv) {
   }
   printf("header test: %d tags, %d of %zu sent headers decoded to their field, %d mismatches\n",
          tags, matched_sent, generator.sent_fields.size(), errors);
-  // Noise can move a weak SOF peak, so a few generated headers may decode differently
-  bool pass = errors == 0 && matched_sent * 100 >= 95 * (int)generator.sent_fields.size() && tags > (int)generator.sent_fields.size();
+  bool pass = errors == 0 && matched_sent == (int)generator.sent_fields.size() && tags > (int)generator.sent_fields.size();
   printf("header test: %s\n", pass ? "PASS" : "FAIL");
   return pass ? 0 : 1;
 }
