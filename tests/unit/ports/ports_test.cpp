@@ -346,8 +346,11 @@ int main(int argc, char **argv) {
     dut.clk = 1;
     dut.eval();
 
-    // Compare cycle c+1
+    // Compare cycle c+1 once the first reset has acted
     long n = c + 1;
+    if (n < 4) {
+      continue;
+    }
     if (dut.retune_valid != retune_valid) report(n, "retune_valid", retune_valid, dut.retune_valid);
     if (dut.retune_data != retune_data) report(n, "retune_data", retune_data, dut.retune_data);
     if (dut.retune_accept != retune_accept) report(n, "retune_accept", retune_accept, dut.retune_accept);
