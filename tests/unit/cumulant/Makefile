@@ -4,7 +4,7 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/rtl-stats/cumulant
 VERILATOR ?= verilator
 JOBS ?= 3
-SEEDS ?= 1 2 3
+SEEDS ?= 1 2 3 4 5 6
 
 HARNESS := $(BUILD)/obj/cumulant_tb
 SOURCES := $(ROOT)/rtl/amc_cumulant.sv $(ROOT)/rtl/amc_clock_gate.sv $(ROOT)/sim/asap7_icg.v
