@@ -266,9 +266,14 @@ cycle). The next dwell of the same sweep starts in
 cycle *c*\ :sub:`last` + 1024. After the last dwell the next sweep starts in cycle
 *c*\ :sub:`acc` + 1 + max(settle, 16), where *c*\ :sub:`acc` is the transfer cycle.
 
-A configuration write in cycle *w* cancels the sweep in progress: no further symbol of the
-current dwell is counted, a dwell that has not been published by cycle *w* is never
-published, the sweep's ranking is discarded, and no command is issued for it. A command
+A configuration write in cycle *w* cancels the sweep in progress. Symbols presented from
+cycle *w* + 2 on are not counted in the current dwell, a publication due in cycle *w* + 4 or
+later does not happen, the sweep's ranking is discarded, and no command is issued for it. The
+write reaches the sequencer two cycles after its port cycle, and the retune port registers
+the command once more, so a write in the three cycles before a publication cannot stop it.
+Such a write cancels the dwell or sweep that follows the publication instead. A dwell whose
+last symbol is counted in cycle *w* + 1 is complete, so its mean power still becomes the
+reference power, but it is never published. A command
 that is already pending stays pending and is transferred as usual. If the run bit is 1 after
 the write, a new sweep starts at dwell 0 in cycle *w* + 1024, or, if a command is pending
 at *w*, in the later of *w* + 1024 and *c*\ :sub:`acc` + 1 + max(settle, 16). Every
