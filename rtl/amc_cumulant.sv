@@ -32,26 +32,26 @@ module amc_cumulant (
   // c_last + 64 reaches the input stage, 55 cycles after the last mark on the broadcast.
   localparam logic [5:0] POWER_DELAY = 6'd54;
 
-  // Local reset
+  // Register the reset locally
   logic reset_local_n;
 
   always_ff @(posedge clk) begin
     reset_local_n <= reset_fanout_n;
   end
 
-  // Count enable copy
+  // Copy the count enable
   logic count_enable;
 
   always_ff @(posedge clk) begin
     count_enable <= count_enable_d;
   end
 
-  // Mark pipeline
+  // Carry the marks along the sum pipeline
+  // Marks still in flight at dwell_start are dropped, so a new dwell never takes them.
   logic mark1;
   logic mark2;
   logic mark3;
 
-  // Drop marks still in flight at dwell_start, so a new dwell never takes them
   always_ff @(posedge clk) begin
     if (!reset_local_n || dwell_start) begin
       mark1 <= 1'b0;
@@ -74,7 +74,7 @@ module amc_cumulant (
     .gated_clk   (symbol_clk)
   );
 
-  // Stage 1: local copy of the broadcast symbol
+  // Copy the broadcast symbol (stage 1)
   logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
 
@@ -83,7 +83,7 @@ module amc_cumulant (
     sample_q <= bc_q;
   end
 
-  // Stage 2: second-order products u = I^2, v = Q^2, c = IQ
+  // Form u = I^2, v = Q^2, c = IQ (stage 2)
   logic [22:0]        square_i;
   logic [22:0]        square_q;
   logic signed [23:0] iq;
@@ -94,7 +94,7 @@ module amc_cumulant (
     iq <= sample_i * sample_q;
   end
 
-  // Stage 3: fourth-order products, split at bit 12 of one factor
+  // Form the fourth-order products, split at bit 12 of one factor (stage 3)
   logic [10:0]        square_i_high;
   logic [11:0]        square_i_low;
   logic [10:0]        square_q_high;
@@ -139,7 +139,7 @@ module amc_cumulant (
     vc_low <= square_q * iq_low;
   end
 
-  // Second-order sums, accumulated in stage 3
+  // Accumulate the second-order sums (stage 3)
   // The sums hold no reset: dwell_start clears them before every dwell.
   logic               second_clk;
   logic signed [39:0] sum_a;
@@ -165,7 +165,7 @@ module amc_cumulant (
     end
   end
 
-  // Fourth-order sums of I^4, I^3 Q, I^2 Q^2, I Q^3, Q^4, accumulated in stage 4
+  // Accumulate I^4, I^3 Q, I^2 Q^2, I Q^3 and Q^4 (stage 4)
   logic               fourth_clk;
   logic [60:0]        sum_40;
   logic [60:0]        sum_22;
@@ -196,7 +196,7 @@ module amc_cumulant (
     end
   end
 
-  // Symbol count and the dwell's exponent, taken at its first mark
+  // Count the symbols and take the dwell's exponent at its first mark
   logic [16:0] count;
   logic [4:0]  exponent;
   logic        last_mark;
@@ -217,7 +217,7 @@ module amc_cumulant (
       exponent <= dwell_log2;
   end
 
-  // Mean power P = S21 >> k
+  // Select the mean power P = S21 >> k
   logic [23:0] power_value;
 
   always_comb begin
@@ -477,7 +477,7 @@ module amc_cumulant (
     end
   end
 
-  // Bits 2k+45 .. 2k+22 of the finished cumulant
+  // Select bits 2k+45 .. 2k+22 of the finished cumulant
   logic [23:0] field;
 
   always_comb begin
@@ -494,7 +494,7 @@ module amc_cumulant (
     endcase
   end
 
-  // Computed results
+  // Hold the computed results
   logic [23:0] result [5];
   logic [23:0] result_power;
   logic [16:0] result_count;
@@ -538,7 +538,7 @@ module amc_cumulant (
       results_ready <= 1'b1;
   end
 
-  // Published results
+  // Publish the results
   logic publish_clk;
 
   amc_clock_gate u_publish_gate (

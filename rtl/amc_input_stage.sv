@@ -33,21 +33,21 @@ module amc_input_stage (
   localparam int DEPTH = 10;
   localparam logic [23:0] POWER_RESET = 24'h100000;
 
-  // Local reset
+  // Register the reset locally
   logic reset_local_n;
 
   always_ff @(posedge clk) begin
     reset_local_n <= reset_fanout_n;
   end
 
-  // Count enable copy
+  // Copy the count enable
   logic count_enable;
 
   always_ff @(posedge clk) begin
     count_enable <= count_enable_d;
   end
 
-  // Mark counter
+  // Mark the counted symbols
   logic        mark_now;
   logic        dwell_full;
   logic        mark_final;
@@ -75,7 +75,7 @@ module amc_input_stage (
       dwell_last <= mark_now & mark_final;
   end
 
-  // Mark pipeline
+  // Carry the marks to the broadcast register
   logic [DEPTH-1:1] mark_pipe;
 
   always_ff @(posedge clk) begin
@@ -103,7 +103,7 @@ module amc_input_stage (
     .gated_clk   (data_clk)
   );
 
-  // Symbol delay line
+  // Delay the symbol to the broadcast register
   logic [23:0] symbol_pipe [1:DEPTH-1];
 
   always_ff @(posedge data_clk) begin
@@ -112,7 +112,7 @@ module amc_input_stage (
       symbol_pipe[r] <= symbol_pipe[r - 1];
   end
 
-  // Phase
+  // Compute the phase
   logic [11:0] phase;
 
   amc_phase u_phase (
@@ -122,7 +122,7 @@ module amc_input_stage (
     .phase (phase)
   );
 
-  // Power p = I^2 + Q^2 from rank 7
+  // Compute the power p = I^2 + Q^2 from rank 7
   logic signed [11:0] power_i;
   logic signed [11:0] power_q;
   logic [23:0]        power;
@@ -134,7 +134,7 @@ module amc_input_stage (
     power <= 24'(power_i * power_i) + 24'(power_q * power_q);
   end
 
-  // Threshold table
+  // Write the threshold table
   logic [15:0] threshold [THRESHOLDS];
   logic        threshold_write;
   logic        power_write;
@@ -164,7 +164,7 @@ module amc_input_stage (
     assign threshold[n] = value;
   end
 
-  // Reference power
+  // Load the reference power
   logic [23:0] reference_power;
 
   always_ff @(posedge clk) begin
@@ -290,7 +290,7 @@ module amc_input_stage (
       above[n] <= power >= scaled[n];
   end
 
-  // Broadcast register
+  // Count the ring and load the broadcast register
   logic [3:0] ring;
 
   always_comb begin

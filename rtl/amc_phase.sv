@@ -44,7 +44,7 @@ module amc_phase (
   localparam logic [159:0] STEP_10 = step_table(10);
   localparam logic [159:0] STEP_12 = step_table(12);
 
-  // Rank 1: magnitudes
+  // Take the magnitudes (rank 1)
   logic [11:0] mag_i1;
   logic [11:0] mag_q1;
   logic        neg_i1;
@@ -61,7 +61,7 @@ module amc_phase (
     zero_q1 <= in_q == 12'd0;
   end
 
-  // Rank 2: octant fold and the two fixed iterations
+  // Fold into the first octant and apply the two fixed iterations (rank 2)
   logic        swap2;
   logic        equal2;
   logic [13:0] x_sum_i;
@@ -121,7 +121,7 @@ module amc_phase (
     exact_code3 <= exact_code2;
   end
 
-  // Rank 3: iterations 2 and 3
+  // Rotate by iterations 2 and 3 (rank 3)
   logic signed [21:0] x2;
   logic signed [21:0] y2;
   logic signed [21:0] x3;
@@ -160,7 +160,7 @@ module amc_phase (
     exact_code4 <= exact_code3;
   end
 
-  // Rank 4: iterations 4 and 5
+  // Rotate by iterations 4 and 5 (rank 4)
   logic signed [21:0] x4_wide;
   logic signed [21:0] y4_wide;
   logic signed [21:0] x5;
@@ -199,7 +199,7 @@ module amc_phase (
     exact_code5 <= exact_code4;
   end
 
-  // Rank 5: iterations 6 and 7
+  // Rotate by iterations 6 and 7 (rank 5)
   logic signed [21:0] x6_wide;
   logic signed [21:0] y6_wide;
   logic signed [21:0] x7;
@@ -238,7 +238,7 @@ module amc_phase (
     exact_code6 <= exact_code5;
   end
 
-  // Rank 6: iterations 8 and 9
+  // Rotate by iterations 8 and 9 (rank 6)
   logic signed [21:0] x8_wide;
   logic signed [21:0] y8_wide;
   logic signed [21:0] x9;
@@ -277,7 +277,7 @@ module amc_phase (
     exact_code7 <= exact_code6;
   end
 
-  // Rank 7: iterations 10 and 11
+  // Rotate by iterations 10 and 11 (rank 7)
   logic signed [21:0] x10_wide;
   logic signed [21:0] y10_wide;
   logic signed [21:0] x11;
@@ -316,7 +316,7 @@ module amc_phase (
     exact_code8 <= exact_code7;
   end
 
-  // Rank 8: iteration 12 and the sign that decides iteration 13
+  // Rotate by iteration 12 and decide iteration 13 (rank 8)
   logic signed [21:0] y12_wide;
   logic signed [21:0] y13;
   logic               d12;
@@ -343,7 +343,7 @@ module amc_phase (
     exact_code9 <= exact_code8;
   end
 
-  // Rank 9: last angle step and the exact codes
+  // Add the last angle step and insert the exact codes (rank 9)
   logic [19:0] theta_final;
 
   // Z stays within 93 to 131023 for every input that reaches the CORDIC, so the clamp to
