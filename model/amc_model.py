@@ -306,6 +306,9 @@ class Dwell:
         self.q = []
         self.last = None
         self.results = None
+        self.stop = None
+        self.cancelled = False
+        self.end_sweep = False
 
 
 class AmcModel:
@@ -418,7 +421,9 @@ class AmcModel:
         header_bits = self.header.symbol(i, q, self.registers.sof_threshold)
         self.pipe[n + 13] = (1, tdata, header_bits)
         dwell = self.dwell
-        if dwell is not None and dwell.last is None:
+        if dwell is not None and dwell.stop is not None and n >= dwell.stop:
+            self.dwell = None
+        elif dwell is not None and dwell.last is None:
             dwell.i.append(i)
             dwell.q.append(q)
             if len(dwell.i) == 1 << dwell.exponent:
@@ -439,6 +444,12 @@ class AmcModel:
         dwell = self.dwell
         dwell.last = n
         power, cumulants = dwell_statistics(dwell.i, dwell.q, dwell.exponent)
+        self.power_event = (n + 64, power)
+        if dwell.cancelled:
+            # complete, so its power counts, but never published
+            self.dwell = None
+            self.log.append(("complete", n, dwell.index))
+            return
         active = [f for f in dwell.offsets if f is not None]
         histograms = lane_histograms(dwell.i, dwell.q, dwell.scaled, active)
         templates = self.template_table()
@@ -454,7 +465,6 @@ class AmcModel:
             best = int(np.argmin(scores))
             lanes.append((int(scores[best]), lane, m, best, histograms[lane], scores))
         dwell.results = (power, cumulants, lanes)
-        self.power_event = (n + 64, power)
         self.publish_at = n + 1024
         self.log.append(("complete", n, dwell.index))
 
@@ -475,7 +485,11 @@ class AmcModel:
         self.log.append(("publish", n, dwell.index, lanes))
         if dwell.index + 1 < self.dwells_per_sweep:
             self.published = state
-            self.next_start = (n, dwell.index + 1)
+            if dwell.end_sweep:
+                # a write just before the publication cancels what follows it
+                self.sweep = []
+            else:
+                self.next_start = (n, dwell.index + 1)
             return
 
         # retune command
@@ -493,13 +507,25 @@ class AmcModel:
         self.log.append(("issue", n, self.retune_data))
 
     def cancel(self, w):
-        self.dwell = None
-        self.publish_at = None
-        self.sweep = []
+        # a publication within three cycles of the write still happens
+        issue_coming = False
+        dwell = self.dwell
+        if self.publish_at is not None and self.publish_at <= w + 3:
+            dwell.end_sweep = True
+            issue_coming = dwell.index + 1 == self.dwells_per_sweep
+        else:
+            self.publish_at = None
+            self.sweep = []
+            if dwell is not None and dwell.last is None:
+                if dwell.stop is None or dwell.stop > w + 2:
+                    dwell.stop = w + 2
+                dwell.cancelled = True
+            else:
+                self.dwell = None
         self.next_start = None
         if not self.registers.run:
             self.restart_floor = None
-        elif self.pending:
+        elif self.pending or issue_coming:
             self.restart_floor = w + 1024
         else:
             self.next_start = (w + 1024, 0)

@@ -256,12 +256,12 @@ class Stimulus:
     def sync(self):
         self.cursor = len(self.model.log)
 
-    def wait_for(self, kind, traffic="data", limit=400000):
+    def wait_for(self, kind, traffic="data", limit=400000, dwell=None):
         stop = self.cycle + limit
         while True:
             log = self.model.log
             for k in range(self.cursor, len(log)):
-                if log[k][0] == kind:
+                if log[k][0] == kind and (dwell is None or log[k][2] == dwell):
                     self.cursor = k + 1
                     return log[k]
             if self.cycle >= stop:
@@ -1024,22 +1024,38 @@ def cancel(lanes):
         action(stim)
         stim.data(1)
 
+    def write_before_publication(lead, action):
+        # the write's payload word lands lead cycles before the publication
+        stim.until(stim.model.publish_at - lead - 1)
+        action(stim)
+        stim.data(1)
+
+    def look():
+        stim.data(3)
+        stim.status()
+        stim.data(1)
+
     # template writes while dwell 0 is scored: all templates, then a few bins
     write_after("complete", 5, lambda s: s.templates(other))
-    stim.status()
-    stim.data(1)
+    look()
     write_after("complete", 1, lambda s: s.templates(table, first=40, count=24))
-    write_after("complete", 1019, lambda s: s.templates(table, first=0, count=2))
-    stim.status()
-    stim.data(1)
+    look()
+
+    # a write four cycles before a publication stops it, one three cycles before does not
+    stim.wait_for("complete")
+    write_before_publication(4, lambda s: s.templates(table, first=0, count=1))
+    look()
+    stim.wait_for("complete")
+    write_before_publication(3, lambda s: s.templates(table, first=1, count=1))
+    look()
 
     # candidate write in the middle of dwell 1, after dwell 0 was published
-    stim.wait_for("publish")
+    stim.sync()
+    stim.wait_for("publish", dwell=0)
     stim.data(100)
     stim.candidates(grid(4096)[16:20], index=16)
     stim.data(1)
-    stim.status()
-    stim.data(1)
+    look()
 
     # threshold and register writes in mid-dwell, each moving the start again
     stim.wait_for("start")
@@ -1049,30 +1065,47 @@ def cancel(lanes):
     stim.registers(run=1, exponent=8, shift=0, settle=64)
     stim.data(1)
 
-    # write during the last dwell's scoring, just before the command would be issued
-    for _ in range(stim.model.dwells_per_sweep):
-        stim.wait_for("complete")
-    stim.until(stim.model.publish_at - 3)
-    stim.candidates([0], index=47)
-    stim.data(1)
-    stim.status()
-    stim.data(1)
+    # a dwell whose last symbol comes one cycle after a write is complete and sets the
+    # reference power, two cycles after it is not counted
+    for late in (False, True):
+        stim.sync()
+        stim.wait_for("start", dwell=0)
+        stim.channel.amplitude = 1500.0 if late else 700.0
+        while len(stim.model.dwell.i) < 255:
+            stim.fill(1, "data")
+        stim.send(2, 47, [(3 * 4096) & MASK24])
+        if late:
+            stim.idle(1)
+        stim.data(1)
+        stim.channel.amplitude = 1024.0
+        stim.data(5)
+        stim.status()
+        stim.data(1)
+        stim.wait_for("publish")
+        look()
+
+    # writes just before the last publication: three cycles issues the command, four does not
+    for lead in (3, 4):
+        stim.sync()
+        stim.wait_for("start", dwell=0)
+        stim.wait_for("complete", dwell=stim.model.dwells_per_sweep - 1)
+        write_before_publication(lead, lambda s: s.candidates([0], index=47))
+        look()
 
     # initial power written in cycle c_last + 63 loses, and in c_last + 64 wins
     for delay in (63, 64):
+        stim.sync()
         write_after("complete", delay - 1, lambda s: s.send(1, 2, [NOMINAL_POWER * 2]))
-        stim.wait_for("publish")
-        stim.data(3)
-        stim.status()
-        stim.data(1)
+        stim.wait_for("publish", dwell=0)
+        look()
 
     # run = 0 stops the sweeps until it is written again
+    stim.sync()
     stim.wait_for("start")
     stim.data(50)
     stim.registers(run=0, exponent=8, shift=0)
     stim.fill(1500, "data")
-    stim.status()
-    stim.data(1)
+    look()
     stim.registers(run=1, exponent=8, shift=0)
     stim.wait_for("issue")
     stim.data(10)
