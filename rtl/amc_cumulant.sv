@@ -94,7 +94,7 @@ module amc_cumulant (
     iq <= sample_i * sample_q;
   end
 
-  // Form the fourth-order products, split at bit 12 of one factor (stage 3)
+  // Form the fourth-order products from pieces of one factor (stage 3)
   logic [10:0]        square_i_high;
   logic [11:0]        square_i_low;
   logic [10:0]        square_q_high;
@@ -118,10 +118,12 @@ module amc_cumulant (
   logic [21:0]        cc_high;
   logic signed [23:0] cc_mixed;
   logic [23:0]        cc_low;
-  logic signed [34:0] uc_high;
-  logic [34:0]        uc_low;
-  logic signed [34:0] vc_high;
-  logic [34:0]        vc_low;
+  logic signed [31:0] uc_top;
+  logic [30:0]        uc_middle;
+  logic [30:0]        uc_bottom;
+  logic signed [31:0] vc_top;
+  logic [30:0]        vc_middle;
+  logic [30:0]        vc_bottom;
 
   always_ff @(posedge symbol_clk) begin
     uu_high <= square_i_high * square_i_high;
@@ -133,10 +135,12 @@ module amc_cumulant (
     cc_high <= 22'(iq_high * iq_high);
     cc_mixed <= iq_high * signed'({1'b0, iq_low});
     cc_low <= iq_low * iq_low;
-    uc_high <= signed'({1'b0, square_i}) * iq_high;
-    uc_low <= square_i * iq_low;
-    vc_high <= signed'({1'b0, square_q}) * iq_high;
-    vc_low <= square_q * iq_low;
+    uc_top <= signed'({1'b0, square_i}) * signed'(iq[23:16]);
+    uc_middle <= square_i * iq[15:8];
+    uc_bottom <= square_i * iq[7:0];
+    vc_top <= signed'({1'b0, square_q}) * signed'(iq[23:16]);
+    vc_middle <= square_q * iq[15:8];
+    vc_bottom <= square_q * iq[7:0];
   end
 
   // Accumulate the second-order sums (stage 3)
@@ -191,8 +195,8 @@ module amc_cumulant (
       sum_40 <= sum_40 + {15'd0, uu_high, 24'd0} + {25'd0, uu_mixed, 13'd0} + 61'(uu_low);
       sum_04 <= sum_04 + {15'd0, vv_high, 24'd0} + {25'd0, vv_mixed, 13'd0} + 61'(vv_low);
       sum_22 <= sum_22 + {15'd0, cc_high, 24'd0} + 61'(signed'({cc_mixed, 13'd0})) + 61'(cc_low);
-      sum_31 <= sum_31 + 62'(signed'({uc_high, 12'd0})) + 62'(uc_low);
-      sum_13 <= sum_13 + 62'(signed'({vc_high, 12'd0})) + 62'(vc_low);
+      sum_31 <= sum_31 + 62'(signed'({uc_top, 16'd0})) + {23'd0, uc_middle, 8'd0} + 62'(uc_bottom);
+      sum_13 <= sum_13 + 62'(signed'({vc_top, 16'd0})) + {23'd0, vc_middle, 8'd0} + 62'(vc_bottom);
     end
   end
 
