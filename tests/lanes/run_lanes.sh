@@ -19,8 +19,9 @@ echo "building the testbench with LANES=$lanes"
 sed "s/^  goppingen_amc dut (/  goppingen_amc #(.LANES($lanes)) dut (/" tb/goppingen_amc_tb.sv > "$out/goppingen_amc_tb.sv"
 grep -q "LANES($lanes)" "$out/goppingen_amc_tb.sv"
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+models="sim/asap7_icg.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v"
 verilator --binary --timing -Wno-fatal -j 3 --top goppingen_amc_tb --Mdir "$out/obj" -o tb \
-    $files "$out/goppingen_amc_tb.sv" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
+    $models $files "$out/goppingen_amc_tb.sv" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
 failed=0
 for run in $runs; do
