@@ -1041,6 +1041,14 @@ def cancel(lanes):
     write_after("complete", 1, lambda s: s.templates(table, first=40, count=24))
     look()
 
+    # template and candidate writes in the middle of scoring
+    write_after("complete", 100, lambda s: s.templates(table, first=300, count=40))
+    look()
+    write_after("complete", 400, lambda s: s.candidates(grid(4096)[30:34], index=30))
+    look()
+    write_after("complete", 600, lambda s: s.templates(table, first=320, count=2))
+    look()
+
     # a write four cycles before a publication stops it, one three cycles before does not
     stim.wait_for("complete")
     write_before_publication(4, lambda s: s.templates(table, first=0, count=1))
