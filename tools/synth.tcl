@@ -27,6 +27,9 @@ foreach setting $::env(DESIGN_PARAMETERS) {
 read_rtl -top $top {*}$parameters {*}$::env(DESIGN_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Port budgets count from the mean clock arrival at the registers, not from the clock root
+set_layout_estimate -figures {latency 0}
+
 # Build and report
 synthesize -effort $::env(SYNTH_EFFORT)
 report_results > $out/reports/results.txt

@@ -6,3 +6,6 @@ PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 
 # Hooks: a layout stage sources HOOK_<STAGE> at its end where one is set
 PNR_HOOK_FILES = $(wildcard tools/hooks/*.tcl)
+
+# Extraction keeps its parasitics where the route left faults
+export EXTRACT_OPTIONS = -allow_connection_faults
