@@ -18,18 +18,31 @@ export TECH_LEF SC_LEFS MACRO_LEFS DONT_USE_CELLS SYNTH_DONT_USE_CELLS SYNTH_EFF
 export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO SEQUENCER_X SEQUENCER_CHANNEL
 export TAP_CELL TAP_DISTANCE IO_LAYER_H IO_LAYER_V SCAN_CHAINS SCAN_CHAIN_MAX
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export MACRO_CLOCK_PINS MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS
+export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+export ROUTING_ADJUSTMENT FILL_CELLS
+export CORNERS = slow
 export FLOW_DIR = $(CURDIR)/flow
 export RESULTS_DIR = $(CURDIR)/$(RESULTS)
 export REPORTS_DIR = $(CURDIR)/$(REPORTS)
 export SYNTH_DIR = $(CURDIR)/$(BUILD)/synth
 export SYNTH_LIBS = $(CELL_LIBS) $(DRIVER_LIBS) $(abspath $(MACRO_LIBS))
-export LIB_FILES = $(SYNTH_LIBS)
+export SLOW_LIB_FILES = $(SYNTH_LIBS)
+export FAST_LIB_FILES = $(FAST_CELL_LIBS) $(abspath $(MACRO_LIBS))
 
 # Settings that each stage depends on, besides its files
 SETTINGS_SYNTH = $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE_CELLS) $(SYNTH_LIBS)
 SETTINGS_FLOORPLAN = $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) \
   $(SEQUENCER_X) $(SEQUENCER_CHANNEL) $(TAP_CELL) $(TAP_DISTANCE) $(IO_LAYER_H) $(IO_LAYER_V) $(SCAN_CHAINS)
 SETTINGS_PLACE = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CHAIN_MAX) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+SETTINGS_CTS = $(MACRO_CLOCK_PINS) $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) \
+  $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(SETUP_MARGIN) $(HOLD_MARGIN)
+SETTINGS_ROUTE = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(FILL_CELLS) \
+  $(SETUP_MARGIN) $(HOLD_MARGIN)
+
+# Corners of each layout stage
+BEFORE_TREE = CORNERS=slow
+AFTER_TREE = CORNERS="slow fast"
 COMMON_SCRIPTS = flow/setup.tcl
 
 .DELETE_ON_ERROR:
@@ -44,7 +57,7 @@ pdn: $(RESULTS)/2_3_pdn.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/final.def
+final: $(RESULTS)/final.gds
 
 # Macro Liberty copies without power groups
 $(STAMPS)/libs.stamp: FORCE
@@ -65,21 +78,30 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.stamp
 # Layout stages: each reads the database of the one before
 define stage
 $(STAMPS)/$(1).stamp: FORCE $(2)
-	@$$(STAMP) $$@ $(2) $(SDC_FILE) flow/$(3).tcl $(COMMON_SCRIPTS) $(PNR_HOOK_FILES) $(MACRO_LIBS) -- $$(PNR_RUN) $(4)
+	@$$(STAMP) $$@ $(2) $(SDC_FILE) flow/$(3).tcl $(COMMON_SCRIPTS) $(6) $(PNR_HOOK_FILES) $(MACRO_LIBS) \
+	  -- $$(PNR_RUN) $(5) $(4)
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).stamp
 	@mkdir -p $(LOGS)
-	$$(PNR_RUN) -log $(LOGS)/$(1).log flow/$(3).tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
+	$(5) $$(PNR_RUN) -log $(LOGS)/$(1).log flow/$(3).tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
+	@cat $(REPORTS)/$(1)_timing.txt 2>/dev/null || true
 endef
 
-$(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.v,floorplan,$(SETTINGS_FLOORPLAN)))
-$(eval $(call stage,2_2_scan,$(RESULTS)/2_1_floorplan.odb,scan_swap,))
-$(eval $(call stage,2_3_pdn,$(RESULTS)/2_2_scan.odb,pdn,))
-$(eval $(call stage,3_place,$(RESULTS)/2_3_pdn.odb,place,$(SETTINGS_PLACE)))
-$(eval $(call stage,4_cts,$(RESULTS)/3_place.odb,cts,))
-$(eval $(call stage,5_route,$(RESULTS)/4_cts.odb,route,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call stage,6_final,$(RESULTS)/5_route.odb,final,))
+$(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.v,floorplan,$(SETTINGS_FLOORPLAN),$(BEFORE_TREE)))
+$(eval $(call stage,2_2_scan,$(RESULTS)/2_1_floorplan.odb,scan_swap,,$(BEFORE_TREE)))
+$(eval $(call stage,2_3_pdn,$(RESULTS)/2_2_scan.odb,pdn,,$(BEFORE_TREE)))
+$(eval $(call stage,3_place,$(RESULTS)/2_3_pdn.odb,place,$(SETTINGS_PLACE),$(BEFORE_TREE),flow/scan_stitch.tcl flow/report_timing.tcl))
+$(eval $(call stage,4_cts,$(RESULTS)/3_place.odb,cts,$(SETTINGS_CTS),$(AFTER_TREE),flow/report_timing.tcl))
+$(eval $(call stage,5_route,$(RESULTS)/4_cts.odb,route,$(SETTINGS_ROUTE),$(AFTER_TREE),flow/report_timing.tcl))
+$(eval $(call stage,6_final,$(RESULTS)/5_route.odb,final,,$(AFTER_TREE),flow/report_timing.tcl))
 
 $(RESULTS)/final.def: $(RESULTS)/6_final.odb
+
+# GDS merge of the final DEF with the cells' drawings
+$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ -rd top=$(DESIGN_TOP) \
+	  -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	  -rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(LOGS)/final_gds.log 2>&1 \
+	  || (tail -20 $(LOGS)/final_gds.log; exit 1)
 
 # Constraints and taps of the placed design
 early: $(RESULTS)/3_place.odb

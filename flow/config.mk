@@ -16,6 +16,7 @@ CELL_LIBS = $(foreach vt,$(VT_TAGS),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 # RVT buffers only as the drivers that the constraints name
 DRIVER_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(CELL_LIBS) $(DRIVER_LIBS))
 MACROS = fakeregfile_128x64 fakeram_256x64
 PLATFORM_MACRO_LIBS = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -46,7 +47,29 @@ IO_LAYER_V = M5
 SCAN_CHAINS = 32
 SCAN_CHAIN_MAX = 500
 
-# Placement and repair
+# Placement, at the slow corner alone
 PLACE_DENSITY = 0.62
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
+
+# Clock tree, with the fast corner for hold
+# Macro clock pins leave the tree builder and hang on the register tree after it.
+MACRO_CLOCK_PINS = clk rclk wclk
+MIN_CLOCK_LAYER = M4
+CLOCK_WIRE_LAYER = M5
+CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CLOCK_CLUSTER_SIZE = 24
+CLOCK_CLUSTER_DIAMETER = 40
+SETUP_MARGIN = 0
+HOLD_MARGIN = 5
+
+# Routing
+ROUTING_ADJUSTMENT = 0.25
+FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# GDS, where the register files and template RAMs have no drawing
+GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY = fake.*
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -96,10 +96,10 @@ foreach entry $register_files {
   set x [expr {$x0 + ($column + 1) * $tile_width - $file_width - $halo}]
   set x [expr {round($x / $site_width) * $site_width}]
   if {$lane < $per_row} {
-    place_macro -macro_name $name -location [list $x [expr {$y1 - $file_height}]] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x [expr {$y1 - $file_height}]] -orientation R0
     lappend gaps [list [expr {$x0 + $column * $tile_width + $halo}] [expr {$x - $halo}]]
   } else {
-    place_macro -macro_name $name -location [list $x $y0] -orientation MX -exact
+    place_macro -macro_name $name -location [list $x $y0] -orientation MX
   }
 }
 
@@ -111,8 +111,8 @@ set middle [expr {$x0 + $core_width * $::env(SEQUENCER_X)}]
 set ram_y [expr {$y0 + round(($core_height - $ram_height) / 2 / $row_height) * $row_height}]
 set west_x [expr {round(($middle - $channel / 2 - $ram_width) / $site_width) * $site_width}]
 set east_x [expr {round(($middle + $channel / 2) / $site_width) * $site_width}]
-place_macro -macro_name [lindex $template_rams 0] -location [list $west_x $ram_y] -orientation MY -exact
-place_macro -macro_name [lindex $template_rams 1] -location [list $east_x $ram_y] -orientation R0 -exact
+place_macro -macro_name [lindex $template_rams 0] -location [list $west_x $ram_y] -orientation MY
+place_macro -macro_name [lindex $template_rams 1] -location [list $east_x $ram_y] -orientation R0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

@@ -28,8 +28,10 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the macros' M4 supply pins from M5 straps
+# The core straps stop a halo short of the macros, which keeps them clear of the pin edge.
+set halo $::env(MACRO_HALO)
 define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeram_256x64} \
-  -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+  -voltage_domains CORE -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

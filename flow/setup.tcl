@@ -22,10 +22,20 @@ proc scan_twin {master} {
   return ""
 }
 
-# Read libraries and views
+# Read the libraries of each corner, the slow one alone before the tree
 proc read_views {} {
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+  set corners $::env(CORNERS)
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib $::env(SLOW_LIB_FILES) {
+      read_liberty $lib
+    }
   }
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -38,10 +48,14 @@ proc read_physical {} {
 }
 
 # Open the database of an earlier stage with its constraints
-proc load_stage {odb} {
+proc load_stage {odb {tree 0}} {
   read_views
   read_db $::env(RESULTS_DIR)/$odb
+  set ::clock_tree_built $tree
   read_sdc $::env(SDC_FILE)
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 

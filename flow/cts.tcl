@@ -1,0 +1,136 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 3_place.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Take the macros' clock pins off their nets, so the tree is built for the registers alone
+set hung {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getName] in $::env(MACRO_CLOCK_PINS) && [$term getNet] ne "NULL"} {
+      dict lappend hung [[$term getNet] getName] $term
+      $term disconnect
+    }
+  }
+}
+
+# Build the tree on M5 wire values
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+run_hook cts_settings
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
+repair_clock_nets
+
+# Hang each macro on the register tree, beside the nearest leaf buffer of its own clock
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]}]
+}
+
+proc leaf_buffers {net} {
+  set leaves {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] || ![is_buffer [$term getInst]]} {
+        continue
+      }
+      set inst [$term getInst]
+      set out [lindex [lmap t [$inst getITerms] { expr {[$t isOutputSignal] ? $t : [continue]} }] 0]
+      set next [$out getNet]
+      set leaf 0
+      foreach load [$next getITerms] {
+        if {[$load isInputSignal] && ![is_buffer [$load getInst]]} {
+          set leaf 1
+        }
+      }
+      if {$leaf} {
+        lappend leaves $inst
+      }
+      lappend frontier $next
+    }
+  }
+  return $leaves
+}
+
+set count 0
+dict for {name terms} $hung {
+  set net [$block findNet $name]
+  set leaves [leaf_buffers $net]
+  set pin [[lindex $terms 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set groups {}
+  foreach term $terms {
+    dict lappend groups [[$term getInst] getName] $term
+  }
+  if {![llength $leaves]} {
+    foreach term $terms {
+      $term connect $net
+    }
+    continue
+  }
+  dict for {macro pins} $groups {
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach leaf $leaves {
+      set location [$leaf getLocation]
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set parent [[lindex [lmap t [$best getITerms] { expr {[$t isInputSignal] ? $t : [continue]} }] 0] getNet]
+    set buffer [odb::dbInst_create $block [$best getMaster] macro_clock_buffer_$count]
+    set leaf_net [odb::dbNet_create $block macro_clock_$count]
+    $leaf_net setSigType CLOCK
+    foreach t [$buffer getITerms] {
+      if {[$t isInputSignal]} {
+        $t connect $parent
+      } elseif {[$t isOutputSignal]} {
+        $t connect $leaf_net
+      }
+    }
+    foreach term $pins {
+      $term connect $leaf_net
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+}
+puts "clock: $count macros hung on the register tree"
+detailed_placement
+
+# Time against the built tree and repair
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Repair hold with scan_en timed, so that the shift paths are padded too
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+run_hook cts
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/report_timing.tcl
+report_stage 4_cts
+report_clock_skew > $::env(REPORTS_DIR)/4_cts_skew.txt
+save_stage 4_cts
