@@ -866,6 +866,34 @@ def saturation(lanes):
     stim.registers(run=0, exponent=16, shift=12)
     stim.idle(2)
     stim.status()
+    stim.idle(1)
+
+    # every other dwell length, from a repeated block of symbols that fills some bins past 255
+    block = []
+    for n in range(64):
+        point = CONSTELLATIONS["16apsk"][n % 5] * 1024.0
+        block.append((int(round(point.real)) + n % 3, int(round(point.imag)) - n % 2))
+    thresholds = list(RING_THRESHOLDS)
+    thresholds[14] = 0xFFFF
+    stim.thresholds(thresholds)
+    stim.idle(1)
+    for exponent in (9, 10, 11, 12, 14, 15):
+        stim.registers(run=1, exponent=exponent, shift=max(exponent - 11, 0))
+        stim.idle(1)
+        stim.sync()
+        start = stim.model.next_start[0]
+        stim.idle(start - stim.cycle)
+        times = (1 << exponent) // len(block)
+        stim.loops[stim.cycle] = (len(block), times)
+        for _ in range(times):
+            for n, (i, q) in enumerate(block):
+                stim.symbol(i, q, flags=n)
+        stim.wait_for("publish", "idle")
+        stim.idle(2)
+        stim.status()
+        stim.idle(1)
+        stim.registers(run=0, exponent=exponent, shift=0)
+        stim.idle(1)
     return finish(stim)
 
 
