@@ -333,7 +333,8 @@ module goppingen_amc_tb;
         marked_cycle = -1;
       end
 
-      // output data beats in the dwell windows, shifted by the measured latency
+      // count output data beats per cycle over the dwells of the full sweep
+      // The windows cover continuous traffic only, so status reads between dwells stay out.
       for (int k = 0; k < windows; k++) begin
         if (latency >= 0 && cycle >= window_opens[k] + latency
             && (window_closes[k] < 0 || cycle < window_closes[k] + latency)) begin
