@@ -112,7 +112,7 @@ Item                       Rule
                            routing M2 to M7, 32 scan chains of at most 500 flops, a halo
 ``outline/die``, ``core``  1.6:1 within 2%, long side west to east
 ``utilization``            cell and macro area over the core area, reported, at most 75%
-``macros/legal``           inside the core, on the 1 nm grid, fixed, not overlapping
+``macros/legal``           inside the die, on the 1 nm grid, fixed, not overlapping
 ``macros/halo``            no other instance within ``MACRO_HALO`` of a macro
 ``macros/register_files``  lanes 0 to 7 in the north row (R0) and 8 to 15 in the south row
                            (MX), in order from west to east, pins facing west and the

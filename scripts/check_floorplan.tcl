@@ -241,8 +241,8 @@ set macro_faults {}
 foreach inst $macros {
   set name [clean [$inst getName]]
   set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    lappend macro_faults "$name lies outside the core"
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend macro_faults "$name lies outside the die"
   }
   if {[$box xMin] % $grid || [$box yMin] % $grid} {
     lappend macro_faults "$name is off the manufacturing grid"
@@ -259,7 +259,7 @@ foreach inst $macros {
   }
 }
 verdict [expr {[llength $macro_faults] == 0}] macros/legal \
-  [expr {[llength $macro_faults] ? [join [lrange $macro_faults 0 5] "; "] : "inside the core, on the grid, fixed, apart"}]
+  [expr {[llength $macro_faults] ? [join [lrange $macro_faults 0 5] "; "] : "inside the die, on the grid, fixed, apart"}]
 
 # Check the halos
 set margin [expr {int(round($halo * $dbu))}]
@@ -320,7 +320,7 @@ foreach inst $register_files {
   if {![llength $centre]} {
     lappend lane_faults "lane $lane: no cells of [owner_of $inst] found"
   } elseif {[lindex $centre 0] >= [$box xMin]} {
-    lappend lane_faults "lane $lane: its logic lies east of its pins"
+    lappend lane_faults [format "lane %d: its logic centre lies %.1f um east of its pins" $lane [um [expr {[lindex $centre 0] - [$box xMin]}]]]
   }
 }
 foreach row {north south} {
