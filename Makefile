@@ -113,3 +113,8 @@ run:
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps $(BUILD)/synth $(BUILD)/lib
+
+# Continuous integration
+.PHONY: ci
+ci:
+	.ci/run
