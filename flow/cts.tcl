@@ -112,6 +112,7 @@ dict for {name terms} $hung {
   }
 }
 puts "clock: $count macros hung on the register tree"
+global_connect
 detailed_placement
 
 # Time against the built tree and repair

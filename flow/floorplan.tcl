@@ -119,6 +119,89 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Fence each lane's logic west of its register file's pins, and each template
+# RAM's wrapper logic in front of its pins, sized by their cell area
+proc fence {name box members} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
+set owners {}
+foreach entry $register_files {
+  lassign $entry lane name
+  regexp {^([^.]*\[[0-9]+\]\.[^.]+\.)} [string map {\\ {}} $name] -> prefix
+  dict set owners $prefix [list lane_$lane $name]
+}
+foreach name $template_rams {
+  set clean [string map {\\ {}} $name]
+  dict set owners [string range $clean 0 [string last . $clean]] [list ram_[lsearch -exact $template_rams $name] $name]
+}
+set members {}
+set areas {}
+foreach prefix [dict keys $owners] {
+  dict set members $prefix {}
+  dict set areas $prefix 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {prefix owner} $owners {
+    if {[string first $prefix $name] == 0} {
+      set twin [scan_twin [$master getName]]
+      set sized [expr {$twin eq "" ? $master : [$db findMaster $twin]}]
+      dict lappend members $prefix $inst
+      dict set areas $prefix [expr {[dict get $areas $prefix] + [$sized getWidth] * [$sized getHeight] / double($dbu * $dbu)}]
+      break
+    }
+  }
+}
+
+set density $::env(FENCE_DENSITY)
+dict for {prefix owner} $owners {
+  lassign $owner fence_name macro_name
+  set macro [$block findInst $macro_name]
+  set box [$macro getBBox]
+  set left [expr {[$box xMin] / double($dbu)}]
+  set right [expr {[$box xMax] / double($dbu)}]
+  set bottom [expr {[$box yMin] / double($dbu)}]
+  set top [expr {[$box yMax] / double($dbu)}]
+  set area [expr {[dict get $areas $prefix] / $density}]
+  if {[string match lane_* $fence_name]} {
+    set lane [string range $fence_name 5 end]
+    set tile_left [expr {$x0 + ($lane % $per_row) * $tile_width}]
+    set height [expr {$top - $bottom + $halo}]
+    set width [expr {min($area / $height, $left - $halo - $tile_left)}]
+    set height [expr {max($height, $area / $width)}]
+    set fence_right [expr {$left - $halo}]
+    if {$lane < $per_row} {
+      set fence_box [list [expr {$fence_right - $width}] [expr {$y1 - $height}] $fence_right $y1]
+    } else {
+      set fence_box [list [expr {$fence_right - $width}] $y0 $fence_right [expr {$y0 + $height}]]
+    }
+  } else {
+    set width [expr {max(3.0, $area / ($top - $bottom))}]
+    if {[$macro getOrient] eq "MY"} {
+      set fence_box [list [expr {$right + $halo}] $bottom [expr {$right + $halo + $width}] $top]
+    } else {
+      set fence_box [list [expr {$left - $halo - $width}] $bottom [expr {$left - $halo}] $top]
+    }
+  }
+  fence $fence_name $fence_box [dict get $members $prefix]
+  puts [format "fence %-8s %5d cells, %6.1f um2 of cells in %5.1f x %5.1f um" $fence_name \
+    [llength [dict get $members $prefix]] [dict get $areas $prefix] \
+    [expr {[lindex $fence_box 2] - [lindex $fence_box 0]}] [expr {[lindex $fence_box 3] - [lindex $fence_box 1]}]]
+}
+
 # Cut rows at the macros and place taps
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \

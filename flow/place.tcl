@@ -20,11 +20,17 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 read_sdc $::env(SDC_FILE)
 detailed_placement
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/report_timing.tcl
+report_stage 3_3_resized
+
+# Repair setup on the placed wires, which the limits alone leave slow
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
 check_placement -verbose
 run_hook place
 
 # Report the placed timing at the slow corner
 estimate_parasitics -placement
-source $::env(FLOW_DIR)/report_timing.tcl
 report_stage 3_place
 save_stage 3_place

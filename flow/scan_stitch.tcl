@@ -125,6 +125,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+global_connect
 puts $report "first reset stages kept inside chains: $reset_first"
 close $report
 puts "scan: $total flops in $chain_count chains of at most $per_chain"
