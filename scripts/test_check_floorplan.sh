@@ -10,11 +10,12 @@ mkdir -p "$work"
 failures=0
 
 # Plant each fault and expect its check to fail
-for case in "macro macros/register_files" "pin pins/sides" "supply supply/grid/VDD"; do
-  set -- $case
-  fault=$1
-  expected=$2
-  echo "== fault $fault, expecting FAIL on $expected"
+for case in "macro|macros/register_files .*lane 0 has its pins facing east" \
+            "pin|pins/sides .*s_axis_tvalid is on the north edge" \
+            "supply|supply/grid/VDD  shapes or instances left unconnected"; do
+  fault=${case%%|*}
+  expected=${case#*|}
+  echo "== fault $fault, expecting: FAIL  $expected"
   FAULT=$fault CHECK_DEF="$good" SPOILED_DEF="$work/$fault.def" \
     openroad -exit -no_splash -threads 2 scripts/spoil_def.tcl > "$work/$fault.spoil.log" 2>&1
   if [ ! -s "$work/$fault.def" ]; then
@@ -25,7 +26,7 @@ for case in "macro macros/register_files" "pin pins/sides" "supply supply/grid/V
   CHECK_DEF="$work/$fault.def" openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl > "$work/$fault.check.log" 2>&1
   status=$?
   grep '^FAIL' "$work/$fault.check.log"
-  if [ $status -ne 0 ] && grep -q "^FAIL  $expected " "$work/$fault.check.log"; then
+  if [ $status -ne 0 ] && grep -q "^FAIL  $expected" "$work/$fault.check.log"; then
     echo "PASS  $fault: the check failed as it should"
   else
     echo "FAIL  $fault: the check did not catch it (exit $status)"
