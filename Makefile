@@ -46,7 +46,7 @@ AFTER_TREE = CORNERS="slow fast"
 COMMON_SCRIPTS = flow/setup.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all libs synth floorplan scan pdn place cts route final early run clean FORCE
+.PHONY: all libs synth floorplan scan pdn place cts route final eco early run clean FORCE
 all: place
 
 libs: $(MACRO_LIBS)
@@ -58,6 +58,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/final.gds
+eco: $(RESULTS)/6_eco.odb
 
 # Macro Liberty copies without power groups
 $(STAMPS)/libs.stamp: FORCE
@@ -95,6 +96,11 @@ $(eval $(call stage,5_route,$(RESULTS)/4_cts.odb,route,$(SETTINGS_ROUTE),$(AFTER
 $(eval $(call stage,6_final,$(RESULTS)/5_route.odb,final,,$(AFTER_TREE),flow/report_timing.tcl))
 
 $(RESULTS)/final.def: $(RESULTS)/6_final.odb
+
+# Engineering change on the final design (make eco ECO_EDITS=edits.tcl, or timing repair alone)
+ECO_EDITS ?=
+export ECO_EDITS
+$(eval $(call stage,6_eco,$(RESULTS)/6_final.odb,eco,$(ECO_EDITS) $(SETUP_MARGIN) $(HOLD_MARGIN),$(AFTER_TREE),$(ECO_EDITS)))
 
 # GDS merge of the final DEF with the cells' drawings
 $(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py
