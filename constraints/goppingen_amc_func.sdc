@@ -18,11 +18,8 @@ foreach macro {fakeregfile_128x64 fakeram_256x64} {
 
 # Scan enable
 # Hold scan_en at 0, its functional value, so that shift paths through the scan flops and the
-# clock gates' test enable are not timed at 709 ps. The flow sets SCAN_EN_FREE=1 to keep scan_en
-# timed, so that hold repair also covers the shift paths.
-if {![info exists ::env(SCAN_EN_FREE)] || $::env(SCAN_EN_FREE) != 1} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# clock gates' test enable are not timed at 709 ps. The shift mode times them at 5 ns.
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

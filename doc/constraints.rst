@@ -85,8 +85,8 @@ the clock gates' test enable would otherwise be timed at 709 ps. The line carrie
 as a comment. The shift mode leaves ``scan_en`` free, so that its own paths are timed there.
 
 There are no false paths, multicycle paths or clock groups. The flow reads the functional SDC
-with the environment variable ``SCAN_EN_FREE=1``, which leaves out the case analysis, so that
-hold repair also covers the shift paths. Sign-off never sets it.
+as it is, and lifts the case analysis only around hold repair, so that the shift paths also get
+hold padding while setup repair is not steered by ``scan_en``.
 
 Scan in sign-off
 ----------------
