@@ -20,6 +20,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup again where the hold padding took it, then the limits
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_design
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
