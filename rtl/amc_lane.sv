@@ -212,7 +212,12 @@ module amc_lane #(
     if (hist_clear) begin
       ram_write_mask = '1;
     end else begin
-      ram_write_mask[16 * merge_bin[1:0] +: 16] = 16'hffff;
+      case (merge_bin[1:0])
+        2'd0: ram_write_mask[15:0] = 16'hffff;
+        2'd1: ram_write_mask[31:16] = 16'hffff;
+        2'd2: ram_write_mask[47:32] = 16'hffff;
+        default: ram_write_mask[63:48] = 16'hffff;
+      endcase
     end
   end
 
