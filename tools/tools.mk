@@ -2,6 +2,7 @@
 
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
+SYNTH_SUMMARY = grep -h 'FLOW-040'
 PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 
 # Hooks: a layout stage sources HOOK_<STAGE> at its end where one is set
