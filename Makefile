@@ -74,7 +74,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.stamp
 	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	cp $(SYNTH_DIR)/1_synth.v $@
 	python3 flow/unit_cells.py $@ > $(REPORTS)/synth_units.txt
-	@grep -h 'FLOW-040' $(LOGS)/1_synth.log || true
+	@$(SYNTH_SUMMARY) $(LOGS)/1_synth.log || true
 
 # Layout stages: each reads the database of the one before
 define stage
@@ -95,16 +95,14 @@ $(eval $(call stage,4_cts,$(RESULTS)/3_place.odb,cts,$(SETTINGS_CTS),$(AFTER_TRE
 $(eval $(call stage,5_route,$(RESULTS)/4_cts.odb,route,$(SETTINGS_ROUTE),$(AFTER_TREE),flow/report_timing.tcl))
 $(eval $(call stage,6_final,$(RESULTS)/5_route.odb,final,,$(AFTER_TREE),flow/report_timing.tcl))
 
-$(RESULTS)/final.def: $(RESULTS)/6_final.odb
-
 # Engineering change on the final design (make eco ECO_EDITS=edits.tcl, or timing repair alone)
 ECO_EDITS ?=
 export ECO_EDITS
 $(eval $(call stage,6_eco,$(RESULTS)/6_final.odb,eco,$(ECO_EDITS) $(SETUP_MARGIN) $(HOLD_MARGIN),$(AFTER_TREE),$(ECO_EDITS)))
 
-# GDS merge of the final DEF with the cells' drawings
-$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ -rd top=$(DESIGN_TOP) \
+# GDS merge of the final DEF, which the final stage writes, with the cells' drawings
+$(RESULTS)/final.gds: $(RESULTS)/6_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(RESULTS)/final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
 	  -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
 	  -rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(LOGS)/final_gds.log 2>&1 \
 	  || (tail -20 $(LOGS)/final_gds.log; exit 1)

@@ -95,11 +95,13 @@ foreach entry $register_files {
   set column [expr {$lane % $per_row}]
   set x [expr {$x0 + ($column + 1) * $tile_width - $file_width - $halo}]
   # Put the pin column 42 nm east of an M5 track, a site step of 8 k + 7: a column on the track
-  # left the router some 370 spacing faults at each such register file, this offset none
+  # left the router some 370 spacing faults at each such register file, this offset none.
+  # Keep the north files inside the core with their pins on the 48 nm M4 tracks.
   set site [expr {int(floor($x / $site_width))}]
   set x [expr {($site - ($site - 7) % 8) * $site_width}]
   if {$lane < $per_row} {
-    place_macro -macro_name $name -location [list $x [expr {$y1 - $file_height}]] -orientation R0
+    set y [expr {floor(($y1 - $file_height) / 0.048) * 0.048}]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
     lappend gaps [list [expr {$x0 + $column * $tile_width + $halo}] [expr {$x - $halo}]]
   } else {
     place_macro -macro_name $name -location [list $x $y0] -orientation MX
