@@ -836,6 +836,11 @@ def reset(lanes):
     stim.data(3)
     stim.status()
     stim.data(1200)
+
+    # a whole sweep after the reset that cut scoring short
+    program(stim, offsets=grid(4096), thresholds=RING_THRESHOLDS, settle=40)
+    stim.wait_for("issue")
+    stim.data(20)
     return finish(stim)
 
 
