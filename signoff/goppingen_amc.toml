@@ -1,21 +1,25 @@
 include = "signoff/goppingen_amc.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results"
+lib = "build/flow/lib"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "$results/1_synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
 
 # Macros, timed by run-time Liberty copies without power groups
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
-lib = "build/flow/lib/fakeregfile_128x64.lib"
+lib = "$lib/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
-lib = "build/flow/lib/fakeram_256x64.lib"
+lib = "$lib/fakeram_256x64.lib"
 
 # Modes
 [[mode]]
