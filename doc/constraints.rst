@@ -31,6 +31,7 @@ Derate on ``fakeregfile_128x64`` and         0.90 early, 1.10 late (cell delays)
 
 The platform ships a single, typical Liberty view for each of the two macros, so the slow and
 fast corners time them with typical delays. The wider derate on their cells covers that gap.
+If you replace a macro by one with slow and fast views, its derate can drop to 5%.
 
 Drivers and loads
 -----------------
@@ -46,23 +47,23 @@ arrival of ``clk`` at the registers, not from the clock port, so that the clock 
 insertion delay drops out on both sides of the port and the budget does not move when the
 tree changes. The SDC gets this reference from the sign-off helper ``at_mean_arrival``. Before
 the tree is built the helper returns the ideal clock, and after it a register whose clock
-arrives at the mean. The flow must therefore source the SDC again once the tree exists.
+arrives at the mean. If you read the SDC in a flow of your own, read it again once the tree
+exists, with ``clock_tree_built`` set to 1.
 
-What is left inside the block is the period minus the budget and the setup uncertainty, and
-this must cover the port buffer, the wire to or from the port register, and the register's
-setup time or clock-to-output delay.
+What is left inside the block is the period minus the budget and the setup uncertainty. It
+must cover the port buffer, the wire to or from the port register, and the register's setup
+time or clock-to-output delay. For ``s_axis`` you get 709 - 320 - 21 = 368 ps, for example.
 
-================================  =========  ==========  ==========  ===================
-Ports (functional mode)           Direction  Max budget  Min budget  Left inside
-================================  =========  ==========  ==========  ===================
-``s_axis_*``                      in         320 ps      0           368 ps
-``retune_ready``                  in         355 ps      0           333 ps
-``retune_valid``, ``retune_data``  out        355 ps      0           333 ps
-``m_axis_*``                      out        285 ps      0           403 ps
-``rst_n``, ``scan_en``,           in         354.5 ps    0           333.5 ps
-``scan_in``
-``scan_out``                      out        354.5 ps    0           333.5 ps
-================================  =========  ==========  ==========  ===================
+=====================================  =========  ==========  ==========  ===========
+Ports (functional mode)                Direction  Max budget  Min budget  Left inside
+=====================================  =========  ==========  ==========  ===========
+``s_axis_*``                           in         320 ps      0           368 ps
+``retune_ready``                       in         355 ps      0           333 ps
+``retune_valid``, ``retune_data``      out        355 ps      0           333 ps
+``m_axis_*``                           out        285 ps      0           403 ps
+``rst_n``, ``scan_en``, ``scan_in``    in         354.5 ps    0           333.5 ps
+``scan_out``                           out        354.5 ps    0           333.5 ps
+=====================================  =========  ==========  ==========  ===========
 
 The stream budgets follow the neighbours. The channelizer on the west and the demodulator on
 the east sit next to the block, while the loop controller is farther away, so the ``retune``
@@ -137,4 +138,6 @@ adds taps, buffers and the clock tree, so the placed figure is reported against 
 ``scripts/test_check_floorplan.sh`` shows that the check catches bad input. It writes three
 faulty copies of the placed design (a register file turned to face east, ``s_axis_tvalid``
 moved to the north edge, and a buffer beside a macro with no rail) and expects the matching
-item to fail in each.
+item to fail in each. You give it the placed DEF to spoil::
+
+    scripts/test_check_floorplan.sh build/flow/results/3_place.def
