@@ -135,7 +135,7 @@ module amc_input_stage (
   end
 
   // Write the threshold table
-  logic [15:0] threshold [THRESHOLDS];
+  logic [15:0] threshold [16];
   logic        threshold_write;
   logic        power_write;
 
@@ -163,6 +163,10 @@ module amc_input_stage (
 
     assign threshold[n] = value;
   end
+
+  // Read zero past the last threshold, where the scaling pass rests
+  // Index 15 would otherwise read an undefined word, which each tool fills in its own way.
+  assign threshold[THRESHOLDS] = '0;
 
   // Load the reference power
   logic [23:0] reference_power;
