@@ -66,9 +66,6 @@ set count 0
 dict for {name terms} $hung {
   set net [$block findNet $name]
   set leaves [leaf_buffers $net]
-  set pin [[lindex $terms 0] getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set groups {}
   foreach term $terms {
     dict lappend groups [[$term getInst] getName] $term

@@ -8,6 +8,9 @@ set density $::env(PLACE_DENSITY)
 # Place once for the flop locations, then stitch the chains
 global_placement -density $density
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# Put a buffer on every port, the scan ports included now that they are stitched
+buffer_ports -inputs -outputs
 save_stage 3_1_stitched
 
 # Place again with timing, chains included
