@@ -11,5 +11,5 @@ Record                      RTL       Flow      Result
 ==========================  ========  ========  ==============================================
 ``first_synthesis.rst``     a46dfc5   f8234c5   77,857 cells, 15,781 flops; ``LANES`` stays 16
 ``placement_ss.rst``        b771a91   7577798   62.9% in 214.9 x 134.5 um; placed setup met at SS
-``routed_final.rst``        b771a91   1aec24e   no router violation; +18.0 ps setup SS, +2.7 ps hold FF
+``routed_final.rst``        081a909   19208c2   clean route; sign-off slack and electrical met
 ==========================  ========  ========  ==============================================
