@@ -837,8 +837,9 @@ def reset(lanes):
     stim.status()
     stim.data(1200)
 
-    # a whole sweep after the reset that cut scoring short
-    program(stim, offsets=grid(4096), thresholds=RING_THRESHOLDS, settle=40)
+    # a whole sweep after the reset that cut scoring short, with the reset candidate table
+    # (every offset 0) and the reset ring thresholds
+    program(stim, settle=40)
     stim.wait_for("issue")
     stim.data(20)
     return finish(stim)
@@ -1037,7 +1038,24 @@ def hold(lanes):
     stim.fill(1500, "data")
     stim.status()
     stim.data(1)
+    stim.ready = 0
     stim.registers(run=1, exponent=8, shift=0)
+
+    # a write whose restart time lies one cycle before, at and after the end of the settle time
+    settle = 300
+    for delta in (-1, 0, 1):
+        stim.wait_for("issue")
+        stim.data(50)
+        write = stim.cycle + 1
+        stim.thresholds([600], index=0)
+        stim.until(write + 1024 - 1 - settle + delta)
+        stim.ready = 1
+        stim.wait_for("transfer")
+        stim.ready = 0
+        start = stim.wait_for("start")[1]
+        if start != write + 1024 + max(delta, 0):
+            raise RuntimeError("hold: restart at %d after a write at %d" % (start, write))
+    stim.ready = 1
     stim.wait_for("issue")
     stim.data(10)
     return finish(stim)
@@ -1294,6 +1312,16 @@ def header(lanes):
             phase_block(stim)
         stim.data(int(rng.integers(0, 40)))
     stim.channel.noise = 0.05
+
+    # an SOF whose metric equals the threshold is detected, one below it is not
+    for threshold in (31201, 31200):
+        stim.registers(run=1, exponent=8, shift=0, sof=threshold)
+        for _ in range(30):
+            stim.symbol(int(rng.integers(-60, 60)), int(rng.integers(-60, 60)))
+        for point in header_points(0x4B):
+            stim.symbol(point[0] * 600, point[1] * 600)
+        stim.data(10)
+    stim.registers(run=1, exponent=8, shift=0, sof=24000)
 
     # back-to-back headers
     stim.header(0x55)
