@@ -150,6 +150,45 @@ scan-check: $(CHECK_FLOW)/6_final.v $(CHECK_FLOW)/scan_chains.txt
 	  --chains $(SCAN_CHAINS) --limit $(SCAN_CHAIN_MAX) --libs $(CHECK_CELL_LIBS) --models $(MACRO_MODELS) \
 	  $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
 
+# Own checks on copies of the flow's results (make checks-copy takes fresh ones)
+include tools/sim.mk
+
+CHECKS = build/checks
+CHECK_FLOW = $(CHECKS)/flow
+CHECK_COPIES = $(addprefix $(CHECK_FLOW)/,6_final.v 6_final.odb 6_final.spef final.def scan_chains.txt) \
+  $(addprefix $(CHECK_FLOW)/lib/,$(addsuffix .lib,$(MACROS)))
+CHECK_MACRO_LIBS = $(filter $(CHECK_FLOW)/lib/%,$(CHECK_COPIES))
+CHECK_CELL_LIBS = $(CELL_LIBS) $(DRIVER_LIBS)
+MACRO_MODELS = $(foreach m,$(MACROS),sim/$(m).v)
+SCAN_FAULT ?=
+XCHECK_FAULT ?=
+
+.PHONY: checks-copy scan-check xcheck
+checks-copy:
+	rm -f $(CHECK_COPIES)
+	$(MAKE) --no-print-directory $(CHECK_COPIES)
+$(CHECK_FLOW)/%.lib:
+	@mkdir -p $(@D)
+	cp -p $(BUILD)/lib/$(@F) $@
+$(CHECK_FLOW)/scan_chains.txt:
+	@mkdir -p $(@D)
+	cp -p $(REPORTS)/$(@F) $@
+$(CHECK_FLOW)/%:
+	@mkdir -p $(@D)
+	cp -p $(RESULTS)/$(@F) $@
+
+scan-check: $(CHECK_FLOW)/6_final.v $(CHECK_FLOW)/scan_chains.txt
+	SIM_GATES='$(SIM_GATES)' python3 scripts/scan_shift/check.py --netlist $(CHECK_FLOW)/6_final.v \
+	  --record $(CHECK_FLOW)/scan_chains.txt --out $(CHECKS)/scan$(if $(SCAN_FAULT),-$(SCAN_FAULT)) \
+	  --chains $(SCAN_CHAINS) --limit $(SCAN_CHAIN_MAX) --libs $(CHECK_CELL_LIBS) --models $(MACRO_MODELS) \
+	  $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+
+xcheck: $(CHECK_FLOW)/6_final.v
+	SIM_RTL='$(SIM_RTL)' SIM_RTL_RANDOM='$(SIM_RTL_RANDOM)' SIM_GATES='$(SIM_GATES)' \
+	  python3 scripts/xcheck/check.py --rtl $(DESIGN_FILES) --netlist $(CHECK_FLOW)/6_final.v \
+	  --out $(CHECKS)/xcheck$(if $(XCHECK_FAULT),-$(XCHECK_FAULT)) --libs $(CHECK_CELL_LIBS) \
+	  --models $(MACRO_MODELS) $(if $(XCHECK_FAULT),--fault $(XCHECK_FAULT))
+
 # Continuous integration
 .PHONY: ci
 ci:
