@@ -129,38 +129,6 @@ CHECK_MACRO_LIBS = $(filter $(CHECK_FLOW)/lib/%,$(CHECK_COPIES))
 CHECK_CELL_LIBS = $(CELL_LIBS) $(DRIVER_LIBS)
 MACRO_MODELS = $(foreach m,$(MACROS),sim/$(m).v)
 SCAN_FAULT ?=
-
-.PHONY: checks-copy scan-check
-checks-copy:
-	rm -f $(CHECK_COPIES)
-	$(MAKE) --no-print-directory $(CHECK_COPIES)
-$(CHECK_FLOW)/%.lib:
-	@mkdir -p $(@D)
-	cp -p $(BUILD)/lib/$(@F) $@
-$(CHECK_FLOW)/scan_chains.txt:
-	@mkdir -p $(@D)
-	cp -p $(REPORTS)/$(@F) $@
-$(CHECK_FLOW)/%:
-	@mkdir -p $(@D)
-	cp -p $(RESULTS)/$(@F) $@
-
-scan-check: $(CHECK_FLOW)/6_final.v $(CHECK_FLOW)/scan_chains.txt
-	SIM_GATES='$(SIM_GATES)' python3 scripts/scan_shift/check.py --netlist $(CHECK_FLOW)/6_final.v \
-	  --record $(CHECK_FLOW)/scan_chains.txt --out $(CHECKS)/scan$(if $(SCAN_FAULT),-$(SCAN_FAULT)) \
-	  --chains $(SCAN_CHAINS) --limit $(SCAN_CHAIN_MAX) --libs $(CHECK_CELL_LIBS) --models $(MACRO_MODELS) \
-	  $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
-
-# Own checks on copies of the flow's results (make checks-copy takes fresh ones)
-include tools/sim.mk
-
-CHECKS = build/checks
-CHECK_FLOW = $(CHECKS)/flow
-CHECK_COPIES = $(addprefix $(CHECK_FLOW)/,6_final.v 6_final.odb 6_final.spef final.def scan_chains.txt) \
-  $(addprefix $(CHECK_FLOW)/lib/,$(addsuffix .lib,$(MACROS)))
-CHECK_MACRO_LIBS = $(filter $(CHECK_FLOW)/lib/%,$(CHECK_COPIES))
-CHECK_CELL_LIBS = $(CELL_LIBS) $(DRIVER_LIBS)
-MACRO_MODELS = $(foreach m,$(MACROS),sim/$(m).v)
-SCAN_FAULT ?=
 XCHECK_FAULT ?=
 
 .PHONY: checks-copy scan-check xcheck
