@@ -123,6 +123,7 @@ include tools/sim.mk
 
 CHECKS = build/checks
 CHECK_FLOW = $(CHECKS)/flow
+CHECK_THREADS ?= 3
 CHECK_COPIES = $(addprefix $(CHECK_FLOW)/,6_final.v 6_final.odb 6_final.spef final.def scan_chains.txt) \
   $(addprefix $(CHECK_FLOW)/lib/,$(addsuffix .lib,$(MACROS)))
 CHECK_MACRO_LIBS = $(filter $(CHECK_FLOW)/lib/%,$(CHECK_COPIES))
@@ -130,8 +131,10 @@ CHECK_CELL_LIBS = $(CELL_LIBS) $(DRIVER_LIBS)
 MACRO_MODELS = $(foreach m,$(MACROS),sim/$(m).v)
 SCAN_FAULT ?=
 XCHECK_FAULT ?=
+TARGETS_DESIGN ?= $(CHECK_FLOW)/6_final.odb
+TARGET_LIMITS ?=
 
-.PHONY: checks-copy scan-check xcheck
+.PHONY: checks-copy scan-check xcheck targets own-checks
 checks-copy:
 	rm -f $(CHECK_COPIES)
 	$(MAKE) --no-print-directory $(CHECK_COPIES)
@@ -156,6 +159,21 @@ xcheck: $(CHECK_FLOW)/6_final.v
 	  python3 scripts/xcheck/check.py --rtl $(DESIGN_FILES) --netlist $(CHECK_FLOW)/6_final.v \
 	  --out $(CHECKS)/xcheck$(if $(XCHECK_FAULT),-$(XCHECK_FAULT)) --libs $(CHECK_CELL_LIBS) \
 	  --models $(MACRO_MODELS) $(if $(XCHECK_FAULT),--fault $(XCHECK_FAULT))
+
+targets: THREADS = $(CHECK_THREADS)
+targets: $(TARGETS_DESIGN) $(CHECK_FLOW)/6_final.spef $(CHECK_MACRO_LIBS)
+	CHECK_DESIGN=$(TARGETS_DESIGN) CHECK_SPEF=$(CHECK_FLOW)/6_final.spef TARGET_LIMITS='$(TARGET_LIMITS)' \
+	  SS_LIB_FILES='$(CHECK_CELL_LIBS) $(CHECK_MACRO_LIBS)' \
+	  TT_LIB_FILES='$(subst _SS_,_TT_,$(CHECK_CELL_LIBS)) $(CHECK_MACRO_LIBS)' \
+	  $(PNR_RUN) scripts/report_targets.tcl
+
+own-checks:
+	@failed=""; \
+	for check in scan-check xcheck targets; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
 
 # Continuous integration
 .PHONY: ci
