@@ -134,7 +134,7 @@ XCHECK_FAULT ?=
 TARGETS_DESIGN ?= $(CHECK_FLOW)/6_final.odb
 TARGET_LIMITS ?=
 
-.PHONY: checks-copy scan-check xcheck targets own-checks
+.PHONY: checks-copy scan-check xcheck targets own-checks own-checks-bad
 checks-copy:
 	rm -f $(CHECK_COPIES)
 	$(MAKE) --no-print-directory $(CHECK_COPIES)
@@ -174,6 +174,9 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
+
+own-checks-bad:
+	scripts/test_own_checks.sh
 
 # Continuous integration
 .PHONY: ci

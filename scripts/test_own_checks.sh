@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Bad inputs must fail the scan shift, reset and layout target checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+work=build/checks/bad
+mkdir -p "$work"
+missed=0
+
+# Run one make target on a bad input and expect it to fail with a given line
+expect_failure() {
+  local name=$1 expected=$2
+  shift 2
+  echo "== $name, expecting: $expected"
+  make --no-print-directory "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -Eq "$expected" "$work/$name.log"; then
+    grep -E "$expected" "$work/$name.log" | head -3
+    echo "PASS  $name: the check failed as it should"
+  else
+    echo "FAIL  $name: the check did not catch it (exit $status, see $work/$name.log)"
+    missed=$((missed + 1))
+  fi
+}
+
+# Cut chain 5, and cross chains 7 and 8 at their 200th flop
+expect_failure scan-cut "^ +5 .*FAIL scan_out stays unknown" scan-check SCAN_FAULT=cut
+expect_failure scan-swap "^ +7 .*FAIL .*scan_out carries scan_in\[8\]" scan-check SCAN_FAULT=swap
+
+# Take reset out of the lane clock gate's enable
+expect_failure xcheck-lane-gate "FAIL .*reset registers differ .*u_lane\.active" xcheck XCHECK_FAULT=lane-gate
+
+# Tighten the SLVT limit, then turn two common LVT cells to SLVT in a copy of the final DEF
+expect_failure targets-tight-limit "^SLVT share of cells .* FAIL$" targets TARGET_LIMITS=slvt_share=0.10
+make --no-print-directory build/checks/flow/final.def > /dev/null
+sed -E 's/ (INVx1|AO32x1)_ASAP7_75t_L / \1_ASAP7_75t_SL /' build/checks/flow/final.def > "$work/slvt.def"
+expect_failure targets-slvt-def "^SLVT share of cells .* FAIL$" targets TARGETS_DESIGN="$work/slvt.def"
+
+echo "bad-input test: $missed missed"
+[ $missed -eq 0 ]
