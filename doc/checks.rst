@@ -1,0 +1,179 @@
+Own checks
+==========
+
+Goppingen-AMC is signed off as a routed ASAP7 block, and sign-off judges timing, layout and
+function from the project's files. Three checks of the project's own cover what it does not
+measure: the scan chains of the routed netlist, the reset from an unknown state, and the
+layout targets of the physical plan. You run them from the project's root with make.
+
+=========================  ========================================================  ========
+Target                     Check                                                     Run time
+=========================  ========================================================  ========
+``make scan-check``        shift through all 32 chains of the routed netlist         15 s
+``make xcheck``            reset from unknown state, RTL and routed netlist          40 s
+``make targets``           utilization, SLVT share, clock tree and port registers    45 s
+``make own-checks``        all three, then one OWN CHECKS PASS or FAIL line          2 min
+``make own-checks-bad``    each check on bad inputs, which must fail                 3 min
+=========================  ========================================================  ========
+
+The checks read copies of the flow's results in ``build/checks/flow``, so a layout run in
+progress cannot change their input halfway. A missing copy is taken from ``build/flow`` when
+a check needs it, and ``make checks-copy`` takes fresh copies of all of them. Each check
+prints its progress, a table and a last line with PASS or FAIL, and exits non-zero on a failure
+or when it cannot run. The simulator's command lines are in ``tools/sim.mk``, and the layout
+report runs in the flow's layout tool. Every check uses at most three threads
+(``SIM_THREADS``, ``CHECK_THREADS``).
+
+Simulation of the netlist
+-------------------------
+
+Both simulations of the routed netlist (``6_final.v``) run without delays, on cell models that
+``scripts/cell_models.py`` writes into the build folder from the slow-corner Liberty files.
+Combinational cells take their Liberty function, and scan flops their ``next_state``. The
+register file and template RAM models are those of ``sim/``.
+
+The clock gate model treats an unknown enable as closed. In four states an unknown enable
+would otherwise give an unknown gated clock, whose rising edge still clocks the registers
+behind it, and a gate that reset does not open would pass unseen. The RTL runs take the same
+model for the clock gate cell of ``amc_clock_gate``.
+
+Scan shift
+----------
+
+``scripts/scan_shift/check.py`` holds ``scan_en`` at 1 and shifts 1,100 cycles of random bits
+into all 32 ``scan_in`` ports at once, from a netlist whose flops start unknown. For each
+chain it takes the first cycle in which ``scan_out`` is known as the chain's length, and then
+requires every later bit to be the input bit of that many cycles before, inverted or not
+throughout. It compares the length with the stitch record of the flow (``scan_chains.txt``)
+and, with the polarity, with the chain that it traces through the netlist from ``scan_in`` to
+``scan_out`` over buffers and inverters. A chain fails if any of these differ, if its output
+carries another chain's data, or if it is longer than ``SCAN_CHAIN_MAX`` (500).
+
+Because every chain gets its own random bits, a cut chain shows as an output that stays
+unknown, and two chains crossed at equal positions show as data from the wrong ``scan_in``
+even though both lengths still agree.
+
+Reset from unknown state
+------------------------
+
+``scripts/xcheck/check.py`` runs ``scripts/xcheck/xcheck_tb.sv`` on the RTL and on the routed
+netlist in four states, with every register and memory unknown at the start. Reset follows
+the interface description (Goppingen-AMC interface, Reset): with *a* the first edge at which
+``rst_n`` is sampled low, the testbench requires from edge *a* + 3 on, and through 300 idle
+cycles after reset, that ``m_axis_tvalid``, ``retune_valid``, ``m_axis_tdata``,
+``m_axis_tuser`` and ``retune_data`` are known and 0. The inputs carry random data with
+``s_axis_tvalid`` at 0. The design's own assertions are switched on once reset has acted.
+
+Outputs alone do not show a register that reset missed, because the design clears its
+valid bits through the count enable before anything reaches a port. The check therefore also
+prints, just after edge *a* + 3, every register that the RTL clears when ``reset_local_n`` is
+low (found by ``scripts/xcheck/reset_registers.py`` from the RTL, and in the netlist by the
+flop names that synthesis keeps). These must all be known, and equal to the values of the
+first run in every later run.
+
+==================  ============================================================================
+Run                 Start and reset
+==================  ============================================================================
+reset               unknown state, ``rst_n`` low from the start for 4 cycles
+short reset         the same with a reset pulse of one cycle
+scan                ``scan_en`` at 1 for 600 cycles with random ``scan_in``, then ``scan_en`` at
+                    0 and ``rst_n`` low on the same edge, for 4 cycles
+random scan 1, 2    RTL only: the scan run from a random two-state start of the whole block,
+                    with a reset of 4 and of 1 cycle
+scan 1, 2           netlist only: the scan run with two seeds, with a reset of 4 and of 1 cycle
+==================  ============================================================================
+
+The netlist's scan runs shift longer than the longest chain, so every flop holds random data
+when reset comes. A clock gate that stays closed during reset, where the plan has every gate
+open (Goppingen-AMC implementation plan, Reset and modes), then leaves registers at values
+other than their reset values. The RTL has no chains, so its random scan runs start
+from random register values instead, which is what a shift leaves behind.
+
+Layout targets
+--------------
+
+``scripts/report_targets.tcl`` reads the final database (or a DEF, with ``TARGETS_DESIGN``)
+with its parasitics and the libraries of the SS and TT corners, and reports the items below.
+``TARGET_LIMITS`` changes a limit (for example ``TARGET_LIMITS=slvt_share=0.10``).
+
+========================  ===============================================================  ========
+Item                      Measure                                                          Limit
+========================  ===============================================================  ========
+utilization               cell and macro area over the core area, without taps and         75%
+                          fillers
+SLVT share                SLVT cells over all cells, without taps, fillers and macros      32%
+clock latency and skew    clock arrival at the flops, midway between early and late, at    reported
+                          SS and TT
+clock pin slew            greatest slew at TT at the clock pins of flops, macros and       60 ps
+                          clock gates
+port registers            clock arrival of the registers on the paths of ``s_axis``,       ±30 ps
+                          ``retune``, ``rst_n`` and ``m_axis``, from the mean arrival
+========================  ===============================================================  ========
+
+The latency figures are the minimum, mean and maximum over the flops. The macros and clock
+gates hang off the tree and are left out of them, as the port budgets' mean arrival leaves
+them out. The scan ports are left out of the port registers because the shift mode times them
+at 5 ns.
+
+Bad inputs
+----------
+
+``scripts/test_own_checks.sh`` (``make own-checks-bad``) plants one fault at a time in a copy
+of the input and passes only if the matching item fails. Flops are counted from 0 along each
+chain.
+
+=====================  ==========================================  ================================
+Case                   Bad input                                   Failure seen
+=====================  ==========================================  ================================
+scan-cut               chain 5 cut in the middle (``SI`` of its    chain 5: ``scan_out`` stays
+                       flop 247 left open)                         unknown
+scan-swap              flop 200 of chains 7 and 8 take each        chains 7 and 8 carry the other's
+                       other's ``SI``                              ``scan_in``
+xcheck-lane-gate       RTL copy whose lane clock gate enable       16 reset registers differ
+                       lacks reset                                 (``u_lane.active``)
+targets-tight-limit    SLVT limit set to 10%                       SLVT share 17.7% fails
+targets-slvt-def       ``INVx1`` and ``AO32x1`` turned to SLVT     SLVT share 43.9% fails
+                       in a DEF copy
+=====================  ==========================================  ================================
+
+The lane gate fault passes the four-state reset run, in which the lanes' busy signal happens
+to be known and opens the gate, and fails the scan runs.
+
+Latest results
+--------------
+
+The checks were run at commit b3b259a on the routed design of the run records (Routed design,
+RTL 081a909, flow 19208c2) and, for the RTL part of the reset check, on RTL cb9cf48.
+
+===================================  ======================================  ==========  ======
+Item                                 Figure                                  Limit       Result
+===================================  ======================================  ==========  ======
+scan chains                          31 of 494 flops, 1 of 467               500         pass
+scan polarity                        chains 0 to 30 straight, 31 inverts                 pass
+reset, RTL                           5 runs, 310 reset registers                         pass
+reset, routed netlist                4 runs, 3,346 reset flops                           pass
+utilization                          66.3% (13,255 + 5,899 of 28,876 um²)    75%         pass
+SLVT share                           17.7% (15,557 of 87,904 cells)          32%         pass
+clock latency at SS                  231.9 / 248.8 / 270.3 ps                reported
+clock skew at SS                     38.4 ps over 15,781 flops               reported
+clock latency at TT                  171.4 / 188.0 / 207.0 ps                reported
+clock skew at TT                     35.6 ps                                 reported
+clock pin slew at TT, flops          31.2 ps                                 60 ps       pass
+clock pin slew at TT, clock gates    44.1 ps                                 60 ps       pass
+clock pin slew at TT, macros         89.4 ps, 5 of 18 pins over              60 ps       FAIL
+port registers at SS                 worst -8.9 ps, 135 registers            ±30 ps      pass
+port registers at TT                 worst -8.0 ps                           ±30 ps      pass
+===================================  ======================================  ==========  ======
+
+The slew fault is open. The register files of lanes 5, 6 and 7 see 87 to 89 ps at TT (131 ps
+at SS), because each file's two clock pins (50 fF) hang on a ``BUFx4`` where the other lanes
+have a ``BUFx8`` or ``BUFx12f``. The two template RAMs see 77 and 78 ps, because the ``ICGx2``
+of their wrapper drives their 25 fF clock pin directly.
+
+Not checked
+-----------
+
+The simulations run without delays, so they show neither hold nor shift timing, which the
+shift mode of sign-off times. The scan check shifts only and never captures. The reset check
+idles after reset and runs no traffic. The reset registers of the threshold table sit in a
+generate block and are probed in the netlist but not in the RTL.
