@@ -1257,6 +1257,9 @@ for a in (1, 2, 3, 100, 724, 1023, 1024, 1448, 2047):
                         (-a, -(a - 1))]
 BOUNDARY_POINTS += [(-2048, 0), (0, -2048), (-2048, -2048), (-2048, 2047), (2047, -2048),
                     (-2048, 1), (1, -2048), (0, 0), (2047, 2047), (-2047, -2048)]
+# points whose exact phase lies within a tenth of a code of a sector edge
+for _i, _q in ((161, 32), (166, 33), (171, 34), (337, 67), (342, 68), (347, 69)):
+    BOUNDARY_POINTS += [(_i, _q), (-_i, _q), (_i, -_q), (-_i, -_q)]
 
 
 def checker_templates():
