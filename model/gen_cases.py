@@ -11,7 +11,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.amc_model import (AmcModel, CANDIDATES, MASK24, header_points,  # noqa: E402
-                             lane_histograms, signed)
+                             lane_histograms, phase_code, signed)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LATENCY = 13
@@ -1262,6 +1262,18 @@ for _i, _q in ((161, 32), (166, 33), (171, 34), (337, 67), (342, 68), (347, 69))
     BOUNDARY_POINTS += [(_i, _q), (-_i, _q), (_i, -_q), (-_i, -_q)]
 
 
+# points whose phase code the last CORDIC steps decide by one LSB of X, with the code that
+# a wrong LSB gives
+CORDIC_EDGE_POINTS = []
+for _i, _q, _code, _near in ((339, 656, 712, 713), (656, 339, 311, 310), (805, 1569, 715, 714),
+                             (1569, 805, 308, 309)):
+    for _si, _sq in ((1, 1), (-1, 1), (-1, -1), (1, -1)):
+        _point = (_si * _i, _sq * _q)
+        _c = phase_code(*_point)
+        _n = _c + (_near - _code) * (1 if _si * _sq > 0 else -1)
+        CORDIC_EDGE_POINTS.append((_point, _c, _n & 4095))
+
+
 def checker_templates():
     # every template scores a move across a sector or ring boundary
     bins = np.arange(512)
@@ -1302,7 +1314,30 @@ def header(lanes):
                 stim.idle(int(rng.integers(1, 4)))
             stim.header_symbol(point)
 
+    def probing_data(stim, count):
+        # put a CORDIC edge point where a lane's derotation puts its code on a sector edge
+        for _ in range(count):
+            dwell = stim.model.dwell
+            chosen = None
+            if dwell is not None and dwell.last is None and dwell.stop is None:
+                j = len(dwell.i)
+                for point, code, near in CORDIC_EDGE_POINTS:
+                    for offset in dwell.offsets:
+                        if offset is None:
+                            continue
+                        shift = ((j * offset) & MASK24) >> 12
+                        if ((code - shift) & 4095) >> 7 != ((near - shift) & 4095) >> 7:
+                            chosen = point
+                            break
+                    if chosen:
+                        break
+            if chosen:
+                stim.symbol(*chosen)
+            else:
+                stim.data(1)
+
     stim.sync()
+    reports = 0
     for n, pls in enumerate(order):
         stim.channel.phase = float(rng.random())
         stim.channel.noise = 0.03 + 0.1 * rng.random()
@@ -1313,7 +1348,14 @@ def header(lanes):
             stim.header(pls)
         if n % 5 == 0:
             phase_block(stim)
-        stim.data(int(rng.integers(0, 40)))
+        probing_data(stim, int(rng.integers(0, 40)))
+
+        # read the report after every publication
+        published = sum(1 for e in stim.model.log if e[0] == "publish")
+        if published > reports:
+            reports = published
+            stim.status()
+            stim.data(1)
     stim.channel.noise = 0.05
 
     # an SOF whose metric equals the threshold is detected, one below it is not
