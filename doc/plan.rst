@@ -254,3 +254,41 @@ Every flop is a scan flop (``SDFH``, which has only an inverted output, so chain
 Chains are stitched by location after a first global placement, with ``scan_in`` and
 ``scan_out`` on the north edge, and ``scan_en`` gets its own buffer tree. The block must be
 reset after any scan operation.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect ratio 1.6, long side west to east. It is sized from the
+synthesized netlist with every flop counted as its scan twin, so that cells and macros fill
+63% of the core: about 12,260 um\ :sup:`2` of cells and 5,899 um\ :sup:`2` of macros give a
+core of 214.8 x 134.5 um (498 rows) in a die of 216.9 x 136.6 um. Placement and the tree
+bring the cells to about 66% of the core.
+
+=================  ==============  ===================================================================
+Region             Rows            Contents, west to east
+=================  ==============  ===================================================================
+north lane row     top 38 um       lanes 0 to 7 in tiles of 26.9 um, each register file at the east
+                                   end of its tile with its pins facing west into its own lane
+central band       middle          west port and input stage, cumulant engine, sequencer between the
+                                   two template RAMs (pins facing it), header decoder, east port
+south lane row     bottom 38 um    lanes 8 to 15, mirrored about the x axis
+=================  ==============  ===================================================================
+
+Each lane's cells are fenced in its tile, west of its register file's pins, so the long wires
+of the design are the symbol broadcast, the template words and the count enable, all of which
+run from registers in the central band to a register in the lane. The 86 west pins sit in the
+middle third of the west edge, the 50 east pins in the middle third of the east edge, and the
+65 scan pins on the north edge in the gaps between the register files.
+
+Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps over the
+logic and the macros (whose supply pins are on M4), and M8 and M9 straps that carry power only
+and form the block's supply pins.
+
+Clocking
+--------
+
+``clk`` enters on the west edge. The register files and template RAMs hang on the register
+tree, beside the leaf buffers of their own clock, not on a tree of their own. The clock gates
+(one a lane, one a template RAM and a few in the statistics units) sit higher in the tree, so
+their enable paths see an earlier clock than the flops behind them. Registers on port paths
+stay within 30 ps of the mean clock arrival, and the clock-pin slew at TT stays within 60 ps.
