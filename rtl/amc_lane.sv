@@ -304,9 +304,9 @@ module amc_lane #(
   end
 
   // Check that only marked symbols use the histogram while counting
-  assert property (@(posedge clk) disable iff (!reset_local_n)
+  assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1)
     !(count_enable_q && (hist_read || hist_clear || score_valid || load_valid)));
-  assert property (@(posedge clk) disable iff (!reset_local_n)
+  assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1)
     !count_enable_q |-> !(mark_valid || read_valid || data_valid || merge_valid));
 
 endmodule

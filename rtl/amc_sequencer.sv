@@ -757,15 +757,15 @@ module amc_sequencer #(
   end
 
   // Check the schedule
-  assert property (@(posedge clk) disable iff (!reset_local_n)
+  assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1)
     !(dwell_start && results_due));
-  assert property (@(posedge clk) disable iff (!reset_local_n)
+  assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1)
     !(buffer_load && buffer_valid && !buffer_store));
-  assert property (@(posedge clk) disable iff (!reset_local_n)
+  assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1)
     !(phase == PHASE_SCORE && count_enable_q));
-  assert property (@(posedge clk) disable iff (!reset_local_n)
+  assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1)
     !(issue && pending));
-  assert property (@(posedge clk) disable iff (!reset_local_n)
+  assert property (@(posedge clk) disable iff (reset_local_n !== 1'b1)
     dwell_open |-> count_enable_q);
 
 endmodule
