@@ -182,3 +182,4 @@ own-checks-bad:
 .PHONY: ci
 ci:
 	.ci/run
+include flow/handoff.mk
