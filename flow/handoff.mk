@@ -6,6 +6,10 @@ HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_SDCS = $(wildcard constraints/*.sdc)
 HANDOFF_MODE_SDC = constraints/$(DESIGN_TOP)_func.sdc
+HANDOFF_PERIOD = $(shell awk '/^set period/ {print $$3}' $(HANDOFF_MODE_SDC))
+HANDOFF_PINS = $(HANDOFF_SCRATCH)/abstract_pins.txt
+# The functional constraints hold scan_en at 0, so the views give it no arcs.
+HANDOFF_NO_ARCS = scan_en
 
 # Name the flow's results by absolute path, so that make never reruns a layout stage for a view
 # and stops where a result is missing.
@@ -21,8 +25,14 @@ HANDOFF_LIBS_FF = $(subst _SS_,_FF_,$(CELL_LIBS)) $(HANDOFF_MACRO_LIBS)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_TOP),.gds .lef .v .spef $(foreach c,$(HANDOFF_CORNERS),_$(c).lib)) \
   $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDCS)))
 
+# Read the views back: the abstract behind the technology LEF, and the timing views in the timer
 .PHONY: views
 views: $(HANDOFF_VIEWS)
+	HANDOFF_LEF=$(HANDOFF)/$(DESIGN_TOP).lef HANDOFF_PINS=$(HANDOFF_PINS) \
+	  openroad -exit -no_init -no_splash scripts/check_abstract.tcl
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_PINS=$(HANDOFF_PINS) \
+	  HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_PERIOD=$(HANDOFF_PERIOD) HANDOFF_NO_ARCS='$(HANDOFF_NO_ARCS)' \
+	  sta -no_init -no_splash -exit scripts/check_timing_views.tcl
 	@ls -l $(HANDOFF_VIEWS)
 
 # Run the sessions on fewer threads than the flow
