@@ -828,8 +828,15 @@ def reset(lanes):
     stim.data(1)
 
     # reset during scoring, so the dwell is never published
-    program(stim, offsets=grid(4096), thresholds=RING_THRESHOLDS, settle=40)
+    # Set every candidate, threshold, register and the reference power away from its reset
+    # value first, so the sweep after the reset shows any that it missed. The checker
+    # templates make a move of counts to a neighbouring ring or sector change the scores.
+    away = [(m - 24) * 4096 + 1500 for m in range(CANDIDATES)]
+    program(stim, offsets=away, thresholds=RING_THRESHOLDS, settle=40, power=3 << 18, sof=30000,
+            table=checker_templates())
+    stim.channel.amplitude = 700.0
     stim.wait_for("complete")
+    stim.channel.amplitude = 1024.0
     stim.data(300)
     stim.reset(5, "idle")
     stim.packet([0x1000_0001, 0x81])
@@ -837,11 +844,25 @@ def reset(lanes):
     stim.status()
     stim.data(1200)
 
-    # a whole sweep after the reset that cut scoring short, with the reset candidate table
-    # (every offset 0) and the reset ring thresholds
-    program(stim, settle=40)
-    stim.wait_for("issue")
-    stim.data(20)
+    def spread(stim):
+        # Alternate a tone in the middle of a sector, which a lane with any offset left from
+        # before the reset spreads over two sectors, with symbols over the whole input range,
+        # which cross every ring and often look like an SOF.
+        if stim.cycle % 2:
+            stim.symbol(882, 471)
+        else:
+            i, q = stim.rng.integers(-2048, 2048, 2)
+            stim.symbol(int(i), int(q))
+
+    # a sweep and the next dwell on the reset values, with only the run bit written
+    stim.registers(run=1, exponent=8, shift=0)
+    stim.separate()
+    stim.sync()
+    for _ in range(stim.model.dwells_per_sweep + 1):
+        stim.wait_for("publish", spread)
+        stim.fill(3, spread)
+        stim.status()
+        stim.fill(1, spread)
     return finish(stim)
 
 
