@@ -1256,6 +1256,34 @@ def ties(lanes):
     return finish(stim)
 
 
+def counters(lanes):
+    stim = Stimulus("counters", lanes, seed=121, modulation="8psk", carrier=0, noise=0.05)
+    setup(stim, exponent=8, shift=0, offsets=grid(4096), table=k8_templates(), settle=3, sof=24000)
+
+    # one block of symbols without a header, repeated, so the vectors hold it once
+    block = [stim.channel.next() for _ in range(64)]
+    flags = [int(f) for f in stim.rng.integers(256, size=len(block))]
+
+    def published():
+        return stim.model.published.dwells
+
+    # dwells back to back until the dwell count passes bit 8 and then bit 9
+    for target in (260, 520):
+        start = stim.cycle
+        times = 0
+        while published() < target:
+            for (i, q), f in zip(block, flags):
+                stim.symbol(i, q, flags=f)
+            times += 1
+        stim.loops[start] = (len(block), times)
+        stim.data(3)
+        stim.status()
+        stim.data(1)
+    if detections(stim):
+        raise RuntimeError("counters: the repeated block holds an SOF")
+    return finish(stim)
+
+
 def exact_power_points(target):
     points = []
     for i in range(0, 2048):
@@ -1452,6 +1480,7 @@ SCENARIOS = {
     "cancel": cancel,
     "ties": ties,
     "header": header,
+    "counters": counters,
 }
 
 
