@@ -28,7 +28,10 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
 repair_clock_nets
 
-# Hang each macro on the register tree, beside the nearest leaf buffer of its own clock
+# Hang each macro on the register tree through a buffer beside the nearest leaf buffer of its
+# clock, or right after the clock gate where no tree lies below it
+# The buffer has one strong master, because a copy of the leaf's master (BUFx4 at some files)
+# and the template RAMs' clock gate alone left up to 89 ps of clock pin slew at TT.
 proc is_buffer {inst} {
   set master [$inst getMaster]
   return [expr {![$master isBlock] && [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]}]
@@ -62,6 +65,7 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
+set macro_buffer [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
 set count 0
 dict for {name terms} $hung {
   set net [$block findNet $name]
@@ -70,16 +74,11 @@ dict for {name terms} $hung {
   foreach term $terms {
     dict lappend groups [[$term getInst] getName] $term
   }
-  if {![llength $leaves]} {
-    foreach term $terms {
-      $term connect $net
-    }
-    continue
-  }
   dict for {macro pins} $groups {
     set box [[lindex $pins 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set parent $net
     set best ""
     foreach leaf $leaves {
       set location [$leaf getLocation]
@@ -89,8 +88,10 @@ dict for {name terms} $hung {
         set best_distance $distance
       }
     }
-    set parent [[lindex [lmap t [$best getITerms] { expr {[$t isInputSignal] ? $t : [continue]} }] 0] getNet]
-    set buffer [odb::dbInst_create $block [$best getMaster] macro_clock_buffer_$count]
+    if {$best ne ""} {
+      set parent [[lindex [lmap t [$best getITerms] { expr {[$t isInputSignal] ? $t : [continue]} }] 0] getNet]
+    }
+    set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$count]
     set leaf_net [odb::dbNet_create $block macro_clock_$count]
     $leaf_net setSigType CLOCK
     foreach t [$buffer getITerms] {
