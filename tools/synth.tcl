@@ -31,7 +31,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_layout_estimate -figures {latency 0}
 
 # Build and report
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 report_results > $out/reports/results.txt
 report_estimate -path_count 4 > $out/reports/estimate.txt
 report_checks -path_count 20 > $out/reports/checks.txt

@@ -1,0 +1,29 @@
+# Equivalence of the routed netlist with the RTL
+
+# The scan outputs are rewired by layout and the scan enable is held at 0, so the check is functional
+export EQCHECK_LIBS = $(CELL_LIBS) $(DRIVER_LIBS) $(MACRO_LIBS)
+export EQCHECK_CLOCKS = clk
+export EQCHECK_CONSTANTS = scan_en: 0
+export EQCHECK_REMOVED_PORTS = scan_out
+
+# Both designs start from the reset, held through the three reset stages and the register after them
+export EQCHECK_RESET = rst_n: 0
+export EQCHECK_RESET_CYCLES = 4
+export EQCHECK_BUDGET ?= 3600
+export EQCHECK_THREADS ?= $(THREADS)
+EQCHECK_NETLIST = $(RESULTS)/6_final.v
+EQCHECK_STAGES = $(SYNTH_DIR)/stages
+
+# One gate of the bad-input copy changes its function
+EQCHECK_FAULT = AND2x2_ASAP7_75t_L=OR2x2_ASAP7_75t_L
+
+.PHONY: eqcheck eqcheck-bad
+eqcheck: $(RESULTS)/6_final.odb $(MACRO_LIBS)
+	tools/eqcheck.sh $(EQCHECK_NETLIST) $(BUILD)/eqcheck $(EQCHECK_STAGES)
+	@echo "eqcheck: PASS, the routed netlist equals the RTL"
+
+# Exit 1 alone shows a difference found: 2 is no answer and higher codes a refusal
+eqcheck-bad: $(RESULTS)/6_final.odb $(MACRO_LIBS)
+	@status=0; tools/eqcheck.sh $(EQCHECK_NETLIST) $(BUILD)/eqcheck-bad $(EQCHECK_STAGES) $(EQCHECK_FAULT) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "eqcheck-bad: PASS, the changed gate is found"; \
+	else echo "eqcheck-bad: FAIL, exit $$status where 1 was due"; exit 1; fi
