@@ -111,6 +111,9 @@ $(RESULTS)/final.gds: $(RESULTS)/6_final.odb flow/gds.py
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/goppingen_amc.toml --early $(RESULTS)/3_place.def
 
+# Equivalence of the routed netlist with the RTL (make eqcheck, and eqcheck-bad on a changed gate)
+include tools/eqcheck.mk
+
 # Run any layout script in the flow's settings, such as an ECO (make run SCRIPT=...)
 run:
 	$(PNR_RUN) $(SCRIPT)
