@@ -46,7 +46,7 @@ AFTER_TREE = CORNERS="slow fast"
 COMMON_SCRIPTS = flow/setup.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all libs synth floorplan scan pdn place cts route final eco early run clean FORCE
+.PHONY: all libs synth floorplan scan pdn place cts route final eco early signoff run clean FORCE
 all: place
 
 libs: $(MACRO_LIBS)
@@ -110,6 +110,20 @@ $(RESULTS)/final.gds: $(RESULTS)/6_final.odb flow/gds.py
 # Constraints and taps of the placed design
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/goppingen_amc.toml --early $(RESULTS)/3_place.def
+
+# Whole sign-off of a fresh build: synthesis to GDS, every sign-off check, then the own checks
+# It refuses to start beside another sign-off run, because one takes about 45 minutes and 36 GB.
+signoff:
+	@if pgrep -f '[/]opt/signoff run' > /dev/null; then \
+	  echo "signoff: another sign-off run is going, start this one when it has ended"; exit 1; fi
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory checks-copy
+	@failed=""; \
+	signoff run signoff/goppingen_amc.toml -D results=$(RESULTS) -D lib=$(BUILD)/lib || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF TARGET PASS"
 
 # Equivalence of the routed netlist with the RTL (make eqcheck, and eqcheck-bad on a changed gate)
 include tools/eqcheck.mk
