@@ -147,7 +147,7 @@ Second review
      - serious
      - Bits 23:0 are a signed correction in units of 2\ :sup:`-24` cycle per symbol that the
        controller adds once to its present setting.
-     - ``sweeps`` (closed loop over two sweeps)
+     - ``sweeps`` (closed loop over three sweeps)
    * - S5
      - Equal scores in different dwells, or of two templates in one lane, had two possible
        winners.
