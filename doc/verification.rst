@@ -1,0 +1,223 @@
+Goppingen-AMC testbench
+=======================
+
+The testbench ``goppingen_amc_tb`` (``tb/goppingen_amc_tb.sv``) drives the ports of
+``goppingen_amc`` from a vector file and compares every output in every cycle with the
+outputs that the reference model gives for the same inputs. It knows nothing of the design's
+inside. Each run reads one pair of vector files, selected with ``+test=NAME``, and there are
+twelve runs. The model (``model/amc_model.py``) is written from the interface description
+and the implementation plan and follows the plan's arithmetic bit for bit.
+
+Vectors
+-------
+
+You make the vectors from the project's root with::
+
+    python3 model/gen_cases.py               # all runs, about 40 s
+    python3 model/gen_cases.py reset sweeps  # some runs
+    python3 model/gen_cases.py --lanes 18 --out build/NAME/cases
+
+The generator steps the model one cycle at a time, so the inputs of a run can depend on what
+the block has done so far: a write lands a set number of cycles before a publication, a
+dwell is filled with symbols of one kind, or the loop controller answers a command. The
+controller is part of the generator. It derotates the channel by its own frequency and adds
+each retune correction to it at the transfer, so the sweeps run as a closed loop.
+
+Every run is written as ``tests/cases/NAME.in.hex`` (inputs) and ``NAME.exp.hex`` (expected
+outputs). Runs of data symbols, repeated cycles, whole repeated blocks, pass-through beats and
+idle outputs are compressed, and the record format is given in Testbench vectors. The
+generator decodes both files again and compares them with the model's outputs of every cycle
+before it writes them. The files must never be edited by hand: change the generator, run it,
+and commit the vectors together with it.
+
+Running the testbench
+---------------------
+
+Sign-off builds the testbench with Verilator and runs all twelve runs::
+
+    signoff run signoff/goppingen_amc.toml --only design,bench --out build/NAME/b -j 3
+
+To run one by hand, build the same files and start the binary from the project's root with
+``+test=NAME``, and with ``+cases=FOLDER`` for vectors outside ``tests/cases``. The clock
+period is ``+period_ns`` (0.709 by default).
+
+The first four cycles, before reset has acted, are not compared. In every later cycle the
+testbench compares ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tdata``, ``retune_valid``
+and ``retune_data``. A mismatch prints the cycle, the output and both values, and a run stops
+after ten. A run prints its progress every eighth of its cycles and ends with ``BENCH PASS``
+or ``BENCH FAIL``. A watchdog fails a run that takes more than 1.5 times its cycles.
+``scan_en`` and ``scan_in`` are held at 0.
+
+Runs
+----
+
+The ids are those of the findings in the Goppingen-AMC design review.
+
+==============  ========  ===============================================================  ============
+Run             Cycles    Content                                                          Findings
+==============  ========  ===============================================================  ============
+``workload``    31,531    PL frames of 8PSK at *k* = 13 and score shift 5, one whole       R5
+                          sweep of three dwells, status reads between dwells, the
+                          latency marker and the throughput windows
+``gaps``        12,724    dwells interleaved with gaps, repeated symbols (same bin),       R1, S3
+                          status reads and packets that write nothing, and extreme
+                          carrier offsets (``0x7FFFFF``, ``-0x800000``, 1, 4095, 4097)
+``boundary``    13,831    configuration words and gaps right at the dwell end and the      R2
+                          publication, a tone broken by noisy QPSK, settle time 5 (acts
+                          as 16), a controller three cycles late
+``sweeps``      14,280    closed loop over three sweeps from a carrier of five grid        R3, R8, S4
+                          steps, status reads in, just after and across the publication
+                          cycle, a controller that takes each command late
+``reset``       23,918    a one-cycle pulse mid-dwell, configuration words right after     R12, S2
+                          reset, a command pending at reset, reset in mid-packet,
+                          templates kept over reset, pulses one and two cycles apart, a
+                          long reset, reset during scoring, and a sweep on the reset
+                          values of every table and register
+``saturation``  138,132   a dwell of 2\ :sup:`16` symbols in one bin (count saturates),
+                          dwell exponent 20 (acts as 16), every dwell length from
+                          2\ :sup:`9` to 2\ :sup:`15`, clamped score levels and a
+                          saturating scaled threshold
+``packets``     13,148    malformed, short and long packets of every opcode, packets at
+                          the table limits, error counters past 256, status reads of
+                          every length and past the report
+``hold``        39,865    writes early and late in a hold, run = 0 during a hold, and
+                          a restart one cycle before, at and after the settle time
+``cancel``      51,630    template and candidate writes during scoring, writes three and   S1
+                          four cycles before a publication, writes in mid-dwell, a dwell
+                          whose last symbol comes one and two cycles after a write,
+                          *P0* written at *c*\ :sub:`last` + 63 and + 64, and run = 0
+``ties``        16,944    equal scores in different dwells, in two lanes of one dwell      S5
+                          and of two templates in one lane
+``header``      24,445    all 128 PLS codes, headers broken by status reads and gaps,      R4
+                          symbols on and near the phase sector edges and ring edges,
+                          CORDIC edge points, an SOF metric at the threshold, equal
+                          transform magnitudes, an SOF during PLS collection
+``counters``    670,276   520 dwells back to back on one repeated block of symbols,
+                          which take the dwell count past bit 9, the command count past
+                          bit 7 and the sequence number through a wrap
+==============  ========  ===============================================================  ============
+
+The reset run ends with the reset values under test. Before a reset that cuts scoring short,
+every candidate, threshold and register and the reference power are set away from their
+reset values, and templates are written whose score moves when a count moves to a
+neighbouring ring or sector. After the reset only the run bit is written. The traffic then
+alternates a tone in the middle of a sector with symbols over the whole input range, so a
+candidate entry that reset missed spreads the tone over two sectors in its lane, a threshold
+moves symbols to another ring, and an SOF threshold or settle time that reset missed changes
+the tags or the next dwell's start. The report is read after every publication.
+
+The counters run repeats one block of 64 symbols, so its input file holds the block once
+with a repeat count. It is the last run because it takes two thirds of the testbench's time
+and only mutants that pass every other run need it.
+
+Findings R6, R7, R9, R10, R11 and R13 are covered outside this testbench, as the design
+review says. The exhaustive phase test of R4 is a unit test, and the 18-lane check of R5
+builds a copy of the testbench with ``LANES`` = 18 (``tests/lanes/run_lanes.sh``).
+
+Figures
+-------
+
+=========================  ========  ===========================================================
+Figure                     Value     Source
+=========================  ========  ===========================================================
+symbols a cycle            1.0000    ``workload``: 24,576 data beats in 24,576 cycles, over the
+                                     three dwells of its sweep
+latency                    13        ``workload``: cycles from the marked beat on ``s_axis`` to
+                                     ``m_axis``
+simulation time            19.0 s    all twelve runs, Verilator, of which ``counters`` 12.4 s and
+                                     ``saturation`` 2.3 s
+=========================  ========  ===========================================================
+
+Latest results
+--------------
+
+Sign-off's design, bench, coverage and mutant checks ran at commit 7005547
+(``--only design,bench,coverage`` and ``--only mutants``, four jobs).
+
+====================  ==============================================  ========  ======
+Check                 Figure                                          Bar       Result
+====================  ==============================================  ========  ======
+bench                 12 of 12 runs pass                                        pass
+line coverage         99.7% (1,175 of 1,178)                          90%       pass
+branch coverage       99.6% (544 of 546)                              90%       pass
+mutants, all          29 of 30 caught, 2 equivalent, 2 set aside      26 of 30  pass
+mutants, control      19 of 20 caught, 3 equivalent, 1 set aside      14 of 20  pass
+====================  ==============================================  ========  ======
+
+The lines and branches not reached are in the sequencer. One is the default item of the
+phase case, which no input reaches because the phase register holds six of its eight codes.
+The other is the branch in which a write leaves a start more than 1,021 cycles away in place
+while a command is pending. The count cannot exceed 1,021 while a command is pending, so no
+input reaches it either.
+
+Surviving mutants
+-----------------
+
+Before the reset and counters cases were added (commit a4ffe8a), the mutant check caught 29
+of 30 mutants over all modules and 16 of 20 in control logic. The draw is the same at
+7005547, because the RTL has not changed.
+
+=======  ====================================================  ==============  ===================
+Mutant   Change                                                a4ffe8a         7005547
+=======  ====================================================  ==============  ===================
+29       ``rank_lane[4]`` of the sequencer stuck at 0          survived        survived
+93       bit 9 of the published dwell count stuck at 0         survived        caught (counters)
+103      ``count_enable_hold`` of lane 15 held in reset        survived        equivalent
+106      reset of candidate 8 lost                             survived        caught (reset)
+112      reset of ``count_enable_q`` in lane 5 lost            survived        survived
+=======  ====================================================  ==============  ===================
+
+No test can catch the three that are not caught, for these reasons.
+
+Mutant 29 changes nothing at 16 lanes. ``rank_lane`` holds the lane of the best entry of the
+sweep so far and is loaded only with a lane index whose pick is valid, and a pick is valid only
+for an index below ``LANES``. With 16 lanes every value loaded is 0 to 15, so bit 4 is always
+0. Its value from before the first load is never compared, because it is read only while
+``rank_valid`` is 1, which reset clears and which rises on the edge that loads ``rank_lane``.
+Bit 4 can be 1 only at 17 or 18 lanes.
+
+Mutant 112 changes no output either. The lane's copy of the count enable takes the
+sequencer's register, which is reset, one cycle later. Without its own reset it differs only
+in the cycle after edge *a* + 3, the edge at which reset first acts, where it still holds the
+sequencer's value from before the reset. Everything that it enables there is also gated by a
+register that the same edge cleared (``active``, ``mark_valid``, ``read_valid``,
+``data_valid`` and ``merge_valid``), so no histogram word is read or written. It does open the
+lane's clock gate for that cycle and, through the hold copy, for the next, so the lane's
+registers see two edges that the design does not give them (*a* + 4 and *a* + 5). At these
+edges every valid stays 0, the accumulator and the bin registers hold, a symbol register
+that loads there is loaded again before it is used, and the score registers add a carry that
+they would add at *a* + 6 anyway, when the busy signal of the
+histogram clear opens the gate. From *a* + 6 on the lane's state is that of the design, and
+the next count enable is about 1,000 cycles away or more, because a dwell needs a
+configuration write first. A reset of two cycles or more clears the copy again at *a* + 4. The proof of
+sign-off does not finish within its time for this mutant.
+
+Mutant 103 was proved equivalent at 7005547 but stayed undecided at a4ffe8a, so it can come
+back as a survivor. The hold copy keeps the lane's clock gate open for one edge after the
+count enable falls, to clear the valids. The enable falls only at the end of the 32-cycle
+drain after the last mark, also after a cancel, when every valid is already 0, so the edge
+changes nothing.
+
+Known weaknesses
+----------------
+
+* Counters are taken through few wraps. The dwell count reaches 520, so bits 10 to 15 are
+  never set, and the command count reaches 173 and never wraps. The sequence number wraps
+  once, and the packet error counters once.
+* A write of the settle time in mid-traffic, while the countdown after a transfer is running,
+  is not tested, and neither is a configuration write in the same cycle as a transfer.
+* The traffic of each run comes from one fixed seed, so it is the same at every regeneration.
+* The block is simulated at ``LANES`` = 16 only. The 18-lane check is a separate script.
+* The testbench holds ``scan_en`` at 0 and does not look at ``scan_out``. Scan is covered by
+  the own checks of the routed netlist.
+* Templates are not reset, and the model refuses to score a dwell against templates that
+  were never written, so every run writes the templates before its first dwell.
+
+Not run
+-------
+
+The gate-level runs of sign-off (``gatesim``) were not run with the twelve runs. The counters
+run has 1.8 times the cycles of the other eleven together, which took about 1,800 s of
+simulation in all on the two netlists from four starts each, so expect the gate-level check
+to take roughly 2.8 times as long as before. The testbench was not run in four states, and
+the 18-lane script and the unit tests were not run again for these results.
