@@ -33,8 +33,7 @@
                  "+test=hold",
                  "+test=cancel",
                  "+test=ties",
-                 "+test=header",
-                 "+test=counters"]
+                 "+test=header"]
   },
   "spec": "doc/plan.rst",
   "model": "model/amc_model.py",

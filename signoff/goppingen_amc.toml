@@ -21,6 +21,13 @@ name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 lib = "$lib/fakeram_256x64.lib"
 
+# The counters run takes 520 dwells to carry the dwell count past bit 9. It runs for the
+# coverage and mutant checks only, since gate-level simulation repeats every bench run eight times.
+[[extra_bench]]
+top = "goppingen_amc_tb"
+files = ["tb/goppingen_amc_tb.sv"]
+plusargs = ["+test=counters"]
+
 # Modes
 [[mode]]
 name = "func"
