@@ -45,8 +45,8 @@ Port budgets
 A port budget is the part of the period spent outside the block. It is counted from the mean
 arrival of ``clk`` at the registers, not from the clock port, so that the clock tree's
 insertion delay drops out on both sides of the port and the budget does not move when the
-tree changes. The SDC gets this reference from the sign-off helper ``at_mean_arrival``. Before
-the tree is built the helper returns the ideal clock, and after it a register whose clock
+tree changes. The SDC gets this reference from the sign-off command's procedure ``at_mean_arrival``.
+Before the tree is built the procedure returns the ideal clock, and after it a register whose clock
 arrives at the mean. If you read the SDC in a flow of your own, read it again once the tree
 exists, with ``clock_tree_built`` set to 1.
 
