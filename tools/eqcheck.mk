@@ -18,12 +18,15 @@ EQCHECK_STAGES = $(SYNTH_DIR)/stages
 EQCHECK_FAULT = AND2x2_ASAP7_75t_L=OR2x2_ASAP7_75t_L
 
 .PHONY: eqcheck eqcheck-bad
-eqcheck: $(RESULTS)/6_final.odb $(MACRO_LIBS)
+
+# Prove the netlist that the last make final left, and build nothing, so that a check started
+# beside a sign-off run never rewrites the layout that sign-off reads
+eqcheck:
 	tools/eqcheck.sh $(EQCHECK_NETLIST) $(BUILD)/eqcheck $(EQCHECK_STAGES)
 	@echo "eqcheck: PASS, the routed netlist equals the RTL"
 
 # Exit 1 alone shows a difference found: 2 is no answer and higher codes a refusal
-eqcheck-bad: $(RESULTS)/6_final.odb $(MACRO_LIBS)
+eqcheck-bad:
 	@status=0; tools/eqcheck.sh $(EQCHECK_NETLIST) $(BUILD)/eqcheck-bad $(EQCHECK_STAGES) $(EQCHECK_FAULT) || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "eqcheck-bad: PASS, the changed gate is found"; \
 	else echo "eqcheck-bad: FAIL, exit $$status where 1 was due"; exit 1; fi

@@ -2,8 +2,8 @@
 # Equivalence of a netlist to the RTL
 #
 # Usage: eqcheck.sh NETLIST FOLDER STAGES [FAULT]
-# Takes DESIGN_TOP, DESIGN_PARAMETERS, DESIGN_FILES, EQCHECK_LIBS, EQCHECK_REMOVED_PORTS,
-# EQCHECK_CONSTANTS, EQCHECK_RESET, EQCHECK_RESET_CYCLES, EQCHECK_CLOCKS, EQCHECK_BUDGET and EQCHECK_THREADS from the environment.
+# Takes DESIGN_TOP, DESIGN_PARAMETERS, DESIGN_FILES and the EQCHECK_ settings of eqcheck.mk
+# from the environment.
 # Exits with eqcheck's own code: 0 alone means equivalent.
 
 set -eu
@@ -12,6 +12,14 @@ folder=$2
 stages=$3
 fault=${4:-}
 root=$(pwd)
+
+# Stop where an input is missing, since a check that cannot run fails
+for input in "$netlist" "$stages"; do
+  if [ ! -e "$input" ]; then
+    echo "eqcheck: FAIL, no $input (run make final first)"
+    exit 5
+  fi
+done
 
 # Run in the real folder, which eqcheck needs, with the inputs one folder below
 mkdir -p "$folder"

@@ -3,7 +3,9 @@
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
 SYNTH_SUMMARY = grep -h 'FLOW-040'
-PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
+# The stamps name the command without its thread count, which leaves the results as they are
+PNR_TOOL = laypnr -exit -no_splash
+PNR_RUN = $(PNR_TOOL) -threads $(THREADS)
 
 # Hooks: a layout stage sources HOOK_<STAGE> at its end where one is set
 PNR_HOOK_FILES = $(wildcard tools/hooks/*.tcl)
