@@ -80,7 +80,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.stamp
 define stage
 $(STAMPS)/$(1).stamp: FORCE $(2)
 	@$$(STAMP) $$@ $(2) $(SDC_FILE) flow/$(3).tcl $(COMMON_SCRIPTS) $(6) $(PNR_HOOK_FILES) $(MACRO_LIBS) \
-	  -- $$(PNR_RUN) $(5) $(4)
+	  -- $$(PNR_TOOL) $(5) $(4)
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).stamp
 	@mkdir -p $(LOGS)
 	$(5) $$(PNR_RUN) -log $(LOGS)/$(1).log flow/$(3).tcl > /dev/null 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
