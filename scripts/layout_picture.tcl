@@ -8,7 +8,7 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5
 read_def $::env(PICTURE_DEF)
 
 # Show cells, macros and signal wires, without the power straps
-save_image -resolution 0.25 \
+save_image -resolution 0.45 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Fill\ cell false} \
