@@ -56,7 +56,7 @@ cells                           78,059 synthesized, 89,061 placed (taps and fill
 registers                       15,781, in 32 scan chains of at most 494
 die, core                       216.972 x 136.620 um, 214.812 x 134.460 um
 utilization                     67.6% (cells and macros over the core)
-setup slack, func               +22.9 ps at SS, in both modes at every corner met
+setup slack, func               +22.9 ps at SS (every mode and corner met)
 hold slack                      +4.2 ps at FF
 shift mode setup at SS          +2,149 ps
 clock                           260 ps insertion, 32 ps skew, 17 ps port skew, 28 ps slew
