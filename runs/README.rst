@@ -15,4 +15,5 @@ Record                      RTL       Flow      Result
 ``placement_ss.rst``        b771a91   7577798   62.9% in 214.9 x 134.5 um; placed setup met at SS
 ``routed_final.rst``        081a909   19208c2   clean route; sign-off slack and electrical met
 ``macro_clocks.rst``        a4ffe8a   d5d0341   macro clock pins at 43 ps (TT); sign-off passes
+``signoff_final.rst``       a4ffe8a   38215ae   whole sign-off passes; figures in ``signoff.csv``
 ==========================  ========  ========  ==============================================

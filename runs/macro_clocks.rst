@@ -72,9 +72,9 @@ Sign-off
 
 The sign-off run that ``make signoff`` started stopped after 17 minutes, when lock, design,
 bench, coverage, size, structure, placement, grid, macros, equiv, crossings, parasitics,
-electrical, slack, corners and lvs had passed. A second whole run (``signoff run
-signoff/goppingen_amc.toml``) on a copy of the same files, byte for byte, ended SIGNOFF PASS:
-every check passed, with frozen, antenna, rebuilt, levels, faults and record not applicable.
+electrical, slack, corners and lvs had passed. A second whole run on a copy of the same files, byte for byte, ended SIGNOFF PASS (Whole
+sign-off at RTL freeze): every check passed, with frozen, antenna, rebuilt, levels, faults and
+record not applicable.
 
 ==============================  ==============  ==============
 Figure                          Value           Limit
