@@ -15,5 +15,25 @@ Record                      RTL       Flow      Result
 ``placement_ss.rst``        b771a91   7577798   62.9% in 214.9 x 134.5 um; placed setup met at SS
 ``routed_final.rst``        081a909   19208c2   clean route; sign-off slack and electrical met
 ``macro_clocks.rst``        a4ffe8a   d5d0341   macro clock pins at 43 ps (TT); sign-off passes
+``signoff_first.rst``       081a909   1aec24e   first whole sign-off; fails port buffering only
 ``signoff_final.rst``       a4ffe8a   38215ae   whole sign-off passes; figures in ``signoff.csv``
 ==========================  ========  ========  ==============================================
+
+The figures of each run, setup and hold as the run measured them (the flow's own timing
+before sign-off, sign-off's after), with overflow and router violations from the route and
+area as placed cells (taps, fill and macros left out):
+
+==========================  ===========  ===========  ========  ==========  =========  ==========  ======================
+Record                      Stage        Setup WNS    TNS       Hold        Overflow   Violations  Area
+==========================  ===========  ===========  ========  ==========  =========  ==========  ======================
+``first_synthesis.rst``     synthesis    not timed    none      not timed   none       none        77,857 cells
+``placement_ss.rst``        placement    +15.9 ps SS  0         not timed   none       none        82,494 cells, 64.4%
+``routed_final.rst``        GDS          +18.0 ps SS  0         +2.7 ps FF  0          0           89,379 cells
+``signoff_first.rst``       sign-off     +28.5 ps SS  0         +4.1 ps FF  0          0           88,352 cells, 67.3%
+``macro_clocks.rst``        GDS          +13.5 ps SS  0         +4.6 ps FF  0          0           89,061 cells
+``signoff_final.rst``       sign-off     +22.9 ps SS  0         +4.2 ps FF  0          0           89,061 cells, 67.6%
+==========================  ===========  ===========  ========  ==========  =========  ==========  ======================
+
+Overflow is counted against the router's real track capacity: the final route of
+``macro_clocks.rst`` had 88 global-route edges over the adjusted capacity, all with free
+tracks left.
