@@ -142,33 +142,31 @@ to be known and opens the gate, and fails the scan runs.
 Latest results
 --------------
 
-The checks were run at commit b3b259a on the routed design of the run records (Routed design,
-RTL 081a909, flow 19208c2) and, for the RTL part of the reset check, on RTL cb9cf48.
+The checks were run on copies of the layout that the whole sign-off judged (RTL a4ffe8a,
+flow 38215ae, run record ``runs/signoff_final.rst``).
 
 ===================================  ======================================  ==========  ======
 Item                                 Figure                                  Limit       Result
 ===================================  ======================================  ==========  ======
-scan chains                          31 of 494 flops, 1 of 467               500         pass
-scan polarity                        chains 0 to 30 straight, 31 inverts                 pass
-reset, RTL                           5 runs, 310 reset registers                         pass
-reset, routed netlist                4 runs, 3,346 reset flops                           pass
-utilization                          66.3% (13,255 + 5,899 of 28,876 um²)    75%         pass
-SLVT share                           17.7% (15,557 of 87,904 cells)          32%         pass
-clock latency at SS                  231.9 / 248.8 / 270.3 ps                reported
-clock skew at SS                     38.4 ps over 15,781 flops               reported
-clock latency at TT                  171.4 / 188.0 / 207.0 ps                reported
-clock skew at TT                     35.6 ps                                 reported
-clock pin slew at TT, flops          31.2 ps                                 60 ps       pass
-clock pin slew at TT, clock gates    44.1 ps                                 60 ps       pass
-clock pin slew at TT, macros         89.4 ps, 5 of 18 pins over              60 ps       FAIL
-port registers at SS                 worst -8.9 ps, 135 registers            ±30 ps      pass
-port registers at TT                 worst -8.0 ps                           ±30 ps      pass
+scan chains                          32 chains, 15,781 flops, longest 494    500         pass
+reset, RTL and routed netlist        9 runs, outputs known and 0 from a + 3              pass
+utilization                          66.9% (13,428 + 5,899 of 28,884 um²)    75%         pass
+SLVT share                           23.1% (20,577 of 89,061 cells)          32%         pass
+clock latency at SS                  241.6 / 258.8 / 275.8 ps                reported
+clock skew at SS                     34.2 ps over 15,781 flops               reported
+clock latency at TT                  182.2 / 196.3 / 208.7 ps                reported
+clock skew at TT                     26.5 ps                                 reported
+clock pin slew at TT, flops          28.9 ps                                 60 ps       pass
+clock pin slew at TT, clock gates    49.3 ps                                 60 ps       pass
+clock pin slew at TT, macros         43.2 ps, 0 of 18 pins over              60 ps       pass
+port registers at SS                 worst -13.8 ps, 135 registers           ±30 ps      pass
+port registers at TT                 worst -10.7 ps                          ±30 ps      pass
 ===================================  ======================================  ==========  ======
 
-The slew fault is open. The register files of lanes 5, 6 and 7 see 87 to 89 ps at TT (131 ps
-at SS), because each file's two clock pins (50 fF) hang on a ``BUFx4`` where the other lanes
-have a ``BUFx8`` or ``BUFx12f``. The two template RAMs see 77 and 78 ps, because the ``ICGx2``
-of their wrapper drives their 25 fF clock pin directly.
+An earlier layout (RTL 081a909, flow 19208c2) missed the clock-pin slew on five macro clock
+pins (89.4 ps at TT), because the register files of lanes 5 to 7 hung on a ``BUFx4`` and the
+template RAMs' clock gate drove their clock pins directly. The flow now gives every macro a
+``BUFx12f`` of its own (``runs/macro_clocks.rst``).
 
 Not checked
 -----------
