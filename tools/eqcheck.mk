@@ -30,3 +30,8 @@ eqcheck-bad:
 	@status=0; tools/eqcheck.sh $(EQCHECK_NETLIST) $(BUILD)/eqcheck-bad $(EQCHECK_STAGES) $(EQCHECK_FAULT) || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "eqcheck-bad: PASS, the changed gate is found"; \
 	else echo "eqcheck-bad: FAIL, exit $$status where 1 was due"; exit 1; fi
+
+# Tool-neutral names of the two targets
+.PHONY: equivalence equivalence-bad
+equivalence: eqcheck
+equivalence-bad: eqcheck-bad
