@@ -125,8 +125,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"
 
-# Equivalence of the routed netlist with the RTL (make eqcheck, and eqcheck-bad on a changed gate)
-include tools/eqcheck.mk
+# Equivalence of the routed netlist with the RTL (make equivalence, and equivalence-bad on a changed gate)
+include tools/equivalence.mk
 
 # Run any layout script in the flow's settings, such as an ECO (make run SCRIPT=...)
 run:
