@@ -2,7 +2,7 @@
 # Equivalence of a netlist to the RTL
 #
 # Usage: eqcheck.sh NETLIST FOLDER STAGES [FAULT]
-# Takes DESIGN_TOP, DESIGN_PARAMETERS, DESIGN_FILES and the EQCHECK_ settings of eqcheck.mk
+# Takes DESIGN_TOP, DESIGN_PARAMETERS, DESIGN_FILES and the EQCHECK_ settings of equivalence.mk
 # from the environment.
 # Exits with eqcheck's own code: 0 alone means equivalent.
 
