@@ -91,3 +91,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: 216.972 x 136.620 um die, 63% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 29642.0
+max = 29643.0
