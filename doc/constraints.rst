@@ -109,9 +109,12 @@ It prints one PASS or FAIL line for each item and exits with 1 if any item fails
 =========================  ===============================================================
 Item                       Rule
 =========================  ===============================================================
-``settings/*``             ``CORE_UTILIZATION`` 0.63, ``CORE_ASPECT_RATIO`` 1.6, signal
-                           routing M2 to M7, 32 scan chains of at most 500 flops, a halo
-``outline/die``, ``core``  1.6:1 within 2%, long side west to east
+``settings/*``             ``DIE_AREA`` and ``CORE_AREA`` equal to the frozen outline,
+                           signal routing M2 to M7, 32 scan chains of at most 500 flops,
+                           a halo
+``outline/die``, ``core``  the DEF's die and core boxes equal to the frozen outline (die
+                           0 0 216.972 136.620, core 1.08 1.08 215.892 135.540 um) to the
+                           nanometre
 ``utilization``            cell and macro area over the core area, reported, at most 75%
 ``macros/legal``           inside the die, on the 1 nm grid, fixed, not overlapping
 ``macros/halo``            no other instance within ``MACRO_HALO`` of a macro

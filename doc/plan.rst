@@ -258,11 +258,26 @@ reset after any scan operation.
 Floorplan
 ---------
 
-The outline is a rectangle of aspect ratio 1.6, long side west to east. It is sized from the
-synthesized netlist with every flop counted as its scan twin, so that cells and macros fill
-63% of the core: about 12,260 um\ :sup:`2` of cells and 5,899 um\ :sup:`2` of macros give a
-core of 214.8 x 134.5 um (498 rows) in a die of 216.9 x 136.6 um. Placement and the tree
-bring the cells to about 66% of the core.
+The outline is a rectangle of aspect ratio 1.6, long side west to east, fixed at RTL freeze:
+a die of 216.972 x 136.620 um (29,642.7 um\ :sup:`2`) around a core of 214.812 x 134.460 um
+(lower left corner at 1.08, 1.08 um). The flow's settings hold both boxes as numbers
+(``DIE_AREA``, ``CORE_AREA``), and the floorplan check holds every placed and routed DEF to
+them.
+
+The outline was derived once, from the first synthesis of the frozen RTL:
+
+* cells: the synthesized netlist with every flop counted as its scan twin (``SDFH``), about
+  12,260 um\ :sup:`2`;
+* macros: 16 register files and 2 template RAMs, 5,899 um\ :sup:`2`;
+* core area = (cells + macros) / 0.63, the specification's starting utilization, about
+  28,820 um\ :sup:`2`;
+* width = sqrt(area x 1.6) and height = width / 1.6, rounded up to whole sites (0.054 um) and
+  rows (0.270 um): 3,978 sites by 498 rows, 214.812 x 134.460 um, 1.598:1;
+* a margin of 1.08 um (four rows) on every side for the die.
+
+Later syntheses do not move the outline. Placement and the tree bring the cells to about 66%
+of the core; the project's targets report (``make targets``) gives the utilization of each
+build.
 
 =================  ==============  ===================================================================
 Region             Rows            Contents, west to east

@@ -31,10 +31,10 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* CKINV
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL *_ASAP7_75t_R
 SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
 
-# Floorplan
-CORE_UTILIZATION = 0.63
-CORE_ASPECT_RATIO = 1.6
-CORE_MARGIN = 1.08
+# Floorplan: the outline fixed at RTL freeze, in um (lower left and upper right corners).
+# The core is 3,978 sites by 498 rows; doc/plan.rst derives it from the first synthesis.
+DIE_AREA = 0 0 216.972 136.620
+CORE_AREA = 1.08 1.08 215.892 135.540
 MACRO_HALO = 2.0
 FENCE_DENSITY = 0.70
 SEQUENCER_X = 0.55

@@ -33,23 +33,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization and aspect ratio
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_width / $aspect}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set x0 $margin
-set y0 $margin
-set x1 [expr {$margin + $core_width}]
-set y1 [expr {$margin + $core_height}]
+# Take the outline fixed at RTL freeze, which must hold whole rows and sites
+lassign $::env(DIE_AREA) die_x0 die_y0 die_width die_height
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+if {$die_x0 != 0 || $die_y0 != 0} {
+  error "DIE_AREA must start at the origin: $::env(DIE_AREA)"
+}
+set core_width [expr {$x1 - $x0}]
+set core_height [expr {$y1 - $y0}]
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+  error "CORE_AREA is not a whole number of rows and sites: $::env(CORE_AREA)"
+}
+if {$x0 < 0 || $y0 < 0 || $x1 > $die_width || $y1 > $die_height} {
+  error "CORE_AREA lies outside DIE_AREA"
+}
 
 set summary [open $reports/floorplan.txt w]
 puts $summary [format "flops swapped to scan  %d" $flop_count]

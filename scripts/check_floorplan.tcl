@@ -1,10 +1,11 @@
 # Floorplan and scan check
 
 # Targets of the physical plan
+# The outline fixed at RTL freeze (um): die and core boxes, lower left and upper right
+set frozen_die {0 0 216.972 136.620}
+set frozen_core {1.08 1.08 215.892 135.540}
 set target_utilization 0.63
 set utilization_ceiling 0.75
-set target_aspect 1.6
-set aspect_tolerance 0.02
 set target_chains 32
 set target_chain_length 500
 set lowest_signal_layer 2
@@ -89,12 +90,22 @@ proc um {value} {
 
 # Check the flow settings against the plan
 puts "checking the flow settings in $config_path"
-set value [setting CORE_UTILIZATION]
-verdict [expr {$value ne "" && abs($value - $target_utilization) < 0.005}] settings/utilization \
-  "CORE_UTILIZATION = $value (plan $target_utilization)"
-set value [setting CORE_ASPECT_RATIO]
-verdict [expr {$value ne "" && abs($value - $target_aspect) < 0.001}] settings/aspect \
-  "CORE_ASPECT_RATIO = $value (plan $target_aspect)"
+# Two boxes are the same where every corner agrees to the nanometre
+proc same_box {box frozen} {
+  if {[llength $box] != 4} {
+    return 0
+  }
+  foreach value $box want $frozen {
+    if {![string is double -strict $value] || abs($value - $want) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+foreach {key frozen} [list DIE_AREA $frozen_die CORE_AREA $frozen_core] {
+  set value [setting $key]
+  verdict [same_box $value $frozen] settings/[string tolower $key] "$key = $value (frozen $frozen)"
+}
 set low [setting MIN_ROUTING_LAYER]
 set high [setting MAX_ROUTING_LAYER]
 verdict [expr {$low eq "M$lowest_signal_layer" && $high eq "M$highest_signal_layer"}] settings/layers \
@@ -118,10 +129,10 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-foreach {name width height} [list die $die_width $die_height core $core_width $core_height] {
-  set ratio [expr {$height > 0 ? $width / $height : 0}]
-  verdict [expr {abs($ratio - $target_aspect) <= $target_aspect * $aspect_tolerance}] outline/$name \
-    [format "%.2f x %.2f um, %.3f:1 west-east (plan %.1f:1)" $width $height $ratio $target_aspect]
+foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
+  set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [um $value] }]
+  verdict [same_box $corners $frozen] outline/$name \
+    [format "%s, %.3f x %.3f um (frozen %s)" $corners [um [$box dx]] [um [$box dy]] $frozen]
 }
 
 # Sort the instances

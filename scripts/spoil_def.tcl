@@ -61,4 +61,18 @@ if {$fault eq "supply"} {
   puts "added stray_buffer beside [$macro getName]"
 }
 
+# Widen the die and the core by one site at the east edge
+if {$fault eq "outline"} {
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set step [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
+  set wider_die [odb::new_Rect]
+  $wider_die init [$die xMin] [$die yMin] [expr {[$die xMax] + $step}] [$die yMax]
+  $block setDieArea $wider_die
+  set wider_core [odb::new_Rect]
+  $wider_core init [$core xMin] [$core yMin] [expr {[$core xMax] + $step}] [$core yMax]
+  $block setCoreArea $wider_core
+  puts "widened the die and the core by one site"
+}
+
 write_def $::env(SPOILED_DEF)

@@ -12,7 +12,8 @@ failures=0
 # Plant each fault and expect its check to fail
 for case in "macro|macros/register_files .*lane 0 has its pins facing east" \
             "pin|pins/sides .*s_axis_tvalid is on the north edge" \
-            "supply|supply/grid/VDD  shapes or instances left unconnected"; do
+            "supply|supply/grid/VDD  shapes or instances left unconnected" \
+            "outline|outline/die .*217.026"; do
   fault=${case%%|*}
   expected=${case#*|}
   echo "== fault $fault, expecting: FAIL  $expected"
