@@ -19,7 +19,7 @@ export DIE_AREA CORE_AREA MACRO_HALO FENCE_DENSITY SEQUENCER_X SEQUENCER_CHANNEL
 export TAP_CELL TAP_DISTANCE IO_LAYER_H IO_LAYER_V SCAN_CHAINS SCAN_CHAIN_MAX
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS
-export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER
 export ROUTING_ADJUSTMENT FILL_CELLS
 export CORNERS = slow
 export FLOW_DIR = $(CURDIR)/flow
@@ -58,7 +58,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/final.gds
-eco: $(RESULTS)/6_eco.odb
+eco: $(RESULTS)/5_eco.odb
 
 # Macro Liberty copies without power groups
 $(STAMPS)/libs.stamp: FORCE
@@ -93,12 +93,13 @@ $(eval $(call stage,2_3_pdn,$(RESULTS)/2_2_scan.odb,pdn,,$(BEFORE_TREE)))
 $(eval $(call stage,3_place,$(RESULTS)/2_3_pdn.odb,place,$(SETTINGS_PLACE),$(BEFORE_TREE),flow/scan_stitch.tcl flow/report_timing.tcl))
 $(eval $(call stage,4_cts,$(RESULTS)/3_place.odb,cts,$(SETTINGS_CTS),$(AFTER_TREE),flow/report_timing.tcl))
 $(eval $(call stage,5_route,$(RESULTS)/4_cts.odb,route,$(SETTINGS_ROUTE),$(AFTER_TREE),flow/report_timing.tcl))
-$(eval $(call stage,6_final,$(RESULTS)/5_route.odb,final,,$(AFTER_TREE),flow/report_timing.tcl))
 
-# Engineering change on the final design (make eco ECO_EDITS=edits.tcl, or timing repair alone)
+# Engineering change on the routed design: timing repair on the extracted wires, or the
+# edits of ECO_EDITS (make final ECO_EDITS=edits.tcl); the final views come from it
 ECO_EDITS ?=
 export ECO_EDITS
-$(eval $(call stage,6_eco,$(RESULTS)/6_final.odb,eco,$(ECO_EDITS) $(SETUP_MARGIN) $(HOLD_MARGIN),$(AFTER_TREE),$(ECO_EDITS)))
+$(eval $(call stage,5_eco,$(RESULTS)/5_route.odb,eco,$(ECO_EDITS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(FILL_CELLS),$(AFTER_TREE),$(ECO_EDITS) flow/report_timing.tcl))
+$(eval $(call stage,6_final,$(RESULTS)/5_eco.odb,final,,$(AFTER_TREE),flow/report_timing.tcl))
 
 # GDS merge of the final DEF, which the final stage writes, with the cells' drawings
 $(RESULTS)/final.gds: $(RESULTS)/6_final.odb flow/gds.py

@@ -65,6 +65,10 @@ CLOCK_CLUSTER_SIZE = 24
 CLOCK_CLUSTER_DIAMETER = 40
 SETUP_MARGIN = 10
 HOLD_MARGIN = 5
+# The ECO stage repairs hold on the extracted wires to the flow's margin plus the largest
+# amount by which the flow's extraction read hold above sign-off's (2.2 ps, runs/hold_correlation.rst)
+ECO_HOLD_MARGIN = 7.5
+ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 
 # Routing
 ROUTING_ADJUSTMENT = 0.25

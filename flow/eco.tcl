@@ -1,13 +1,32 @@
 # Engineering change on the routed design
+#
+# Times the routed wires as extracted and repairs them: setup to SETUP_MARGIN by the timing
+# repair, and hold to ECO_HOLD_MARGIN by one buffer (ECO_HOLD_BUFFER) in front of each endpoint
+# below it at the fast corner, with scan_en free so that shift paths count. ECO_HOLD_MARGIN adds
+# to the flow's hold margin the largest amount by which the flow's extraction read an endpoint's
+# hold slack above sign-off's (runs/hold_correlation.rst). The timing repair's own hold mode was
+# not used here: on this design it inserted 746 buffers for 15 endpoints. Edits given in
+# ECO_EDITS replace the repair. Only new and changed cells move; the nets of every changed or
+# moved cell are routed again, and the rest of the wiring stays.
 
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 6_final.odb 1
+source $::env(FLOW_DIR)/report_timing.tcl
+load_stage 5_route.odb 1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 # Time on the extracted wires
-read_spef $results/6_final.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_OPTIONS)
+write_spef $results/5_eco_input.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/5_eco_input.spef
+}
+report_stage 5_eco_before
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 > $reports/5_eco_before_hold_$corner.txt
+}
 
 # Note every cell's master and place before the edits
 set before {}
@@ -22,22 +41,67 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 } else {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  # Hold with scan_en timed, so that the shift paths are padded too
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set margin $::env(ECO_HOLD_MARGIN)
+  set fixes {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    lappend fixes [list [get_full_name $pin] [get_property $path slack] $setup]
+  }
   set_case_analysis 0 [get_ports scan_en]
+  set log [open $reports/5_eco_hold.txt w]
+  puts $log [format "%-64s %10s %10s  %s" endpoint "hold (ps)" "setup (ps)" action]
+  foreach fix $fixes {
+    lassign $fix name hold setup
+    if {$setup < $::env(SETUP_MARGIN) + 30} {
+      set action "left: too little setup slack for a buffer"
+    } else {
+      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $name] \
+        -buffer_name eco_hold -net_name eco_hold_net
+      set action "buffered"
+    }
+    puts $log [format "%-64s %10.2f %10.2f  %s" $name $hold $setup $action]
+  }
+  close $log
+  puts "eco: [llength $fixes] endpoints below $margin ps of hold at the fast corner"
+}
+
+# Legalize with the unchanged cells held, so that only new and changed cells move
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
 }
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Take the wires off every net whose cells changed or moved, so they are routed again
+set added 0
+set changed 0
 set touched {}
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne $now} {
+    incr changed
+  } else {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
@@ -47,14 +111,17 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+set summary [open $reports/5_eco.txt w]
+puts $summary "cells added $added, changed or moved $changed, nets routed again [dict size $touched]"
+close $summary
+puts [exec cat $reports/5_eco.txt]
 
 # Route the changes and fill the rows
 global_route -end_incremental
-detailed_route -output_drc $reports/6_eco_drc.rpt \
+detailed_route -output_drc $reports/5_eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 run_hook eco
-save_stage 6_eco
+save_stage 5_eco

@@ -1,7 +1,7 @@
 # Final views
 
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 5_route.odb 1
+load_stage 5_eco.odb 1
 
 # Extract the routed wires and time them at both corners
 define_process_corner -ext_model_index 0 X

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Route check
 
-Holds the routed design's own reports to zero router violations and no negative setup or
+Holds the routed design's own reports to zero router violations (route and ECO stages) and no negative setup or
 hold slack, unless signoff/pending lists the miss.
 """
 
@@ -52,7 +52,8 @@ def main():
 
     # Read each report, failing on a missing one
     checks = [
-        ("routing", "router violations", reports / "5_route_drc.rpt", router_violations, lambda v: v == 0),
+        ("routing", "router violations at route", reports / "5_route_drc.rpt", router_violations, lambda v: v == 0),
+        ("routing", "router violations after the ECO", reports / "5_eco_drc.rpt", router_violations, lambda v: v == 0),
         ("slack:setup/func/SS", "setup slack at SS (ps)", reports / "6_final_paths.txt", worst_slack, lambda v: v >= 0),
         ("slack:hold/func/SS", "hold slack at SS (ps)", reports / "6_final_hold_slow.txt", worst_slack, lambda v: v >= 0),
         ("slack:hold/func/FF", "hold slack at FF (ps)", reports / "6_final_hold_fast.txt", worst_slack, lambda v: v >= 0),
