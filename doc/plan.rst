@@ -295,6 +295,32 @@ run from registers in the central band to a register in the lane. The 86 west pi
 middle third of the west edge, the 50 east pins in the middle third of the east edge, and the
 65 scan pins on the north edge in the gaps between the register files.
 
+Placed size
+~~~~~~~~~~~
+
+The specification's "about 80,000 placed cells" is met by the synthesized logic: 75,474 of
+the placed cells come from synthesis. The rest are added by the layout, and the routed block
+holds 89,076 cells (taps, fill and macros left out) in the build of ``runs/hold_buffers.rst``:
+
+===================================================  ========
+Origin                                               Cells
+===================================================  ========
+synthesis, in the units and at the top level         75,474
+timing and design repair buffers                     5,237
+hold buffers                                         4,652
+gates resized or remapped by timing repair           2,654
+clock tree                                           840
+port buffers                                         199
+electrical repair                                    20
+total                                                89,076
+===================================================  ========
+
+Most hold buffers (2,932) pad the scan shift mode. Chains are stitched by location, so a
+scan flop's ``SI`` is driven by a neighbour a few micrometres away through no logic, and
+where the two flops hang on different leaf buffers the clock skew exceeds that path's delay
+at the fast corner. The rest pad functional paths (1,393), the macros' input pins (295) and
+a few branches that serve both modes (32). The sequencer and the lanes hold 58% of them.
+
 Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps over the
 logic and the macros (whose supply pins are on M4), and M8 and M9 straps that carry power only
 and form the block's supply pins.
