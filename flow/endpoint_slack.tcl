@@ -1,10 +1,7 @@
-# Endpoint slacks of a routed design at one corner, on given parasitics
-#
-# Reads SLACK_DB with SLACK_SPEF at the corner SLACK_CORNER (slow or fast), in the functional
-# constraints, and writes SLACK_OUT: one line per endpoint (check, endpoint, slack in ps) for the
-# SLACK_COUNT worst endpoints of setup and of hold, with the five worst paths of each in full.
-# Two such lists, one on the flow's parasitics and one on sign-off's, show where they differ.
+# Endpoint slack lists
 
+# Time SLACK_DB on SLACK_SPEF at one corner alone, as sign-off does, and list the SLACK_COUNT
+# worst setup and hold endpoints in SLACK_OUT
 source $::env(FLOW_DIR)/setup.tcl
 set corner $::env(SLACK_CORNER)
 define_corners $corner
