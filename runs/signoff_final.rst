@@ -6,7 +6,7 @@ This run is the whole sign-off of the frozen RTL (a4ffe8a) through the flow as o
 buffer). The layout was built by ``make final`` from a clean build folder, saved, and judged
 with::
 
-    signoff run signoff/goppingen_amc.toml -D results=build/lead/final -D lib=build/lead/final/lib -j 10 --record
+    signoff run signoff/goppingen_amc.toml -D results=build/final-a4ffe8a-38215ae -D lib=build/final-a4ffe8a-38215ae/lib -j 10 --record
 
 It took 37 minutes and ended in SIGNOFF PASS. The run wrote ``runs/signoff.csv``, so its own
 record check had nothing to compare; later runs are held to those figures.

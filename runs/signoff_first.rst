@@ -5,7 +5,7 @@ This run is the first whole sign-off of the routed design, in both modes at SS, 
 taken on a saved copy of the routed layout from RTL 081a909 and flow 1aec24e (before every
 port was buffered). It was started with::
 
-    signoff run signoff/goppingen_amc.toml -D results=build/lead/snap1 -D lib=build/lead/snap1/lib -j 8
+    signoff run signoff/goppingen_amc.toml -D results=build/final-081a909-1aec24e -D lib=build/final-081a909-1aec24e/lib -j 8
 
 and took 46 minutes. Its verdict was SIGNOFF FAIL, with two checks failing and every other
 check passing or not applicable.
