@@ -4,7 +4,9 @@ Runs
 Each run that decided a setting of the flow or of the design has a record here, with the
 commits of its RTL and flow, so that you can repeat it. The flow itself is described in
 ``tools/README.rst`` and run through the ``Makefile`` (``make synth``, ``make place``,
-``make cts``, ``make route``, ``make final``), and it writes everything to ``build/flow``.
+``make cts``, ``make route``, ``make final``, which ends with the ECO stage), and it writes everything to ``build/flow``.
+A layout saved for a record is copied to a folder named after its RTL and flow commits, such
+as ``build/final-a4ffe8a-f6174f3``.
 ``make signoff`` rebuilds it from a clean folder and runs the whole sign-off and the own
 checks.
 
@@ -16,7 +18,11 @@ Record                      RTL       Flow      Result
 ``routed_final.rst``        081a909   19208c2   clean route; sign-off slack and electrical met
 ``macro_clocks.rst``        a4ffe8a   d5d0341   macro clock pins at 43 ps (TT); sign-off passes
 ``signoff_first.rst``       081a909   1aec24e   first whole sign-off; fails port buffering only
-``signoff_final.rst``       a4ffe8a   38215ae   whole sign-off passes; figures in ``signoff.csv``
+``signoff_final.rst``       a4ffe8a   38215ae   whole sign-off passes; hold +4.2 ps at FF
+``hold_correlation.rst``    a4ffe8a   f6174f3   flow reads hold up to 2.2 ps high; ECO stage to 7.5 ps
+``signoff_eco.rst``         a4ffe8a   f6174f3   whole sign-off passes, hold +7.1 ps; ``signoff.csv`` renewed
+``hold_buffers.rst``        a4ffe8a   f6174f3   4,652 hold buffers, 2,932 of them in scan shift
+``signoff_clean.rst``       a4ffe8a   8e53390   clean ``make signoff``: SIGNOFF PASS, own checks pass
 ==========================  ========  ========  ==============================================
 
 The figures of each run, setup and hold as the run measured them (the flow's own timing
@@ -32,6 +38,7 @@ Record                      Stage        Setup WNS    TNS       Hold        Over
 ``signoff_first.rst``       sign-off     +28.5 ps SS  0         +4.1 ps FF  0          0           88,352 cells, 67.3%
 ``macro_clocks.rst``        GDS          +13.5 ps SS  0         +4.6 ps FF  0          0           89,061 cells
 ``signoff_final.rst``       sign-off     +22.9 ps SS  0         +4.2 ps FF  0          0           89,061 cells, 67.6%
+``signoff_eco.rst``         sign-off     +22.9 ps SS  0         +7.1 ps FF  0          0           89,076 cells, 67.6%
 ==========================  ===========  ===========  ========  ==========  =========  ==========  ======================
 
 Overflow is counted against the router's real track capacity: the final route of
