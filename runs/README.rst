@@ -23,6 +23,7 @@ Record                      RTL       Flow      Result
 ``signoff_eco.rst``         a4ffe8a   f6174f3   whole sign-off passes, hold +7.1 ps; ``signoff.csv`` renewed
 ``hold_buffers.rst``        a4ffe8a   f6174f3   4,652 hold buffers, 2,932 of them in scan shift
 ``signoff_clean.rst``       a4ffe8a   8e53390   clean ``make signoff``: SIGNOFF PASS, own checks pass
+``signoff_release.rst``     a4ffe8a   8e53390   ``--release`` on the clean layout: SIGNOFF PASS, nothing open
 ==========================  ========  ========  ==============================================
 
 The figures of each run, setup and hold as the run measured them (the flow's own timing
