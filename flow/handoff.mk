@@ -22,21 +22,43 @@ HANDOFF_LIBS_SS = $(CELL_LIBS) $(HANDOFF_MACRO_LIBS)
 HANDOFF_LIBS_TT = $(subst _SS_,_TT_,$(CELL_LIBS)) $(HANDOFF_MACRO_LIBS)
 HANDOFF_LIBS_FF = $(subst _SS_,_FF_,$(CELL_LIBS)) $(HANDOFF_MACRO_LIBS)
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_TOP),.gds .lef .v .spef $(foreach c,$(HANDOFF_CORNERS),_$(c).lib)) \
-  $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDCS)))
+# Constraints of each mode and corner, as the views' readers get them
+HANDOFF_MODES = func shift
+HANDOFF_CASES = $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(m)_$(c)))
+HANDOFF_CONSTRAINTS = $(foreach x,$(HANDOFF_CASES),$(HANDOFF)/$(DESIGN_TOP)_$(x).sdc)
+HANDOFF_READBACK = $(foreach x,$(HANDOFF_CASES),$(HANDOFF_SCRATCH)/readback_$(x).txt)
+HANDOFF_STAMP = $(abspath $(STAMPS))/6_final.stamp
+HANDOFF_TYPICAL_CORNER = TT
 
-# Read the views back: the abstract behind the technology LEF, and the timing views in the timer
-.PHONY: views
-views: $(HANDOFF_VIEWS)
-	HANDOFF_LEF=$(HANDOFF)/$(DESIGN_TOP).lef HANDOFF_PINS=$(HANDOFF_PINS) \
-	  openroad -exit -no_init -no_splash scripts/check_abstract.tcl
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_PINS=$(HANDOFF_PINS) \
-	  HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_PERIOD=$(HANDOFF_PERIOD) HANDOFF_NO_ARCS='$(HANDOFF_NO_ARCS)' \
-	  sta -no_init -no_splash -exit scripts/check_timing_views.tcl
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_TOP),.gds .lef .v .spef $(foreach c,$(HANDOFF_CORNERS),_$(c).lib)) \
+  $(HANDOFF_CONSTRAINTS)
+
+# Read the views back: the constraints without the sign-off command, the abstract against the
+# DEF, and the timing views against the flat timing of the committed constraints
+.PHONY: views views-abstract views-timing
+views: $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
+	@status=0; $(MAKE) --no-print-directory views-abstract || status=1; \
+	  $(MAKE) --no-print-directory views-timing || status=1; \
+	  grep -h '^handoff sdc: PASS, [a-z]* [A-Z]*$$' $(HANDOFF_READBACK); exit $$status
 	@ls -l $(HANDOFF_VIEWS)
+
+# Check one abstract, or one set of timing views (the bad-input test names others)
+HANDOFF_CHECK_LEF = $(HANDOFF)/$(DESIGN_TOP).lef
+HANDOFF_CHECK_DIR = $(HANDOFF)
+HANDOFF_CHECK_FLAT = $(HANDOFF_SCRATCH)/flat_func
+views-abstract:
+	@mkdir -p $(HANDOFF_SCRATCH)
+	HANDOFF_LEF=$(HANDOFF_CHECK_LEF) HANDOFF_DEF=$(HANDOFF_RESULTS)/final.def HANDOFF_PINS=$(HANDOFF_PINS) \
+	  openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) scripts/check_abstract.tcl
+views-timing: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_SCRATCH)/flat_func_$(c).txt)
+	HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_PINS=$(HANDOFF_PINS) \
+	  HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_PERIOD=$(HANDOFF_PERIOD) HANDOFF_NO_ARCS='$(HANDOFF_NO_ARCS)' \
+	  HANDOFF_FLAT=$(HANDOFF_CHECK_FLAT) HANDOFF_TYPICAL_CORNER=$(HANDOFF_TYPICAL_CORNER) \
+	  sta -no_init -no_splash -exit scripts/check_timing_views.tcl
 
 # Run the sessions on fewer threads than the flow
 $(HANDOFF)/%: THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_SCRATCH)/%: THREADS = $(HANDOFF_THREADS)
 
 # Copy the layout, netlist, parasitics and constraints
 $(HANDOFF)/$(DESIGN_TOP).gds: $(HANDOFF_RESULTS)/final.gds
@@ -46,9 +68,6 @@ $(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF_RESULTS)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/$(DESIGN_TOP).spef: $(HANDOFF_RESULTS)/6_final.spef
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -75,3 +94,47 @@ $(HANDOFF)/$(DESIGN_TOP)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS
 	  $(PNR_RUN) -log $(HANDOFF_SCRATCH)/timing_$*.log flow/handoff.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(HANDOFF_SCRATCH)/timing_$*.log; exit 1)
 	@grep -h '^handoff:\|^worst slack' $(HANDOFF_SCRATCH)/timing_$*.log
+
+# Sessions of the constraints, a mode and corner each (stem func_SS), with the drivers' library
+# In the layout tool, at_mean_arrival picks another reference register than in the sign-off's
+# timer, so these sessions read the final DEF in openroad, as the sign-off does.
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+handoff_session = HANDOFF_MODE_SDC=constraints/$(DESIGN_TOP)_$(call handoff_mode,$(1)).sdc \
+  HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_MACROS='$(MACROS)' HANDOFF_TYPICAL_CORNER=$(HANDOFF_TYPICAL_CORNER) \
+  HANDOFF_LIB_FILES='$(subst _SS_,_$(call handoff_corner,$(1))_,$(CELL_LIBS) $(DRIVER_LIBS)) $(HANDOFF_MACRO_LIBS)' \
+  openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
+HANDOFF_LAYOUT = $(HANDOFF_RESULTS)/final.def $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_MACRO_LIBS) $(HANDOFF_SDCS)
+
+# Resolve each mode's port budgets on this layout
+$(HANDOFF)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_LAYOUT) flow/handoff_sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_SCRATCH)
+	@HANDOFF_STAMP=$(HANDOFF_STAMP) HANDOFF_OUT=$@ $(call handoff_session,$*) flow/handoff_sdc.tcl \
+	  > $(HANDOFF_SCRATCH)/constraints_$*.log 2>&1 || (tail -20 $(HANDOFF_SCRATCH)/constraints_$*.log; exit 1)
+	@grep -h '^handoff:' $(HANDOFF_SCRATCH)/constraints_$*.log
+
+# Time the port paths with the committed constraints and at_mean_arrival
+$(HANDOFF_SCRATCH)/flat_%.txt: $(HANDOFF_LAYOUT) scripts/check_handoff_sdc.tcl
+	@mkdir -p $(@D)
+	@HANDOFF_CHECK_ROLE=committed HANDOFF_FIGURES=$@ $(call handoff_session,$*) scripts/check_handoff_sdc.tcl \
+	  > $(HANDOFF_SCRATCH)/flat_$*.log 2>&1 || (grep '^handoff sdc:' $(HANDOFF_SCRATCH)/flat_$*.log; \
+	  tail -20 $(HANDOFF_SCRATCH)/flat_$*.log; exit 1)
+	@grep -h '^handoff sdc:' $(HANDOFF_SCRATCH)/flat_$*.log
+
+# Read each hand-off file back without the sign-off command and compare the slacks
+handoff_readback = HANDOFF_CHECK_ROLE=handoff HANDOFF_SDC=$(2) HANDOFF_FIGURES=$(HANDOFF_SCRATCH)/flat_$(1).txt \
+  $(call handoff_session,$(1)) scripts/check_handoff_sdc.tcl
+$(HANDOFF_SCRATCH)/readback_%.txt: $(HANDOFF)/$(DESIGN_TOP)_%.sdc $(HANDOFF_SCRATCH)/flat_%.txt
+	@$(call handoff_readback,$*,$<) > $@.log 2>&1; status=$$?; \
+	  grep -h '^handoff sdc:' $@.log || tail -20 $@.log; \
+	  if [ $$status -ne 0 ]; then exit 1; fi; grep -h '^handoff sdc: PASS' $@.log > $@
+
+# Check one hand-off file of a mode and corner (the bad-input test names others)
+HANDOFF_CHECK_CASE = func_SS
+HANDOFF_CHECK_SDC = $(HANDOFF)/$(DESIGN_TOP)_$(HANDOFF_CHECK_CASE).sdc
+.PHONY: views-constraints
+views-constraints: $(HANDOFF_SCRATCH)/flat_$(HANDOFF_CHECK_CASE).txt
+	$(call handoff_readback,$(HANDOFF_CHECK_CASE),$(HANDOFF_CHECK_SDC))
+
+# Keep the flat figures, which the timing views' check and the bad-input test read again
+.SECONDARY: $(foreach x,$(HANDOFF_CASES),$(HANDOFF_SCRATCH)/flat_$(x).txt)
