@@ -54,6 +54,9 @@ foreach corner $corners {
   }
   puts [format "timing views: %s, %d ports, %d arc sets, ports without arcs {%s}" $library \
     [llength $names] [llength [[get_lib_cells $library/$top] timing_arc_sets]] $bare]
+  if {$names eq $expected && $bare eq $::env(HANDOFF_NO_ARCS)} {
+    puts "timing views: PASS, $library carries the abstract's pins, each with arcs but {$bare}"
+  }
 }
 
 # Place the block alone in a wrapper with the same ports
@@ -95,8 +98,8 @@ set_propagated_clock [get_clocks clk]
 set_input_transition 20 [all_inputs]
 set_load 5 [get_ports {m_axis_* scan_out*}]
 set_load 10 [get_ports {retune_valid retune_data*}]
-set_input_delay 0 -clock clk [get_ports s_axis_tvalid]
-set_output_delay 0 -clock clk [get_ports m_axis_tvalid]
+set_input_delay 0 -clock clk [get_ports {s_axis_tvalid retune_ready}]
+set_output_delay 0 -clock clk [get_ports {m_axis_tvalid retune_valid}]
 
 proc find_path {corner side args} {
   set path [find_timing_paths -corner $corner -path_delay $side {*}$args]
@@ -125,11 +128,56 @@ foreach corner $corners {
   puts [format "timing views: %s  clock-to-output %6.1f %6.1f  setup %6.1f  hold %6.1f" $corner {*}$figures]
 }
 
+# Compare the west, east and retune ports with the flat timing of the committed constraints
+# The flat session drives the ports through BUFx4 where this one ramps them in 20 ps, and it
+# derates the clock-to-output, which it takes out again. 4 ps covers that drive and the
+# model's table interpolation, and stays far below a corner's step (over 60 ps) or the
+# clock port driver that a view must not hold (about 25 ps).
+set tolerance 4.0
+puts "timing views: against the flat timing of the committed constraints, tolerance $tolerance ps"
+puts "timing views: at [join [lsearch -all -inline -not $corners $::env(HANDOFF_TYPICAL_CORNER)] { and }],\
+  figures through the register files and template RAMs rest on their typical views and are estimates"
+foreach corner $corners {
+  set flat_file $::env(HANDOFF_FLAT)_$corner.txt
+  set flat {}
+  if {[file readable $flat_file]} {
+    set in [open $flat_file]
+    foreach line [split [string trim [read $in]] \n] {
+      if {[regexp {^(setup|clock_to_output) (\S+)( estimate)? (-?[0-9.]+)$} $line -> kind port estimate value]} {
+        dict set flat "$kind $port" [list $value [expr {$estimate ne ""}]]
+      }
+    }
+    close $in
+  }
+  foreach {kind port} {setup s_axis_tvalid clock_to_output m_axis_tvalid setup retune_ready clock_to_output retune_valid} {
+    if {![dict exists $flat "$kind $port"]} {
+      fail "no flat $kind of $port at $corner in $flat_file"
+      continue
+    }
+    lassign [dict get $flat "$kind $port"] expected estimate
+    if {$kind eq "setup"} {
+      set view [expr {$period - [get_property [find_path $corner max -from [get_ports $port]] slack]}]
+    } else {
+      set path [find_path $corner max -to [get_ports $port]]
+      set view [get_property [lindex [get_property $path points] end] arrival]
+    }
+    set gap [expr {abs($view - $expected)}]
+    set verdict [expr {$gap <= $tolerance ? "PASS" : "FAIL"}]
+    puts [format "timing views: %s, %s %s of %s %.1f ps, flat %.1f, %.1f apart%s" $verdict $corner \
+      [string map {_ -} $kind] $port $view $expected $gap [expr {$estimate ? ", estimate" : ""}]]
+    if {$verdict eq "FAIL"} {
+      incr failures
+    }
+  }
+}
+
 # Check that the corners were kept apart
 set slow [lindex $corners 0]
 set fast [lindex $corners end]
 if {!([dict get $late $fast] < [dict get $late $slow])} {
   fail "clock-to-output at $fast is not below that at $slow"
+} else {
+  puts "timing views: PASS, clock-to-output at $fast below that at $slow"
 }
 
 if {$failures} {
