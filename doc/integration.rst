@@ -38,7 +38,11 @@ Views
 -----
 
 ``make views`` writes the views into ``build/handoff/`` from the final database of the
-layout. It does not run the layout again, so run it after every layout that you hand off.
+layout, and then reads every view back. It does not run the layout again, so run it after
+every layout that you hand off. Working files and logs go to ``build/handoff-scratch/``. To
+keep a trial apart from the hand-off, name other folders::
+
+    make views HANDOFF=build/mine/views HANDOFF_SCRATCH=build/mine/scratch
 
 ==============================================  ==============================================
 File                                            Contents
@@ -51,9 +55,13 @@ File                                            Contents
 ``_FF.lib``
 ``goppingen_amc.v``                             the routed netlist, fill and tap cells included
 ``goppingen_amc.spef``                          the parasitics of the routed wires
-``goppingen_amc_func.sdc``,                     the constraints of both modes, as the block
-``goppingen_amc_shift.sdc``                     was built to them
+``goppingen_amc_func_SS.sdc`` and the other     the hand-off constraints of each mode and
+five of ``func`` and ``shift`` at ``SS``,       corner, resolved on this layout
+``TT`` and ``FF``
 ==============================================  ==============================================
+
+Timing views
+~~~~~~~~~~~~
 
 Each timing view is written in a session of its own, which reads only that corner's cell
 libraries, the macros' typical Liberty and the extracted parasitics. The kit has one set of
@@ -66,8 +74,67 @@ clock-to-output arcs do not, so the top's cell derates apply to those arcs. Time
 propagated clock, because with an ideal clock the timer takes the block's insertion delay out of
 its arcs.
 
-After writing the views, ``make views`` reads the abstract back with the technology LEF and
-reads the three timing views into one timing session, a corner each. Every view must carry the
-abstract's signal pins, each with arcs except ``scan_en``, and the clock-to-output of
-``m_axis_tvalid`` at FF must be below that at SS. The target prints that clock-to-output and the
-setup and hold of ``s_axis_tvalid`` at every corner, and fails where a check does not hold.
+The register files and template RAMs have a typical Liberty view only, which the SS and FF
+sessions read as well. Any SS or FF figure whose path passes through one of these macros is
+therefore an estimate, and the read-back check marks it as one.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints count the port budgets from the mean clock arrival at the
+registers, through the sign-off command's procedure ``at_mean_arrival`` (see Port budgets in the
+constraints guide). A timer without the sign-off command cannot read them, so ``make views`` does not
+hand them off as they are. For each mode and corner it reads the final DEF, the SPEF and that
+corner's libraries in openroad, sources the committed SDC with the procedure, and writes a copy
+in which the procedure's call is replaced by the register clock pin that it picked. The copy
+also propagates the clock, as the procedure does once the tree exists.
+
+The procedure picks the register nearest the mean arrival at the corner that the session
+loads, and on this layout the pick differs between SS, TT and FF. Read each file with the
+libraries of the corner that its name gives. Its first lines name the commit, the first digits
+of the SHA-256 of the final DEF, the SPEF and the final stage's stamp that it was written from,
+and the script that wrote it. The files are results of the layout and are never committed.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``make views`` fails if any of these checks fails. Each prints a PASS or FAIL line per item.
+
+=====================  ======================================================================
+Check                  What must hold
+=====================  ======================================================================
+Hand-off constraints   Each file names no path of the sign-off command and none of its
+                       procedures, and reads in an openroad session without them, with no
+                       warning and no object search that matches nothing. The setup and hold
+                       slacks of ``s_axis_tvalid`` (west), ``m_axis_tvalid`` (east),
+                       ``retune_ready`` and ``retune_valid`` agree within 1 ps with the same
+                       paths timed with the committed SDC and the procedure, in the same kind
+                       of session.
+Abstract               The size equals the frozen outline and the DEF's die (216.972 x
+                       136.620 um). Each signal pin has the shape and layer that the final DEF
+                       gives it, on the west and east edges in M4 and on the north edge in M5.
+                       ``VDD`` and ``VSS`` lie on M8 and M9, and every metal that the DEF's
+                       wires use, M1 to M9, is blocked over the whole outline.
+Timing views           Every view carries the abstract's signal pins, each with arcs except
+                       ``scan_en``. The setup of ``s_axis_tvalid`` and ``retune_ready`` and
+                       the clock-to-output of ``m_axis_tvalid`` and ``retune_valid`` agree
+                       within 4 ps with the flat timing of the committed SDC at the same
+                       corner. The clock-to-output of ``m_axis_tvalid`` at FF is below that
+                       at SS.
+=====================  ======================================================================
+
+The flat figures for the timing views come from the same sessions as the slacks of the
+committed SDC. They are measured from the clock edge at the block's pin, past the port driver
+that the SDC names, and the late derate is taken out of the clock-to-output, because the views'
+arcs carry none. The views' check drives the ports with 20 ps ramps and the flat session with
+``BUFx4_ASAP7_75t_R``. The 4 ps tolerance covers that difference and the model's table
+interpolation, and it is far smaller than the step between two corners or the 25 ps of a clock
+port driver counted into the arcs.
+
+``scripts/test_views.sh`` shows that each check catches bad input. It spoils copies of the
+views (the abstract's size, a west pin, a supply layer and an obstruction, a fast view replaced
+by the slow one, missing flat figures, and hand-off constraints that name the procedure, are
+missing, move a budget by 5 ps or name a port that does not exist) and expects the matching
+item to fail. Give it the same settings as ``make views``::
+
+    scripts/test_views.sh HANDOFF=build/mine/views HANDOFF_SCRATCH=build/mine/scratch
