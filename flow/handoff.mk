@@ -28,6 +28,7 @@ HANDOFF_CASES = $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(m)
 HANDOFF_CONSTRAINTS = $(foreach x,$(HANDOFF_CASES),$(HANDOFF)/$(DESIGN_TOP)_$(x).sdc)
 HANDOFF_READBACK = $(foreach x,$(HANDOFF_CASES),$(HANDOFF_SCRATCH)/readback_$(x).txt)
 HANDOFF_STAMP = $(abspath $(STAMPS))/6_final.stamp
+HANDOFF_SPEF = $(HANDOFF)/$(DESIGN_TOP).spef
 HANDOFF_TYPICAL_CORNER = TT
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_TOP),.gds .lef .v .spef $(foreach c,$(HANDOFF_CORNERS),_$(c).lib)) \
@@ -67,9 +68,16 @@ $(HANDOFF)/$(DESIGN_TOP).gds: $(HANDOFF_RESULTS)/final.gds
 $(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF_RESULTS)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/$(DESIGN_TOP).spef: $(HANDOFF_RESULTS)/6_final.spef
-	@mkdir -p $(@D)
-	cp $< $@
+
+# Extract the parasitics again from the final DEF in openroad, whose extractor the sign-off
+# runs. The flow's own SPEF reads hold up to 2.2 ps higher (runs/hold_correlation.rst), which
+# would hide that much hold at the top.
+$(HANDOFF_SPEF): $(HANDOFF_RESULTS)/final.def flow/handoff_spef.tcl
+	@mkdir -p $(@D) $(HANDOFF_SCRATCH)
+	@HANDOFF_OUT=$@ HANDOFF_LIB_FILES='$(CELL_LIBS)' \
+	  openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/handoff_spef.tcl \
+	  > $(HANDOFF_SCRATCH)/parasitics.log 2>&1 || (tail -20 $(HANDOFF_SCRATCH)/parasitics.log; exit 1)
+	@grep -h '^handoff:' $(HANDOFF_SCRATCH)/parasitics.log
 
 # Write the abstract
 $(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
@@ -86,11 +94,11 @@ $(HANDOFF_SCRATCH)/$(DESIGN_TOP)_views.sdc: $(HANDOFF_MODE_SDC)
 
 # Write each corner's timing view in a session of its own
 # With several corners loaded, every view would take the slow clock-to-output.
-$(HANDOFF)/$(DESIGN_TOP)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_MACRO_LIBS) \
+$(HANDOFF)/$(DESIGN_TOP)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_SPEF) $(HANDOFF_MACRO_LIBS) \
   $(HANDOFF_SCRATCH)/$(DESIGN_TOP)_views.sdc flow/handoff.tcl
 	@mkdir -p $(@D)
 	@HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_LIB_FILES='$(HANDOFF_LIBS_$*)' \
-	  HANDOFF_SDC=$(HANDOFF_SCRATCH)/$(DESIGN_TOP)_views.sdc HANDOFF_OUT=$@ \
+	  HANDOFF_SDC=$(HANDOFF_SCRATCH)/$(DESIGN_TOP)_views.sdc HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_OUT=$@ \
 	  $(PNR_RUN) -log $(HANDOFF_SCRATCH)/timing_$*.log flow/handoff.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(HANDOFF_SCRATCH)/timing_$*.log; exit 1)
 	@grep -h '^handoff:\|^worst slack' $(HANDOFF_SCRATCH)/timing_$*.log
@@ -100,11 +108,11 @@ $(HANDOFF)/$(DESIGN_TOP)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS
 # timer, so these sessions read the final DEF in openroad, as the sign-off does.
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
-handoff_session = HANDOFF_MODE_SDC=constraints/$(DESIGN_TOP)_$(call handoff_mode,$(1)).sdc \
+handoff_session = HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_MODE_SDC=constraints/$(DESIGN_TOP)_$(call handoff_mode,$(1)).sdc \
   HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_MACROS='$(MACROS)' HANDOFF_TYPICAL_CORNER=$(HANDOFF_TYPICAL_CORNER) \
   HANDOFF_LIB_FILES='$(subst _SS_,_$(call handoff_corner,$(1))_,$(CELL_LIBS) $(DRIVER_LIBS)) $(HANDOFF_MACRO_LIBS)' \
   openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
-HANDOFF_LAYOUT = $(HANDOFF_RESULTS)/final.def $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_MACRO_LIBS) $(HANDOFF_SDCS)
+HANDOFF_LAYOUT = $(HANDOFF_RESULTS)/final.def $(HANDOFF_SPEF) $(HANDOFF_MACRO_LIBS) $(HANDOFF_SDCS)
 
 # Resolve each mode's port budgets on this layout
 $(HANDOFF)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_LAYOUT) flow/handoff_sdc.tcl

@@ -27,7 +27,7 @@ read_db $results/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
+read_spef $::env(HANDOFF_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

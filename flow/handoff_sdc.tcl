@@ -17,7 +17,7 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $results/final.def
-read_spef $results/6_final.spef
+read_spef $::env(HANDOFF_SPEF)
 
 # Read the committed constraints with at_mean_arrival, once the tree exists
 set ::clock_tree_built 1
@@ -29,7 +29,7 @@ if {[exec git status --porcelain --untracked-files=no -- constraints flow] ne ""
   append commit " with uncommitted changes under constraints/ or flow/"
 }
 set digests {}
-foreach file [list $results/final.def $results/6_final.spef $::env(HANDOFF_STAMP)] {
+foreach file [list $results/final.def $::env(HANDOFF_SPEF) $::env(HANDOFF_STAMP)] {
   lappend digests "[file tail $file] [string range [lindex [exec sha256sum $file] 0] 0 15]"
 }
 

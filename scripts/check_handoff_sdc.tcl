@@ -82,7 +82,7 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(RESULTS_DIR)/final.def
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(HANDOFF_SPEF)
 
 # Read the constraints, the committed ones with at_mean_arrival once the tree exists
 if {$role eq "committed"} {
