@@ -32,7 +32,7 @@ HANDOFF_SPEF = $(HANDOFF)/$(DESIGN_TOP).spef
 HANDOFF_TYPICAL_CORNER = TT
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_TOP),.gds .lef .v .spef $(foreach c,$(HANDOFF_CORNERS),_$(c).lib)) \
-  $(HANDOFF_CONSTRAINTS)
+  $(HANDOFF_CONSTRAINTS) $(HANDOFF)/$(DESIGN_TOP)_scan_chains.txt
 
 # Read the views back: the constraints without the sign-off command, the abstract against the
 # DEF, and the timing views against the flat timing of the committed constraints
@@ -66,6 +66,9 @@ $(HANDOFF)/$(DESIGN_TOP).gds: $(HANDOFF_RESULTS)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF_RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/$(DESIGN_TOP)_scan_chains.txt: $(abspath $(REPORTS))/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
