@@ -4,7 +4,9 @@ Goppingen-AMC integration notes
 Goppingen-AMC is delivered as a hard block for the chip top: GDS, an abstract (LEF), timing
 views (Liberty) at SS, TT and FF, the routed netlist, parasitics (SPEF) and the constraints
 of both modes. The receiver carries four instances, one per channelizer output, and each is
-the same layout.
+the same layout. This guide says what the top must provide and what it may assume. Figures
+come from the clean ``make signoff`` of release 1.0 (``runs/release.rst``) unless another run
+is named.
 
 Connections
 -----------
@@ -13,26 +15,145 @@ Connections
 Interface              What the top must provide
 =====================  =====================================================================
 ``clk``                the core clock, 709 ps in functional mode and 5 ns in scan shift,
-                       entering on the west edge
-``rst_n``              a synchronous active-low reset, held at least one cycle. Hold the block
-                       in reset after any scan operation.
-``s_axis_*``           the channelizer output, registered no further than the 320 ps budget
-``retune_*``           the upstream loop controller, within the 355 ps budget both ways
-``m_axis_*``           the demodulator input, within the 285 ps budget
-``scan_*``             the chip's scan controller: 32 chains, ``scan_en`` timed in shift mode
+                       on the west edge
+``rst_n``              a synchronous active-low reset on the west edge
+``s_axis_*``           the channelizer output, on the west edge within the 320 ps budget
+``retune_*``           the upstream loop controller, on the west edge within the 355 ps
+                       budget both ways
+``m_axis_*``           the demodulator input, on the east edge within the 285 ps budget
+``scan_*``             the chip's scan controller, on the north edge: 32 chains and
+                       ``scan_en``
 =====================  =====================================================================
 
-Port budgets are counted from the mean clock arrival at the block's registers, so the top's
-clock tree should deliver ``clk`` to the block's pin as it does to its own registers, less the
-block's insertion delay (about 250 ps at SS).
+Every input is timed as if driven by ``BUFx4_ASAP7_75t_R``. The ``retune`` outputs are timed
+with 10 fF of load and every other output with 5 fF. A heavier load or a weaker driver at the
+top uses up part of the port's budget, so time those ports flat or buffer them next to the
+pin.
+
+Clock
+-----
+
+The block has one clock, ``clk``, and builds its own tree from the pin. The register files
+and template RAMs hang on the register tree. The top sees the tree as insertion delay in
+the timing views' arcs.
+
+===========================  ===============  ===============  ============
+Figure                       SS               TT               FF
+===========================  ===============  ===============  ============
+Mean clock arrival           260.3 ps         198.0 ps         163.6 ps
+Earliest and latest arrival  241.6, 275.8 ps  182.2, 208.7 ps  not measured
+Skew at the registers        34.2 ps          26.5 ps          not measured
+===========================  ===============  ===============  ============
+
+The mean arrival is the sign-off's figure, and the hand-off constraints of ``make views`` on
+the same layout take a register at that arrival as their reference (260.3, 198.0 and 163.6
+ps). The spread and the skew come from the own checks, over all 15,781 registers, which time
+the flow's own extraction. The sign-off's clock check reads 32.1 ps of skew at SS.
+
+Port budgets are counted from the mean clock arrival at the block's registers, not from the
+``clk`` pin. To give a neighbour register the budget that the port promises, deliver ``clk``
+to the block's pin earlier than to that neighbour by the block's mean insertion delay, about
+260 ps at SS. The delay falls by about 97 ps from SS to FF, so balance the top's tree at the
+corner that binds your paths and time hold at FF with the FF view.
+
+Time the top with a propagated clock. With an ideal clock the timer takes the block's
+insertion delay out of the views' arcs.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is sampled by one register on the west edge,
+and every register of the block enters and leaves reset on the same edge, three edges after
+``rst_n`` is sampled. Let edge *r* be the first edge at which ``rst_n`` is sampled high after
+a low. Beats sampled up to edge *r* + 2 are ignored, and the first beat that the block
+accepts is the one sampled at edge *r* + 3. A reset of one cycle is enough, and the clock
+must run during it. ``rst_n`` is timed as an ordinary input with half the period outside
+the block (354.5 ps), with no false path. The interface specification gives the whole reset
+sequence.
+
+Hold the block in reset after any scan operation, because shifting leaves every register,
+the sequencer's state included, with arbitrary data. The template RAMs are not cleared by
+reset and hold whatever was last written, so reload the templates after a scan test too.
+
+Scan
+----
+
+Every flop of the block is a scan flop, in 32 chains of at most 494 flops (15,781 in all),
+stitched by location. ``scan_in`` and ``scan_out`` are 32 bits wide, one bit a chain, on the
+north edge. The scan flops have only an inverted output, so a chain inverts or not depending
+on its number of flops. ``goppingen_amc_scan_chains.txt`` among the views gives each chain's
+length and its first and last flop, and the routed netlist gives the order in between.
+
+=========  ======  ==========  ==========================================================
+Mode       Period  ``scan_en``  What the top must do
+=========  ======  ==========  ==========================================================
+``func``   709 ps  0           hold ``scan_en`` at 0, which the views assume
+``shift``  5 ns    1 to shift  drive ``scan_en``, ``scan_in`` and the clock at 200 MHz
+=========  ======  ==========  ==========================================================
+
+In shift mode the scan ports get 40% of the period outside the block (2 ns), and every other
+port gets half. ``scan_en`` reaches every flop and every clock gate's test enable through a
+buffer tree of its own, which is timed only at the shift period. Change ``scan_en`` a whole
+shift cycle ahead of the next edge, and run the capture cycles at the shift clock as well,
+because no path from ``scan_en`` is timed at 709 ps. The timing views hold ``scan_en`` at 0,
+so time the scan paths at the top with the shift mode's hand-off constraints, the netlist and
+the SPEF.
 
 Power
 -----
 
-The block's supply pins are its M8 and M9 straps. The block's own static IR drop is part of
-the specification's 3% per rail, so the top must leave room for it. The macro powers behind
-the power figures are the specification's estimates (1.5 mW a register file, 1.0 mW a template
-RAM), not measured values.
+The block's supply pins are ``VDD`` and ``VSS`` on its M8 and M9 straps, 1.6 um wide, which
+carry power only. M9 runs north to south and M8 west to east, each at a pitch of 21.6 um per
+net. In the block's own coordinates the ``VSS`` straps are centred at 5.08 + 21.6 *n* um
+and the ``VDD`` straps at 8.28 + 21.6 *n* um, in x on M9 and in y on M8. Connect the top's
+grid to every M9 strap of the block, because the static drop below was measured with each net
+fed along all of its M9 straps.
+
+===============================  ========================  ==========================
+Figure                           Value                     Run
+===============================  ========================  ==========================
+Power at the sustained workload  87.5 mW (26.1 mW macros)  sign-off at TT
+Static IR drop, worst rail       2.24% (15.7 mV)           sign-off at TT, fed on M9
+===============================  ========================  ==========================
+
+The specification allows 3% of static drop per rail, and a hierarchy shares that figure out
+between its levels, because their drops add. The block uses 2.24%, so the top's grid, from
+the bumps to the block's M9 straps, may drop at most 0.76% under each instance. The macro
+powers behind these figures are the specification's estimates (1.5 mW a register file, 1.0
+mW a template RAM), not measured values, so the power and the drop are estimates as well.
+
+Placement
+---------
+
+The block is 216.972 x 136.620 um, with its long side west to east. Its signal pins sit on
+M4 on the west edge (stream input, retune port, clock and reset, 86 pins) and the east edge
+(stream output, 50 pins), and on M5 on the north edge (scan, 65 pins). The south edge has no
+pins.
+
+Place the four instances in a column, each with its west edge facing its channelizer output
+and its east edge facing the demodulator. In ``R0`` the scan pins face north. A mirror about
+the x axis (``MX``) keeps the stream pins on the west and east and moves the scan pins to the
+south edge, so instances that alternate ``R0`` and ``MX`` up the column share one scan
+channel between each pair. A mirror about the y axis would turn the stream pins away from
+their neighbours, so do not use ``MY`` or ``R180``. The mirror also moves the straps, so take
+their places from the abstract as placed. The block's own checks ran in its own coordinates,
+and the top's checks cover the orientation that it picks.
+
+Place each instance with its origin on the top's placement grid and its pins on the top's
+routing tracks (``place_macro`` snaps it there), so that the M4 and M5 pins meet the top's
+wires on track. Keep the top's standard cells at least 2 um from the outline. That is the
+halo that the block keeps round its own macros, with which its layout routed with no
+violation. Size the west and east channels for the stream and retune buses, and the channels
+between instances for the scan nets.
+
+What the abstract blocks
+------------------------
+
+The abstract's obstruction covers the whole outline on every metal from M1 to M9, and on the
+threshold-voltage layers. The top can therefore route nothing across the block, not even on
+M8 and M9, and it reaches the block only at the signal pins and the supply straps. Every
+top-level net between two instances, or from the channelizer side to the demodulator side,
+must go around the block through the channels.
 
 Views
 -----
@@ -54,11 +175,25 @@ File                                            Contents
 ``goppingen_amc_SS.lib``, ``_TT.lib``,          timing views of the functional mode
 ``_FF.lib``
 ``goppingen_amc.v``                             the routed netlist, fill and tap cells included
-``goppingen_amc.spef``                          the parasitics of the routed wires
+``goppingen_amc.spef``                          the parasitics of the routed wires, extracted
+                                                as the sign-off extracts them
 ``goppingen_amc_func_SS.sdc`` and the other     the hand-off constraints of each mode and
 five of ``func`` and ``shift`` at ``SS``,       corner, resolved on this layout
 ``TT`` and ``FF``
+``goppingen_amc_scan_chains.txt``               the length, first and last flop of each scan
+                                                chain
 ==============================================  ==============================================
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF is extracted again from the final DEF, in openroad with the kit's rules and via
+resistances, because that is the extractor that the sign-off runs. The layout flow's own
+SPEF differs from it: it reads about 9% more wire capacitance, setup up to 17 ps worse and
+hold up to 2.2 ps better (``runs/hold_correlation.rst``), and the hold figure would hide that
+much hold at the top. On the release layout the hand-off SPEF equals the sign-off's SPEF
+except for its date line (``runs/release.rst``). The timing views and the hand-off
+constraints' sessions read the hand-off SPEF.
 
 Timing views
 ~~~~~~~~~~~~
