@@ -24,6 +24,7 @@ Record                      RTL       Flow      Result
 ``hold_buffers.rst``        a4ffe8a   f6174f3   4,652 hold buffers, 2,932 of them in scan shift
 ``signoff_clean.rst``       a4ffe8a   8e53390   clean ``make signoff``: SIGNOFF PASS, own checks pass
 ``signoff_release.rst``     a4ffe8a   8e53390   ``--release`` on the clean layout: SIGNOFF PASS, nothing open
+``release.rst``             a4ffe8a   b921675   release 1.0: clean ``make signoff`` and ``make views`` pass
 ==========================  ========  ========  ==============================================
 
 The figures of each run, setup and hold as the run measured them (the flow's own timing
@@ -40,6 +41,8 @@ Record                      Stage        Setup WNS    TNS       Hold        Over
 ``macro_clocks.rst``        GDS          +13.5 ps SS  0         +4.6 ps FF  0          0           89,061 cells
 ``signoff_final.rst``       sign-off     +22.9 ps SS  0         +4.2 ps FF  0          0           89,061 cells, 67.6%
 ``signoff_eco.rst``         sign-off     +22.9 ps SS  0         +7.1 ps FF  0          0           89,076 cells, 67.6%
+``signoff_clean.rst``       sign-off     +22.9 ps SS  0         +7.1 ps FF  0          0           89,076 cells, 67.6%
+``release.rst``             sign-off     +22.9 ps SS  0         +7.1 ps FF  0          0           89,076 cells, 67.6%
 ==========================  ===========  ===========  ========  ==========  =========  ==========  ======================
 
 Overflow is counted against the router's real track capacity: the final route of

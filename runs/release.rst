@@ -1,0 +1,116 @@
+Release 1.0
+===========
+
+This record holds the runs behind release 1.0: a clean ``make signoff`` of commit b921675
+(RTL a4ffe8a), the hand-off views of its layout with ``make views``, and the views' bad-input
+test. The clone stood beside the project's own checkout, so that the sign-off command found
+the locked limits and compared them::
+
+    git clone <repository> rel && cd rel
+    mkdir /var/cache/goppingen-rel && ln -s /var/cache/goppingen-rel build
+    make signoff
+    make views -j 4
+    scripts/test_views.sh
+
+Clean make signoff
+------------------
+
+``make signoff`` ran synthesis to GDS, the whole sign-off and the own checks with no hand step
+in 40 min 35 s and ended in SIGNOFF PASS, OWN CHECKS PASS and SIGNOFF TARGET PASS. Unlike the
+clean run of ``signoff_clean.rst``, which stood where no lock could be found, the lock check
+was applicable and passed, so 29 checks passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 604 s
+    PASS  corners      11 of 11 items passed, 606 s
+    PASS  lvs          7 of 7 items passed, 847 s
+    PASS  routing      6 of 6 items passed, 1243 s
+    PASS  clocks       10 of 10 items passed, 1307 s
+    PASS  drc          3 of 3 items passed, 1480 s
+    PASS  power        3 of 3 items passed, 1568 s
+    PASS  mutants      2 of 2 items passed, 1569 s
+    PASS  ir           2 of 2 items passed, 1780 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS goppingen_amc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    targets: PASS, 11 items
+    OWN CHECKS PASS
+    SIGNOFF TARGET PASS
+
+Every figure equals that of ``signoff_clean.rst``, because the layout's inputs have not
+changed since 8e53390 (the final DEF's SHA-256 begins 10790fe2aee03963):
+
+=================================  =================================
+Figure                             Value
+=================================  =================================
+Setup, SS                          +22.851 ps
+Hold, FF / TT / SS                 +7.129 / +12.616 / +17.016 ps
+Mean clock arrival, SS / TT / FF   260.3 / 198.0 / 163.6 ps
+Clock skew, port skew (SS)         32.1, 16.7 ps
+Cells, synthesized and placed      78,059, 89,076
+Utilization                        67.6%
+Power at the workload (TT)         87.5 mW, 26.1 mW of it macros
+Static IR drop                     2.24% (15.7 mV)
+Wire length                        732,291 um, 0 router violations
+=================================  =================================
+
+The notes of the sign-off run that the README carries as estimates or unrun items: paths
+through the register files and template RAMs rest on typical-only views, macro power on the
+specification's figures, DRC ran on 62 of the die's 308 windows, the kit has no LVS deck and
+no antenna rules, and 647 of the 49,937 compare points of the sign-off's equivalence check
+rest on random simulation.
+
+Hand-off views
+--------------
+
+The first ``make views`` on this layout (commit b921675 as it stood) passed every read-back
+check, but its port slacks differed from the sign-off's by up to 5.2 ps, for example the
+setup of ``m_axis_tvalid`` in shift mode at TT (2,272.3 ps against the sign-off's 2,277.5). The
+views then timed the flow's own SPEF, whose extraction differs from the sign-off's
+(``hold_correlation.rst``). Extracted again from the final DEF in openroad, with the kit's
+rules and via resistances, the SPEF equals the sign-off's ``parasitics/SS.spef`` except for
+its date line. The views now time that SPEF (commit 5546b28), and ``make views`` ran again in
+the same clone with that change, in 14 min 56 s on ``-j 4``. Every read-back check passed::
+
+    abstract: PASS, size 216.972 x 136.620 um, equal to the outline and to the DEF's die
+    abstract: PASS, 201 signal pins as the DEF places them, 86 west and 50 east on M4, 65 north on M5
+    abstract: PASS, supply pins VDD and VSS on M8 and M9
+    abstract: PASS, every metal that the block uses (M1 M2 M3 M4 M5 M6 M7 M8 M9) blocked over the whole outline
+    timing views: PASS, SS clock-to-output of m_axis_tvalid 521.6 ps, flat 521.4, 0.2 apart
+    timing views: PASS, FF clock-to-output of m_axis_tvalid 321.5 ps, flat 319.1, 2.5 apart
+    timing views: PASS, clock-to-output at FF below that at SS
+    handoff sdc: PASS, func SS
+    handoff sdc: PASS, shift FF
+
+The hand-off constraints took as reference the registers at the sign-off's mean arrivals
+(260.3, 198.0 and 163.6 ps), and the port slacks that they give agree with the sign-off's own
+figures for the same paths:
+
+======================================  ============  ============
+Path                                    Hand-off SDC  Sign-off
+======================================  ============  ============
+``m_axis_tuser[1]`` setup, func SS      119.239 ps    119.24 ps
+``m_axis_tuser[10]`` hold, func SS      83.724 ps     83.724 ps
+``m_axis_tvalid`` setup, shift TT       2,277.49 ps   2,277.5 ps
+``retune_ready`` setup, shift TT        2,328.33 ps   2,328.3 ps
+``m_axis_tvalid`` setup, shift FF       2,316.80 ps   2,316.8 ps
+``retune_ready`` setup, shift FF        2,362.95 ps   2,362.9 ps
+======================================  ============  ============
+
+The two rows of the functional mode were timed in a separate openroad session that read the
+hand-off file of ``func`` at SS, the SS libraries and the hand-off SPEF, and the others are
+lines of the read-back check. The sign-off prints its slack to five significant digits.
+
+Bad-input test
+--------------
+
+``scripts/test_views.sh`` spoiled the views one fault at a time and reported ``bad-input
+test: 0 missed`` over its 10 faults, on the first views (4 min 17 s) and again on the views
+timed from the new SPEF.
+
+Not run here
+------------
+
+* The sign-off's release bars (``--release``) were run on the layout of 8e53390
+  (``signoff_release.rst``), whose inputs are the same, and not again on this build.
+* No chip top was built with the views, so nothing here times the four instances together.
