@@ -142,16 +142,16 @@ to be known and opens the gate, and fails the scan runs.
 Latest results
 --------------
 
-The checks were run on copies of the layout that the whole sign-off judged (RTL a4ffe8a,
-flow 38215ae, run record ``runs/signoff_final.rst``).
+The checks were run by the clean ``make signoff`` of release 1.0, on copies of the layout
+that its sign-off judged (RTL a4ffe8a, commit b921675, run record ``runs/release.rst``).
 
 ===================================  ======================================  ==========  ======
 Item                                 Figure                                  Limit       Result
 ===================================  ======================================  ==========  ======
 scan chains                          32 chains, 15,781 flops, longest 494    500         pass
 reset, RTL and routed netlist        9 runs, outputs known and 0 from a + 3              pass
-utilization                          66.9% (13,428 + 5,899 of 28,884 um²)    75%         pass
-SLVT share                           23.1% (20,577 of 89,061 cells)          32%         pass
+utilization                          66.9% (13,429 + 5,899 of 28,884 um²)    75%         pass
+SLVT share                           23.1% (20,577 of 89,076 cells)          32%         pass
 clock latency at SS                  241.6 / 258.8 / 275.8 ps                reported
 clock skew at SS                     34.2 ps over 15,781 flops               reported
 clock latency at TT                  182.2 / 196.3 / 208.7 ps                reported
