@@ -59,6 +59,11 @@ corner that binds your paths and time hold at FF with the FF view.
 Time the top with a propagated clock. With an ideal clock the timer takes the block's
 insertion delay out of the views' arcs.
 
+Hold inside the block has +7.1 ps left at FF, with ``clk`` driven by ``BUFx4_ASAP7_75t_R``
+at the pin (sign-off of the release run). A slower edge at the pin from the top's tree moves
+the block's arrivals, and the timing views do not show paths inside the block, so time the
+instances flat at FF, with the hand-off netlist and SPEF, before you sign off the top.
+
 Reset
 -----
 
