@@ -89,12 +89,12 @@ north edge. The scan flops have only an inverted output, so a chain inverts or n
 on its number of flops. ``goppingen_amc_scan_chains.txt`` among the views gives each chain's
 length and its first and last flop, and the routed netlist gives the order in between.
 
-=========  ======  ==========  ==========================================================
+=========  ======  ===========  =========================================================
 Mode       Period  ``scan_en``  What the top must do
-=========  ======  ==========  ==========================================================
-``func``   709 ps  0           hold ``scan_en`` at 0, which the views assume
-``shift``  5 ns    1 to shift  drive ``scan_en``, ``scan_in`` and the clock at 200 MHz
-=========  ======  ==========  ==========================================================
+=========  ======  ===========  =========================================================
+``func``   709 ps  0            hold ``scan_en`` at 0, which the views assume
+``shift``  5 ns    1 to shift   drive ``scan_en``, ``scan_in`` and the clock at 200 MHz
+=========  ======  ===========  =========================================================
 
 In shift mode the scan ports get 40% of the period outside the block (2 ns), and every other
 port gets half. ``scan_en`` reaches every flop and every clock gate's test enable through a

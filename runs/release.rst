@@ -114,15 +114,15 @@ The release commit from clean checkouts
 The release commit ce629fd (tag ``v1.0``) was then built twice more, each time from a fresh
 clone with ``build/`` linked to an empty folder and an empty ``HOME``:
 
-===========================  ==========  ===================================================
-Run                          Time        Result
-===========================  ==========  ===================================================
-``.ci/run``                  44 min 14 s CI PASSED: unit, design, flow, early, floorplan,
-                                         routed, route, route-bad, equivalence and views
-``make signoff``             34 min 25 s SIGNOFF PASS, 29 passed (lock, goals 4 of 4, record
-                                         16 of 16), OWN CHECKS PASS, SIGNOFF TARGET PASS
-``make views -j 4``          13 min 48 s every read-back check passed
-===========================  ==========  ===================================================
+=====================  ============  ======================================================
+Run                    Time          Result
+=====================  ============  ======================================================
+``.ci/run``            44 min 14 s   CI PASSED: unit, design, flow, early, floorplan,
+                                     routed, route, route-bad, equivalence and views
+``make signoff``       34 min 25 s   SIGNOFF PASS, 29 passed (lock, goals 4 of 4, record 16
+                                     of 16), OWN CHECKS PASS, SIGNOFF TARGET PASS
+``make views -j 4``    13 min 48 s   every read-back check passed
+=====================  ============  ======================================================
 
 The final DEF's SHA-256 again begins 10790fe2aee03963, and the sign-off's figures equal those
 above to the last digit (setup 0.022851 ns, hold 0.007129 ns, 89,076 placed cells, 87.5099 mW,
@@ -134,6 +134,6 @@ Not run here
 ------------
 
 * The sign-off's release bars (``--release``) were run on the layout of 8e53390
-  (``signoff_release.rst``), whose final DEF the same inputs build, and not again on these
-  builds.
+  (``signoff_release.rst``), whose layout inputs are the same and whose figures equal these,
+  and not again on these builds.
 * No chip top was built with the views, so nothing here times the four instances together.
