@@ -20,24 +20,24 @@ the retune port directly (see Retune port).
 Ports
 -----
 
-===================  ====  =====  ====  ==============================================
-Port                 Dir   Width  Edge  Use
-===================  ====  =====  ====  ==============================================
-``clk``              in    1      west  clock, 709 ps in functional mode
-``rst_n``            in    1      west  reset, active low, synchronous
-``s_axis_tvalid``    in    1      west  beat valid
-``s_axis_tuser``     in    1      west  beat is a configuration word
-``s_axis_tdata``     in    32     west  I in 11:0, Q in 23:12, flags in 31:24
-``retune_valid``     out   1      west  retune command valid
-``retune_data``      out   48     west  retune command
-``retune_ready``     in    1      west  loop controller takes the command
-``m_axis_tvalid``    out   1      east  beat valid
-``m_axis_tdata``     out   32     east  symbol as received, or a status word
-``m_axis_tuser``     out   17     east  bit 0 status word, bits 16:1 tag
-``scan_en``          in    1      north scan shift enable, 0 in functional mode
-``scan_in``          in    32     north scan chain inputs
-``scan_out``         out   32     north scan chain outputs
-===================  ====  =====  ====  ==============================================
+===================  ====  =====  =====  ==============================================
+Port                 Dir   Width  Edge   Use
+===================  ====  =====  =====  ==============================================
+``clk``              in    1      west   clock, 709 ps in functional mode
+``rst_n``            in    1      west   reset, active low, synchronous
+``s_axis_tvalid``    in    1      west   beat valid
+``s_axis_tuser``     in    1      west   beat is a configuration word
+``s_axis_tdata``     in    32     west   I in 11:0, Q in 23:12, flags in 31:24
+``retune_valid``     out   1      west   retune command valid
+``retune_data``      out   48     west   retune command
+``retune_ready``     in    1      west   loop controller takes the command
+``m_axis_tvalid``    out   1      east   beat valid
+``m_axis_tdata``     out   32     east   symbol as received, or a status word
+``m_axis_tuser``     out   17     east   bit 0 status word, bits 16:1 tag
+``scan_en``          in    1      north  scan shift enable, 0 in functional mode
+``scan_in``          in    32     north  scan chain inputs
+``scan_out``         out   32     north  scan chain outputs
+===================  ====  =====  =====  ==============================================
 
 ``s_axis`` has no TREADY: the block accepts every beat presented while it is out of reset.
 A beat is a *data symbol* when ``s_axis_tvalid`` is 1 and ``s_axis_tuser`` is 0, and a

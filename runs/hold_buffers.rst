@@ -46,6 +46,7 @@ port buffers (input*, output*)                           199
 electrical repair (load_slew*, max_cap*, wire*)          20
 total                                                    89,076
 =======================================================  ========
+
 The buffers are BUFx2 (2,936 LVT and 43 SLVT), BUFx4 (1,672 LVT) and one BUFx3 SLVT.
 Of the 4,652, 4,637 were placed by timing repair, 3,227 of them by the clock tree stage and the
 rest by the route stage, and 15 by the ECO stage, every one of those on a scan shift path.
