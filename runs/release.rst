@@ -133,7 +133,7 @@ the commit and the SPEF's digest, and the SPEF only in its date line.
 Not run here
 ------------
 
-* The sign-off's release bars (``--release``) were run on the layout of 8e53390
-  (``signoff_release.rst``), whose layout inputs are the same and whose figures equal these,
-  and not again on these builds.
+* The sign-off's release bars (``--release``) were judged on the layout of 8e53390 and on
+  the layout of the release commit's ``make signoff`` (``signoff_release.rst``), not on the
+  first clone's.
 * No chip top was built with the views, so nothing here times the four instances together.

@@ -50,3 +50,23 @@ the record check among them, and nothing open.
     SIGNOFF PASS goppingen_amc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The hand-off views of this layout and the release commit itself are not part of this run.
+
+Release commit's layout
+-----------------------
+
+The release bars were judged again on the layout of the release commit (tag ``v1.0``), which
+the clean ``make signoff`` of ``release.rst`` built in a fresh clone::
+
+    signoff run signoff/goppingen_amc.toml -D results=/var/cache/goppingen-rel2/flow/results \
+      -D lib=/var/cache/goppingen-rel2/flow/lib --release --out build/release-v1.0 -j 8
+
+It took 36 minutes 26 seconds and ended in SIGNOFF PASS with the same 29 checks passing::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 599 s
+    PASS  drc          3 of 3 items passed, 1894 s
+    PASS  ir           2 of 2 items passed, 2040 s
+    PASS  mutants      2 of 2 items passed, 2161 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS goppingen_amc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
