@@ -9,7 +9,8 @@ REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 SDC_FILE ?= constraints/goppingen_amc_func.sdc
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 MACRO_LIBS = $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
 STAMP = flow/stamp.sh
 
@@ -201,3 +202,4 @@ own-checks-bad:
 ci:
 	.ci/run
 include flow/handoff.mk
+include eco/eco.mk

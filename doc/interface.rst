@@ -197,6 +197,9 @@ Word     Bits       Content
 0        31:16      dwells published since reset, modulo 2\ :sup:`16`
 0        15:8       retune commands issued since reset, modulo 256
 0        7:4        dwell index within its sweep of the last published dwell
+0        3          a sweep is in progress (Sweep state; release 1.1 on)
+0        2          the settle time after a transfer is running (Sweep state; release 1.1 on)
+0        1          a retune command is waiting for its transfer (Sweep state; release 1.1 on)
 0        0          run bit
 1        16:0       symbols counted in the last published dwell
 2        23:0       mean power of the last published dwell
@@ -217,6 +220,42 @@ Word     Bits       Content
 Words 3 to 7 are 24-bit two's complement values, sign-extended to 32 bits. Every bit not
 listed is 0. Before the first published dwell, words 1 to 7 and the lane words are 0. A lane
 word whose slot held no candidate (index 48 or more) is 0. The counters wrap.
+
+Sweep state
+~~~~~~~~~~~
+
+Release 1.1 reports in word 0 bits 3:1 where the sweep stood in the header's cycle *h*.
+Release 1.0 reads these bits as 0 at all times. The cycles below are port cycles, as in
+Sweep timing: *p* is the publication of a sweep's last dwell, the cycle in which its command
+is issued, *c*\ :sub:`acc` is the transfer cycle, and *w* is the cycle of a configuration
+write.
+
+* Bit 1 is ``retune_valid`` in cycle *h*: 1 for *p* <= *h* <= *c*\ :sub:`acc`.
+* Bit 2 is 1 for *c*\ :sub:`acc` + 1 <= *h* <= *c*\ :sub:`acc` + *S*, where
+  *S* = max(settle, 16) is the settle time that the transfer starts: register 1 as written in
+  cycle *c*\ :sub:`acc` - 2 or earlier. A write in cycle *c*\ :sub:`acc` - 1 or later first
+  counts at the next transfer. The settle time runs whatever the run bit is. A configuration
+  write in a cycle *w* >= *c*\ :sub:`acc` ends it: bit 2 is 0 from *h* = *w* + 1 on, since
+  such a write starts the next sweep in cycle *w* + 1024 without waiting for it. A write
+  before the transfer cycle (a write while the command is pending) does not end it.
+* Bit 3 is 1 from the start cycle *s* of a sweep's dwell 0 (*h* = *s*) to *h* = *p* - 1. A
+  configuration write in cycle *w* that cancels the sweep ends it: bit 3 is 0 from
+  *h* = *w* + 1 on. Every write during a sweep cancels it, except a write in the three cycles
+  before the publication of the sweep's last dwell (*p* - 3 <= *w* <= *p* - 1), which cannot
+  stop the command: bit 3 then stays 1 up to *p* - 1. A write in the three cycles before the
+  publication of an earlier dwell lets that publication happen but cancels the sweep.
+* Outside these cycles all three bits are 0: after reset, in the wait between a configuration
+  write and the sweep that it starts, while the run bit is 0, and between the end of a settle
+  time and a start that a write put later. A header in the first cycle in which the block
+  accepts a beat after reset (edge *r* + 3) reads 0.
+
+A header can show a write's effect in cycle *w* + 2 at the earliest, because cycle *w* + 1
+either carries on the write's packet or ends it.
+
+At most one of the three bits is 1: bit 3 ends in the cycle before bit 1 rises, bit 2 begins
+in the cycle after the transfer, in which bit 1 ends, and a sweep starts during a settle time
+only after a write (Sweep timing), which has ended it. Without writes, the next sweep starts
+in cycle *c*\ :sub:`acc` + 1 + *S*, so the three bits take turns without a gap: 3, 1, 2, 3.
 
 Retune port
 -----------
@@ -264,7 +303,8 @@ results are *published* in cycle *c*\ :sub:`last` + 1024: the status report chan
 for the last dwell of a sweep the retune command is issued (``retune_valid`` is 1 in that
 cycle). The next dwell of the same sweep starts in
 cycle *c*\ :sub:`last` + 1024. After the last dwell the next sweep starts in cycle
-*c*\ :sub:`acc` + 1 + max(settle, 16), where *c*\ :sub:`acc` is the transfer cycle.
+*c*\ :sub:`acc` + 1 + max(settle, 16), where *c*\ :sub:`acc` is the transfer cycle and settle
+is register 1 as written in cycle *c*\ :sub:`acc` - 2 or earlier.
 
 A configuration write in cycle *w* cancels the sweep in progress. Symbols presented from
 cycle *w* + 2 on are not counted in the current dwell, a publication due in cycle *w* + 4 or
@@ -276,7 +316,8 @@ last symbol is counted in cycle *w* + 1 is complete, so its mean power still bec
 reference power, but it is never published. A command
 that is already pending stays pending and is transferred as usual. If the run bit is 1 after
 the write, a new sweep starts at dwell 0 in cycle *w* + 1024, or, if a command is pending
-at *w*, in the later of *w* + 1024 and *c*\ :sub:`acc` + 1 + max(settle, 16). Every
+at *w* (issued before *w* and transferred after it), in the later of *w* + 1024 and
+*c*\ :sub:`acc` + 1 + max(settle, 16). Every
 later write moves the start again. A write of run = 0 stops the sweeps, and no sweep starts
 until a write leaves the run bit at 1. After reset the run bit is 0.
 
