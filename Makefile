@@ -113,17 +113,21 @@ $(RESULTS)/final.gds: $(RESULTS)/6_final.odb flow/gds.py
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/goppingen_amc.toml --early $(RESULTS)/3_place.def
 
-# Whole sign-off of a fresh build: synthesis to GDS, every sign-off check, then the own checks
-# It refuses to start beside another sign-off run, because one takes about 45 minutes and 36 GB.
+# Whole sign-off of a fresh build: release 1.0 from synthesis to GDS with every sign-off check
+# and the own checks, then the release 1.1 ECO on that database with its own sign-off and checks.
+# It refuses to start beside another sign-off run, because one takes about 40 minutes and 36 GB.
 signoff:
 	@if pgrep -f '[/]opt/signoff run' > /dev/null; then \
 	  echo "signoff: another sign-off run is going, start this one when it has ended"; exit 1; fi
-	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory clean eco-clean
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory checks-copy
 	@failed=""; \
 	signoff run signoff/goppingen_amc.toml -D results=$(RESULTS) -D lib=$(BUILD)/lib || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory eco-final || failed="$$failed eco-layout"; \
+	signoff run signoff/goppingen_amc_eco.toml || failed="$$failed eco-sign-off"; \
+	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"
 

@@ -15,6 +15,10 @@ File                       Content
 ``status_state.v``         the logic that the ECO adds, written against the release netlist's
                            flop outputs, with its timing constraints in ``status_state.sdc``
 ``cells_tcl.py``           turns the synthesized logic into the layout script's cell list
+``layout.tcl``             the layout stage: places, clocks, stitches, pads and routes the
+                           logic on the release database
+``extract.tcl``            parasitics of a stage's DEF, extracted as the sign-off does
+``repair.tcl``             timing on those parasitics with hold repair, and the final check
 ``eco.mk``                 make rules of the ECO
 =========================  ==================================================================
 

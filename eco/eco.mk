@@ -33,3 +33,94 @@ ECO_LOGIC = $(ECO)/logic
 eco-logic:
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_LOGIC) DESIGN_TOP=amc_status_state \
 	  DESIGN_FILES=eco/status_state.v SDC_FILE=eco/status_state.sdc DESIGN_PARAMETERS=
+
+# ECO on the routed release database: place, stitch, pad and route the new logic
+ECO_FLOW = $(ECO)/flow
+ECO_RESULTS = $(ECO_FLOW)/results
+ECO_REPORTS = $(ECO_FLOW)/reports
+ECO_CELLS = $(ECO_LOGIC)/cells.tcl
+ECO_TAP_BUFFER = BUFx2_ASAP7_75t_L
+ECO_ENV = ECO_TAP_BUFFER=$(ECO_TAP_BUFFER) RELEASE_DB=$(CURDIR)/$(RESULTS)/6_final.odb ECO_CELLS=$(CURDIR)/$(ECO_CELLS) \
+  RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) CORNERS="slow fast"
+
+$(ECO_CELLS): $(ECO_LOGIC)/results/1_synth.v eco/cells_tcl.py
+	python3 eco/cells_tcl.py $< $@ --prefix u_sequencer --release $(BUILD)/synth/reports/registers.tsv \
+	  --patched $(ECO_REF)/synth/reports/registers.tsv
+
+ECO_SETTINGS = $(ECO_TAP_BUFFER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SCAN_CHAIN_MAX) $(SCAN_CHAINS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(MIN_ROUTING_LAYER) \
+  $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(FILL_CELLS)
+.PHONY: eco-layout
+eco-layout: $(ECO_RESULTS)/7_1_eco.odb
+$(ECO)/stamps/layout.stamp: FORCE $(ECO_CELLS)
+	@$(STAMP) $@ $(RESULTS)/6_final.odb $(ECO_CELLS) eco/layout.tcl $(SDC_FILE) $(COMMON_SCRIPTS) $(MACRO_LIBS) \
+	  -- $(PNR_TOOL) $(ECO_SETTINGS)
+$(ECO_RESULTS)/7_1_eco.odb: $(ECO)/stamps/layout.stamp
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_FLOW)/logs
+	$(ECO_ENV) $(PNR_RUN) -log $(ECO_FLOW)/logs/7_1_eco.log eco/layout.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(ECO_FLOW)/logs/7_1_eco.log; exit 1)
+	@cat $(ECO_REPORTS)/eco_layout.txt
+
+# Parasitics as the sign-off extracts them, from a stage's DEF
+ECO_EXTRACT = openroad -exit -no_init -no_splash -threads $(THREADS) eco/extract.tcl
+$(ECO_RESULTS)/%.spef: $(ECO_RESULTS)/%.def eco/extract.tcl
+	ECO_DEF=$< ECO_SPEF=$@ HANDOFF_LIB_FILES='$(CELL_LIBS)' $(ECO_EXTRACT) > $(ECO_FLOW)/logs/$*_extract.log 2>&1 \
+	  || (tail -20 $(ECO_FLOW)/logs/$*_extract.log; exit 1)
+
+# Hold repair on those parasitics, then the final views and their timing
+ECO_REPAIR_RUN = $(ECO_ENV) ECO_STAGE_IN=7_1_eco ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/7_1_eco.spef
+$(ECO_RESULTS)/7_2_eco.odb: $(ECO_RESULTS)/7_1_eco.odb $(ECO_RESULTS)/7_1_eco.spef eco/repair.tcl
+	$(ECO_REPAIR_RUN) ECO_STAGE_OUT=7_2_eco ECO_REPAIR=1 $(PNR_RUN) -log $(ECO_FLOW)/logs/7_2_eco.log eco/repair.tcl \
+	  > /dev/null 2>&1 || (tail -30 $(ECO_FLOW)/logs/7_2_eco.log; exit 1)
+	@cat $(ECO_REPORTS)/7_2_eco.txt
+$(ECO_RESULTS)/final.def: $(ECO_RESULTS)/7_2_eco.odb
+	rm -rf $(ECO_FLOW)/lib
+	cp -r $(BUILD)/lib $(ECO_FLOW)/lib
+	cp $(ECO_RESULTS)/7_2_eco.def $@
+	cp $(ECO_RESULTS)/7_2_eco.v $(ECO_RESULTS)/6_final.v
+	cp $(ECO_RESULTS)/7_2_eco.odb $(ECO_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/final.spef
+	cp $< $@
+$(ECO_REPORTS)/7_3_check.txt: $(ECO_RESULTS)/6_final.spef eco/repair.tcl
+	$(ECO_ENV) ECO_STAGE_IN=6_final ECO_SPEF=$(CURDIR)/$< ECO_STAGE_OUT=7_3_check ECO_REPAIR=0 \
+	  $(PNR_RUN) -log $(ECO_FLOW)/logs/7_3_check.log eco/repair.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(ECO_FLOW)/logs/7_3_check.log; exit 1)
+	@cat $@
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ -rd top=$(DESIGN_TOP) \
+	  -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	  -rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(ECO_FLOW)/logs/final_gds.log 2>&1 \
+	  || (tail -20 $(ECO_FLOW)/logs/final_gds.log; exit 1)
+
+# Whole ECO from the release database: patched sources, both syntheses, layout and views
+.PHONY: eco-final eco-views eco-clean
+eco-final:
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-ref
+	$(MAKE) --no-print-directory eco-logic
+	$(MAKE) --no-print-directory eco-views
+eco-views: $(ECO_RESULTS)/final.gds $(ECO_REPORTS)/7_3_check.txt
+eco-clean:
+	rm -rf $(ECO)
+
+# Own checks of the ECO layout, on copies as for the release
+ECO_CHECK_VARS = BUILD=$(ECO_FLOW) CHECKS=$(ECO)/checks DESIGN_JSON=$(ECO_DESIGN)
+.PHONY: eco-own-checks
+eco-own-checks:
+	$(MAKE) --no-print-directory checks-copy $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+
+# Equivalence of the ECO's routed netlist with the patched RTL
+.PHONY: eco-equivalence
+eco-equivalence:
+	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN) \
+	  EQCHECK_STAGES=$(ECO_REF)/synth/stages EQCHECK_LIBS='$(CELL_LIBS) $(DRIVER_LIBS) $(MACRO_LIBS)'
+
+# Hand-off views of the ECO layout, whose abstract must equal the release's
+ECO_HANDOFF = $(ECO)/handoff
+.PHONY: eco-handoff release-views
+release-views: views eco-handoff
+eco-handoff: $(HANDOFF)/$(DESIGN_TOP).lef
+	$(MAKE) --no-print-directory views BUILD=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) HANDOFF_SCRATCH=$(ECO)/handoff-scratch \
+	  HANDOFF_STAMP=$(abspath $(ECO))/stamps/layout.stamp
+	cmp $(HANDOFF)/$(DESIGN_TOP).lef $(ECO_HANDOFF)/$(DESIGN_TOP).lef
+	@echo "eco-handoff: the abstract equals release 1.0's, pins and outline included"
