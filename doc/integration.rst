@@ -8,6 +8,29 @@ the same layout. This guide says what the top must provide and what it may assum
 come from the clean ``make signoff`` of release 1.0 (``runs/release.rst``) unless another run
 is named.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the sweep state to status word 0 bits 3:1 (Goppingen-AMC interface, Sweep
+state) by an ECO on the routed release 1.0 layout. For the top, it changes only this:
+
+* Software that reads the status report finds bits 3:1 of word 0 set during a sweep, while a
+  retune command waits for its transfer and during the settle time after it. Release 1.0
+  always reads them as 0. Every port, latency, tag, retune command and every other status bit
+  behaves as in release 1.0.
+* The ports, pin shapes and order, outline, supply straps and blockages are those of release
+  1.0: the two abstracts are equal, so a top placed and routed around release 1.0 takes
+  release 1.1 unchanged.
+* The timing views, netlist, SPEF, hand-off constraints and GDS are new. Use release 1.1's
+  views together, and time the top again with them.
+* Scan chains 4 to 7 carry the 21 new flops and are now 499, 500, 500 and 498 flops long,
+  15,802 flops in all. A test program for release 1.0 does not fit release 1.1: generate the
+  patterns again from release 1.1's netlist and scan chain record.
+
+The figures below are release 1.0's. Those of release 1.1 are in its record
+(``runs/release_1_1.rst``): its slacks and clock figures lie within 0.1 ps of these, the
+static drop is the same, and its power is 0.07 mW higher.
+
 Connections
 -----------
 

@@ -200,6 +200,69 @@ count enable falls, to clear the valids. The enable falls only at the end of the
 drain after the last mark, also after a cancel, when every valid is already 0, so the edge
 changes nothing.
 
+Release 1.1: sweep state
+------------------------
+
+Release 1.1 reports the sweep state in status word 0 bits 3:1 (Goppingen-AMC interface,
+Status report). Its testbench, model and test case generator are the release's with the patch
+``eco/status_state.patch``, which ``make eco-src`` applies to a copy under ``build/eco/src``,
+and where the model and vectors are generated again. Every status word of every run now
+compares bits 3:1 with the model, and the patch adds two checks:
+
+* The ``state`` run (95,000 cycles, 18 commands) places one-word status reads at the cycles
+  around each change of state, computed from the events that the generator sets up: the last
+  publication *p* (*p* - 1, *p*, *p* + 1), the transfer, the end of the settle time, the first
+  dwell's start, cancels in mid-dwell and 3 or 4 cycles before a publication of the first and
+  the last dwell, writes 1 to 3 cycles before the last publication (the command is still
+  issued), a write while the command is pending, a write in the transfer cycle, settle written
+  2 and 1 cycles before the transfer, settle values 5, 16, 17, 24 and 2,100 (with a write in
+  the middle of the settle time), run = 0 written while the command is pending, and a reset
+  in mid-traffic while the command is pending, while the settle time runs and during a sweep,
+  each followed by a read in the first cycle in which the block accepts a beat. Cycle pairs
+  are covered by repeating a sweep with the reads one cycle later. Before it writes the
+  vectors, the generator compares all 138 reads with the values that it takes from the
+  interface document and stops on a difference.
+* The testbench counts an error for any status word at position 0 of a report in which more
+  than one of bits 3:1 is 1, in the cycles in which it compares the outputs with the model.
+  Its first version also judged the cycles before reset has acted, and the sign-off's gate
+  simulation from all ones failed every run at cycle 0 on it, so it now waits for the
+  compared cycles like every other check of the testbench.
+
+Both checks were seen to fail on bad input. The ``state`` run fails on the release 1.0 RTL,
+whose bits 3:1 are always 0 (first mismatch at cycle 3,427). The new check printed its error
+and ended a run in BENCH FAIL in a scratch copy of the testbench that set two of the bits on
+every status word. The generator's own comparison caught 11 of 12 altered copies of the model;
+the twelfth (a write one cycle before the transfer ending the settle time) cannot occur in the
+model, whose write is taken before the transfer, and the reads after that write check it on
+the RTL.
+
+Every run passed on the patched RTL in both simulators, ``state`` in about 1 s. The sign-off
+of the ECO (``signoff/goppingen_amc_eco.toml``) runs the patched testbench, its coverage and
+its mutants on the patched RTL (``runs/release_1_1.rst``).
+
+Writing the checks found one case in which the first text of the interface document and the
+model disagreed: a write in the transfer cycle itself. The model and the RTL restart the sweep
+in cycle *w* + 1024 without the settle time, as release 1.0 does, so with a settle time over
+1,023 cycles bits 2 and 3 would both have been 1. The document now says that such a write
+ends the settle time, and the RTL and model were written to it.
+
+The weaknesses of the release 1.1 checks:
+
+* No header can stand in cycles *w* - 2 to *w* + 1 around a write in cycle *w*, so a write's
+  effect is read in cycle *w* + 2 at the earliest and the state before it in *w* - 3.
+* The pair *p*, *p* + 1 with a transfer in the issue cycle is read at *p* and *p* + 2 only.
+* A write 1 to 3 cycles before the last publication followed by a transfer later than about
+  *w* + 1023 - *S* is not run. The document's rule for the start (pending at *w*) and the
+  model differ in reading that case, and the transfers of the run come 6 cycles after the
+  issue, where both give the same start.
+* The patched design was simulated at ``LANES`` = 16 only.
+
+Release 1.0's model takes the settle time for the next start from register 1 as written up
+to the cycle before the transfer, and its RTL from the register as written two cycles before.
+The two differ only for a settle time over 1,022 cycles written in exactly that cycle, which
+no run of release 1.0 tests. Release 1.1's model takes it as the RTL does, and the interface
+document says so.
+
 Known weaknesses
 ----------------
 

@@ -41,3 +41,7 @@ The nets routed again are the 114 new output nets, about 30 release nets that th
 nets of the new flops, and the scan chain nets where the new flops are stitched in: about 160
 nets. The sign-off of the ECO holds ``cells_added`` and ``nets_rerouted`` to twice these
 estimates, 260 and 320.
+
+The layout stage then added 156 cells, 26 more than the estimate: 114 of logic, 17 hold
+buffers and 25 buffers that isolate the tapped release flops from the new wiring, which the
+estimate did not foresee. The sign-off counted 229 nets routed again (``runs/release_1_1.rst``).

@@ -521,8 +521,8 @@
          compare("retune_data", 64'(ex_retune_data), 64'(retune_data));
        end
 +
-+      // at most one sweep state bit in the first word of a report
-+      if (m_axis_tvalid === 1'b1 && m_axis_tuser[0] === 1'b1) begin
++      // at most one sweep state bit in the first word of a report, once outputs are judged
++      if (check && m_axis_tvalid === 1'b1 && m_axis_tuser[0] === 1'b1) begin
 +        if (!status_before && $countones(m_axis_tdata[3:1]) > 1) begin
 +          errors = errors + 1;
 +          $display("ERROR cycle %0d status word 0 has sweep state %b, more than one bit set",

@@ -25,6 +25,7 @@ Record                      RTL       Flow      Result
 ``signoff_clean.rst``       a4ffe8a   8e53390   clean ``make signoff``: SIGNOFF PASS, own checks pass
 ``signoff_release.rst``     a4ffe8a   8e53390   ``--release`` on the clean layouts of 8e53390 and v1.0: SIGNOFF PASS
 ``release.rst``             a4ffe8a   b921675   release 1.0: clean ``make signoff`` and ``make views`` pass
+``release_1_1.rst``         patched   eco/      release 1.1: the ECO on the release 1.0 layout
 ==========================  ========  ========  ==============================================
 
 The figures of each run, setup and hold as the run measured them (the flow's own timing
@@ -43,6 +44,7 @@ Record                      Stage        Setup WNS    TNS       Hold        Over
 ``signoff_eco.rst``         sign-off     +22.9 ps SS  0         +7.1 ps FF  0          0           89,076 cells, 67.6%
 ``signoff_clean.rst``       sign-off     +22.9 ps SS  0         +7.1 ps FF  0          0           89,076 cells, 67.6%
 ``release.rst``             sign-off     +22.9 ps SS  0         +7.1 ps FF  0          0           89,076 cells, 67.6%
+``release_1_1.rst``         sign-off     +22.8 ps SS  0         +7.1 ps FF  0          0           89,232 cells, 67.7%
 ==========================  ===========  ===========  ========  ==========  =========  ==========  ======================
 
 Overflow is counted against the router's real track capacity: the final route of
