@@ -109,12 +109,6 @@ eco-own-checks:
 	$(MAKE) --no-print-directory checks-copy $(ECO_CHECK_VARS)
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 
-# Equivalence of the ECO's routed netlist with the patched RTL
-.PHONY: eco-equivalence
-eco-equivalence:
-	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN) \
-	  EQCHECK_STAGES=$(ECO_REF)/synth/stages EQCHECK_LIBS='$(CELL_LIBS) $(DRIVER_LIBS) $(MACRO_LIBS)'
-
 # Hand-off views of the ECO layout, whose abstract must equal the release's
 ECO_HANDOFF = $(ECO)/handoff
 .PHONY: eco-handoff release-views

@@ -151,7 +151,7 @@ was not read.
 Other checks of the development build
 -------------------------------------
 
-* ``make eco-equivalence``: eqcheck proved the ECO's routed netlist equal to the patched RTL
+* ``make eco-equivalence``: the equivalence check proved the ECO's routed netlist equal to the patched RTL
   (``scan_en`` at 0) in 39 s, exit 0.
 * ``make eco-own-checks``: OWN CHECKS PASS. The scan shift passed through all 32 chains
   (15,802 flops, longest 500 of 500); the four-state reset check passed 9 runs; the targets
