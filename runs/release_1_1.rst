@@ -61,7 +61,14 @@ passing and one failing:
 The new testbench check judged the status words of cycle 0, before reset had acted, and the
 gate simulation from all ones gives such words. The check now waits for the cycles that the
 testbench compares (``doc/verification.rst``). That run wrote the ECO's rows of
-``runs/signoff.csv``.
+``runs/signoff.csv``. With the mended testbench, ``signoff run signoff/goppingen_amc_eco.toml
+--only bench,gatesim`` passed both checks on the same layout:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 69 s
+   PASS  gatesim      24 of 24 items passed, 634 s
+   SIGNOFF PARTIAL goppingen_amc_eco (not signed off): 2 passed; not run: lock, design, ...
 
 Before and after
 ----------------
