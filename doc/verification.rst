@@ -240,6 +240,17 @@ Every run passed on the patched RTL in both simulators, ``state`` in about 1 s. 
 of the ECO (``signoff/goppingen_amc_eco.toml``) runs the patched testbench, its coverage and
 its mutants on the patched RTL (``runs/release_1_1.rst``).
 
+The sign-off's own mutant draw on the patched RTL put no mutant into the new logic, so
+``make eco-mutants`` (``eco/mutants.py``, about 10 s) runs 13 hand-made mutants of it against
+the ``state`` and ``reset`` runs. Twelve are caught: the settle time's end, floor and step,
+the transfer that opens it and the write that ends it, the issue that ends a sweep, the
+pending command that keeps a late write from cancelling, the first dwell's index, the command
+bit's delay, the order of the bits, and the reset of the sweep and settle flags. The
+thirteenth drops the write term from the settle bit's output register. It acts only on a
+header in the cycle after a write, and no header can stand there, so it cannot change an
+output and is counted as equivalent. With a further mutant that changes only a comment, the
+check fails, as it must. CI runs it after the patch's bench.
+
 Writing the checks found one case in which the first text of the interface document and the
 model disagreed: a write in the transfer cycle itself. The model and the RTL restart the sweep
 in cycle *w* + 1024 without the settle time, as release 1.0 does, so with a settle time over

@@ -19,6 +19,8 @@ File                       Content
                            logic on the release database
 ``extract.tcl``            parasitics of a stage's DEF, extracted as the sign-off does
 ``repair.tcl``             timing on those parasitics with hold repair, and the final check
+``mutants.py``             hand-made mutants of the added logic against the patched
+                           testbench (``make eco-mutants``)
 ``eco.mk``                 make rules of the ECO
 =========================  ==================================================================
 

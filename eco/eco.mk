@@ -118,3 +118,12 @@ eco-handoff: $(HANDOFF)/$(DESIGN_TOP).lef
 	  HANDOFF_STAMP=$(abspath $(ECO))/stamps/layout.stamp
 	cmp $(HANDOFF)/$(DESIGN_TOP).lef $(ECO_HANDOFF)/$(DESIGN_TOP).lef
 	@echo "eco-handoff: the abstract equals release 1.0's, pins and outline included"
+
+# Hand-made mutants of the sweep state logic, each of which the patched testbench must catch
+# (ECO_MUTANTS_INERT=--inert adds one that changes no logic, to see the check fail)
+ECO_MUTANTS_INERT ?=
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/design.done
+	SIM_RTL='$(SIM_RTL)' python3 eco/mutants.py --source $(ECO_SRC) --design $(DESIGN_FILES) \
+	  --models $(MACRO_MODELS) sim/asap7_icg.v --cases $(ECO_SRC)/tests/cases --out $(ECO)/mutants \
+	  $(ECO_MUTANTS_INERT)
