@@ -128,6 +128,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-final || failed="$$failed eco-layout"; \
 	signoff run signoff/goppingen_amc_eco.toml || failed="$$failed eco-sign-off"; \
 	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
+	$(MAKE) --no-print-directory eco-equivalence || failed="$$failed eco-equivalence"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"
 
