@@ -23,7 +23,7 @@ Record                      RTL       Flow      Result
 ``signoff_eco.rst``         a4ffe8a   f6174f3   whole sign-off passes, hold +7.1 ps; ``signoff.csv`` renewed
 ``hold_buffers.rst``        a4ffe8a   f6174f3   4,652 hold buffers, 2,932 of them in scan shift
 ``signoff_clean.rst``       a4ffe8a   8e53390   clean ``make signoff``: SIGNOFF PASS, own checks pass
-``signoff_release.rst``     a4ffe8a   8e53390   ``--release`` on the clean layouts of 8e53390 and v1.0: SIGNOFF PASS
+``signoff_release.rst``     a4ffe8a   8e53390   ``--release`` on the clean layouts of 8e53390 and ce629fd: SIGNOFF PASS
 ``release.rst``             a4ffe8a   b921675   release 1.0: clean ``make signoff`` and ``make views`` pass
 ``release_1_1.rst``         patched   eco/      release 1.1: the ECO on the release 1.0 layout
 ==========================  ========  ========  ==============================================

@@ -111,7 +111,7 @@ timed from the new SPEF.
 The release commit from clean checkouts
 ---------------------------------------
 
-The release commit ce629fd (tag ``v1.0``) was then built twice more, each time from a fresh
+The release commit ce629fd was then built twice more, each time from a fresh
 clone with ``build/`` linked to an empty folder and an empty ``HOME``:
 
 =====================  ============  ======================================================
@@ -129,6 +129,38 @@ above to the last digit (setup 0.022851 ns, hold 0.007129 ns, 89,076 placed cell
 2.2427% drop). The abstract, the three timing views and the scan chain record are the same
 files as in the first clone. The hand-off constraints differ only in their header, which names
 the commit and the SPEF's digest, and the SPEF only in its date line.
+
+Worst paths
+-----------
+
+The five worst functional paths of the release commit's layout, as the sign-off's reports
+give them (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``), printed by
+``scripts/worst_paths.py`` from the folder of the ``--release`` run on that layout
+(``build/release-v1.0``, ``signoff_release.rst``):
+
+Setup at SS:
+
+====================================  ======================================  ==========  ==========
+Start                                 End                                     Unit        Slack (ps)
+====================================  ======================================  ==========  ==========
+``u_cumulant.step[0]$_DFFE_PP_``      ``u_cumulant.x_operand[42]$_DFFE_PP_``  u_cumulant  +22.9
+``u_cumulant.y_operand[57]$_DFF_P_``  ``u_cumulant.partial[50]$_DFF_P_``      u_cumulant  +25.0
+``u_cumulant.step[0]$_DFFE_PP_``      ``u_cumulant.x_operand[32]$_DFFE_PP_``  u_cumulant  +25.9
+``u_cumulant.step[0]$_DFFE_PP_``      ``u_cumulant.x_operand[33]$_DFFE_PP_``  u_cumulant  +26.6
+``u_cumulant.step[0]$_DFFE_PP_``      ``u_cumulant.x_operand[35]$_DFFE_PP_``  u_cumulant  +27.5
+====================================  ======================================  ==========  ==========
+
+Hold at FF:
+
+==============================================  ==============================================  ===========  ==========
+Start                                           End                                             Unit         Slack (ps)
+==============================================  ==============================================  ===========  ==========
+``u_sequencer.candidate[6][8]$_SDFFE_PP0P_``    ``u_sequencer.candidate[38][20]$_SDFFE_PP0P_``  u_sequencer  +7.1
+``u_sequencer.even_half[13]$_DFFE_PP_``         ``u_sequencer.even_half[16]$_DFFE_PP_``         u_sequencer  +7.5
+``u_header.bank_b[2][14]$_DFF_P_``              ``u_header.bank_b[2][12]$_DFF_P_``              u_header     +7.6
+``u_sequencer.candidate[14][20]$_SDFFE_PP0P_``  ``u_sequencer.candidate[1][12]$_SDFFE_PP0P_``   u_sequencer  +7.6
+``u_header.bank_b[16][7]$_DFF_P_``              ``u_header.bank_b[16][13]$_DFF_P_``             u_header     +7.7
+==============================================  ==============================================  ===========  ==========
 
 Not run here
 ------------

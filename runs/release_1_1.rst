@@ -98,7 +98,8 @@ Worst paths
 ``scripts/worst_paths.py`` prints the five worst paths of each sign-off run's functional
 timing from its reports.
 
-Release 1.0 (``build/release-v1.0``, the clean run of ``runs/release.rst``):
+Release 1.0 (``build/release-v1.0``, the ``--release`` run on the layout of the release 1.0
+commit, ``runs/signoff_release.rst``):
 
 Setup at SS
 

@@ -54,7 +54,7 @@ The hand-off views of this layout and the release commit itself are not part of 
 Release commit's layout
 -----------------------
 
-The release bars were judged again on the layout of the release commit (tag ``v1.0``), which
+The release bars were judged again on the layout of the release commit ce629fd, which
 the clean ``make signoff`` of ``release.rst`` built in a fresh clone::
 
     signoff run signoff/goppingen_amc.toml -D results=/var/cache/goppingen-rel2/flow/results \
