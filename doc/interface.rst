@@ -316,8 +316,9 @@ last symbol is counted in cycle *w* + 1 is complete, so its mean power still bec
 reference power, but it is never published. A command
 that is already pending stays pending and is transferred as usual. If the run bit is 1 after
 the write, a new sweep starts at dwell 0 in cycle *w* + 1024, or, if a command is pending
-at *w* (issued before *w* and transferred after it), in the later of *w* + 1024 and
-*c*\ :sub:`acc` + 1 + max(settle, 16). Every
+at *w* (issued before *w* and transferred after it, or issued in the three cycles after *w*,
+which the write cannot stop), in the later of *w* + 1024 and *c*\ :sub:`acc` + 1 +
+max(settle, 16). Every
 later write moves the start again. A write of run = 0 stops the sweeps, and no sweep starts
 until a write leaves the run bit at 1. After reset the run bit is 0.
 

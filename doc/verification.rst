@@ -263,9 +263,9 @@ The weaknesses of the release 1.1 checks:
   effect is read in cycle *w* + 2 at the earliest and the state before it in *w* - 3.
 * The pair *p*, *p* + 1 with a transfer in the issue cycle is read at *p* and *p* + 2 only.
 * A write 1 to 3 cycles before the last publication followed by a transfer later than about
-  *w* + 1023 - *S* is not run. The document's rule for the start (pending at *w*) and the
-  model differ in reading that case, and the transfers of the run come 6 cycles after the
-  issue, where both give the same start.
+  *w* + 1023 - *S* is not run, since the transfers of the run come 6 cycles after the issue.
+  The document's rule for the start first left that write out of "pending at *w*"; it now
+  names it, as the model reads it.
 * The patched design was simulated at ``LANES`` = 16 only.
 
 Release 1.0's model takes the settle time for the next start from register 1 as written up
