@@ -73,8 +73,9 @@ testbench compares (``doc/verification.rst``). That run wrote the ECO's rows of
 Before and after
 ----------------
 
-From the sign-off runs of release 1.0 (``runs/release.rst``) and of the development run
-above:
+From the sign-off runs of the clean run below, whose figures equal those of the release 1.0
+record (``runs/release.rst``) and of the development run above, but for the mutants, whose
+undecided proofs vary from run to run:
 
 ==========================  ==================  ==================
 Figure                      Release 1.0         Release 1.1 ECO
@@ -88,7 +89,7 @@ Placed cells                89,076              89,232
 Utilization                 67.59%              67.66%
 Registers                   15,781              15,802
 Clock skew, latency at SS   32.1 ps, 260.3 ps   32.0 ps, 260.4 ps
-Mutants caught              29 of 30, 18 of 20  29 of 30, 19 of 20
+Mutants caught              29 of 30, 19 of 20  29 of 30, 18 of 20
 Lines, branches covered     99.7%, 99.6%        99.7%, 99.6%
 ==========================  ==================  ==================
 
@@ -173,4 +174,41 @@ Other checks of the development build
 Clean run
 ---------
 
-The clean ``make signoff`` of the release 1.1 commit is recorded below once it has run.
+The release 1.1 commit 654a245 was built in a fresh clone under ``/work``, so that the
+sign-off's lock check ran, with ``build/`` linked to an empty folder, by ``make signoff``. It
+took 76 min 9 s on 8 threads and ended in SIGNOFF TARGET PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS goppingen_amc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   scan shift: PASS, 32 chains, 15781 flops, longest 494 (limit 500)
+   xcheck: PASS, 9 runs, outputs defined from reset edge + 3 and reset registers the same after every start
+   targets: PASS, 11 items
+   OWN CHECKS PASS
+   PASS  frozen       5 of 5 items passed, 843 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS goppingen_amc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   scan shift: PASS, 32 chains, 15802 flops, longest 500 (limit 500)
+   xcheck: PASS, 9 runs, outputs defined from reset edge + 3 and reset registers the same after every start
+   targets: PASS, 11 items
+   OWN CHECKS PASS
+   eqcheck: PASS, the routed netlist equals the RTL
+   SIGNOFF TARGET PASS
+
+Release 1.0's final DEF again has the SHA-256 10790fe2aee03963..., and its figures equal
+``runs/release.rst``'s to the last digit, the mutants aside. The ECO's final DEF (SHA-256
+81be1251af66250c...) and routed netlist equal the development build's, and so do its figures
+but the mutants, its ``frozen`` counts (156 cells added, 229 nets rerouted, none moved,
+removed or resized) and the worst paths above. Both record checks compared 16 figures with ``runs/signoff.csv`` and passed.
+The mutant checks passed in both configurations. Mutant 103 (``doc/verification.rst``) was
+undecided in the ECO's run, as it was once before for release 1.0, so the control mutants of
+the ECO read 18 of 20 and those of release 1.0 19 of 20.
+
+In the same clone, ``make views -j 3`` (21 min) and ``make eco-handoff -j 3`` (25 min, beside
+the ECO's sign-off) wrote both sets of views. Every read-back check passed, and the ECO's
+abstract equals release 1.0's byte for byte.
+
+CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed in 16 min 9 s on the tree of
+0d62db5, two commits before the release commit, which adds the hand-made mutants of the sweep
+state logic to CI (about 10 s) and the ECO's equivalence proof to ``make signoff``.
