@@ -18,10 +18,12 @@ them).
 Verdict lines
 -------------
 
+The lock check was not applicable in that clone, which had no lock folder beside it, and its
+line is left out below.
+
 ::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 99 s
