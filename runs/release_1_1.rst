@@ -211,4 +211,6 @@ abstract equals release 1.0's byte for byte.
 
 CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed in 16 min 9 s on the tree of
 0d62db5, two commits before the release commit, which adds the hand-made mutants of the sweep
-state logic to CI (about 10 s) and the ECO's equivalence proof to ``make signoff``.
+state logic to CI (about 10 s) and the ECO's equivalence proof to ``make signoff``. It passed
+again in 20 min 14 s on 71cf84c, which holds the release commit and this record's first text,
+with every step of both lanes, the mutants of the sweep state logic among them.
