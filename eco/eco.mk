@@ -1,6 +1,7 @@
 # Release 1.1: sweep state in the status report, as an ECO on the release 1.0 layout
 
 ECO = build/eco
+ECO_STAMPS = $(ECO)/stamps
 ECO_SRC = $(ECO)/src
 ECO_REF = $(ECO)/ref
 ECO_PATCH = eco/status_state.patch
@@ -11,9 +12,9 @@ ECO_BASE = $(wildcard rtl/*.sv) tb/goppingen_amc_tb.sv $(wildcard model/*.py) te
 eco-src: $(ECO_SRC)/design.done
 
 # Patched copy of the release sources, with its test cases generated again
-$(ECO)/stamps/src.stamp: FORCE
+$(ECO_STAMPS)/src.stamp: FORCE
 	@$(STAMP) $@ $(ECO_PATCH) $(ECO_BASE)
-$(ECO_SRC)/design.done: $(ECO)/stamps/src.stamp
+$(ECO_SRC)/design.done: $(ECO_STAMPS)/src.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model $(ECO_SRC)/
@@ -51,42 +52,60 @@ ECO_SETTINGS = $(ECO_TAP_BUFFER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SCAN_CHAIN_MAX
   $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(FILL_CELLS)
 .PHONY: eco-layout
 eco-layout: $(ECO_RESULTS)/7_1_eco.odb
-$(ECO)/stamps/layout.stamp: FORCE $(ECO_CELLS)
+$(ECO_STAMPS)/layout.stamp: FORCE $(ECO_CELLS)
 	@$(STAMP) $@ $(RESULTS)/6_final.odb $(ECO_CELLS) eco/layout.tcl $(SDC_FILE) $(COMMON_SCRIPTS) $(MACRO_LIBS) \
 	  -- $(PNR_TOOL) $(ECO_SETTINGS)
-$(ECO_RESULTS)/7_1_eco.odb: $(ECO)/stamps/layout.stamp
+$(ECO_RESULTS)/7_1_eco.odb: $(ECO_STAMPS)/layout.stamp
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_FLOW)/logs
 	$(ECO_ENV) $(PNR_RUN) -log $(ECO_FLOW)/logs/7_1_eco.log eco/layout.tcl > /dev/null 2>&1 \
 	  || (tail -30 $(ECO_FLOW)/logs/7_1_eco.log; exit 1)
 	@cat $(ECO_REPORTS)/eco_layout.txt
 
 # Parasitics as the sign-off extracts them, from a stage's DEF
+# Each step below has a content stamp of its inputs, like the layout stage, so a file that is
+# written again unchanged runs nothing after it.
 ECO_EXTRACT = openroad -exit -no_init -no_splash -threads $(THREADS) eco/extract.tcl
-$(ECO_RESULTS)/%.spef: $(ECO_RESULTS)/%.def eco/extract.tcl
-	ECO_DEF=$< ECO_SPEF=$@ HANDOFF_LIB_FILES='$(CELL_LIBS)' $(ECO_EXTRACT) > $(ECO_FLOW)/logs/$*_extract.log 2>&1 \
-	  || (tail -20 $(ECO_FLOW)/logs/$*_extract.log; exit 1)
+eco_extract = ECO_DEF=$(1) ECO_SPEF=$(2) HANDOFF_LIB_FILES='$(CELL_LIBS)' $(ECO_EXTRACT) > $(3) 2>&1 \
+  || (tail -20 $(3); exit 1)
+$(ECO_STAMPS)/extract_7_1.stamp: FORCE $(ECO_RESULTS)/7_1_eco.odb
+	@$(STAMP) $@ $(ECO_RESULTS)/7_1_eco.def eco/extract.tcl -- $(CELL_LIBS)
+$(ECO_RESULTS)/7_1_eco.spef: $(ECO_STAMPS)/extract_7_1.stamp
+	$(call eco_extract,$(ECO_RESULTS)/7_1_eco.def,$@,$(ECO_FLOW)/logs/7_1_eco_extract.log)
 
 # Hold repair on those parasitics, then the final views and their timing
 ECO_REPAIR_RUN = $(ECO_ENV) ECO_STAGE_IN=7_1_eco ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/7_1_eco.spef
-$(ECO_RESULTS)/7_2_eco.odb: $(ECO_RESULTS)/7_1_eco.odb $(ECO_RESULTS)/7_1_eco.spef eco/repair.tcl
+$(ECO_STAMPS)/repair.stamp: FORCE $(ECO_RESULTS)/7_1_eco.spef
+	@$(STAMP) $@ $(ECO_RESULTS)/7_1_eco.odb $(ECO_RESULTS)/7_1_eco.spef eco/repair.tcl $(SDC_FILE) $(COMMON_SCRIPTS) \
+	  -- $(PNR_TOOL) $(ECO_SETTINGS)
+$(ECO_RESULTS)/7_2_eco.odb: $(ECO_STAMPS)/repair.stamp
 	$(ECO_REPAIR_RUN) ECO_STAGE_OUT=7_2_eco ECO_REPAIR=1 $(PNR_RUN) -log $(ECO_FLOW)/logs/7_2_eco.log eco/repair.tcl \
 	  > /dev/null 2>&1 || (tail -30 $(ECO_FLOW)/logs/7_2_eco.log; exit 1)
 	@cat $(ECO_REPORTS)/7_2_eco.txt
-$(ECO_RESULTS)/final.def: $(ECO_RESULTS)/7_2_eco.odb
+$(ECO_STAMPS)/final.stamp: FORCE $(ECO_RESULTS)/7_2_eco.odb
+	@$(STAMP) $@ $(ECO_RESULTS)/7_2_eco.odb $(ECO_RESULTS)/7_2_eco.def $(ECO_RESULTS)/7_2_eco.v $(MACRO_LIBS)
+$(ECO_RESULTS)/final.def: $(ECO_STAMPS)/final.stamp
 	rm -rf $(ECO_FLOW)/lib
 	cp -r $(BUILD)/lib $(ECO_FLOW)/lib
 	cp $(ECO_RESULTS)/7_2_eco.def $@
 	cp $(ECO_RESULTS)/7_2_eco.v $(ECO_RESULTS)/6_final.v
 	cp $(ECO_RESULTS)/7_2_eco.odb $(ECO_RESULTS)/6_final.odb
-$(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/final.spef
-	cp $< $@
-$(ECO_REPORTS)/7_3_check.txt: $(ECO_RESULTS)/6_final.spef eco/repair.tcl
-	$(ECO_ENV) ECO_STAGE_IN=6_final ECO_SPEF=$(CURDIR)/$< ECO_STAGE_OUT=7_3_check ECO_REPAIR=0 \
+$(ECO_STAMPS)/extract_final.stamp: FORCE $(ECO_RESULTS)/final.def
+	@$(STAMP) $@ $(ECO_RESULTS)/final.def eco/extract.tcl -- $(CELL_LIBS)
+$(ECO_RESULTS)/6_final.spef: $(ECO_STAMPS)/extract_final.stamp
+	$(call eco_extract,$(ECO_RESULTS)/final.def,$(ECO_RESULTS)/final.spef,$(ECO_FLOW)/logs/final_extract.log)
+	cp $(ECO_RESULTS)/final.spef $@
+$(ECO_STAMPS)/check.stamp: FORCE $(ECO_RESULTS)/6_final.spef
+	@$(STAMP) $@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef eco/repair.tcl $(SDC_FILE) $(COMMON_SCRIPTS) \
+	  -- $(PNR_TOOL) $(ECO_SETTINGS)
+$(ECO_REPORTS)/7_3_check.txt: $(ECO_STAMPS)/check.stamp
+	$(ECO_ENV) ECO_STAGE_IN=6_final ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef ECO_STAGE_OUT=7_3_check ECO_REPAIR=0 \
 	  $(PNR_RUN) -log $(ECO_FLOW)/logs/7_3_check.log eco/repair.tcl > /dev/null 2>&1 \
 	  || (tail -30 $(ECO_FLOW)/logs/7_3_check.log; exit 1)
 	@cat $@
-$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ -rd top=$(DESIGN_TOP) \
+$(ECO_STAMPS)/gds.stamp: FORCE $(ECO_RESULTS)/final.def
+	@$(STAMP) $@ $(ECO_RESULTS)/final.def flow/gds.py -- $(GDS_FILES) $(KLAYOUT_TECH)
+$(ECO_RESULTS)/final.gds: $(ECO_STAMPS)/gds.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_RESULTS)/final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
 	  -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
 	  -rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(ECO_FLOW)/logs/final_gds.log 2>&1 \
 	  || (tail -20 $(ECO_FLOW)/logs/final_gds.log; exit 1)
