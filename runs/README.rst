@@ -25,8 +25,11 @@ Record                      RTL       Flow      Result
 ``signoff_clean.rst``       a4ffe8a   8e53390   clean ``make signoff``: SIGNOFF PASS, own checks pass
 ``signoff_release.rst``     a4ffe8a   8e53390   ``--release`` on the clean layouts of 8e53390 and ce629fd: SIGNOFF PASS
 ``release.rst``             a4ffe8a   b921675   release 1.0: clean ``make signoff`` and ``make views`` pass
-``release_1_1.rst``         patched   eco/      release 1.1: the ECO on the release 1.0 layout
+``release_1_1.rst``         patched   654a245   release 1.1: the ECO on the release 1.0 layout, signed off
 ==========================  ========  ========  ==============================================
+
+Release 1.1's RTL is a4ffe8a with ``eco/status_state.patch`` applied, and its layout is the
+ECO of ``eco/`` on the release 1.0 database.
 
 The figures of each run, setup and hold as the run measured them (the flow's own timing
 before sign-off, sign-off's after), with overflow and router violations from the route and
