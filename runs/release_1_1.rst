@@ -213,4 +213,7 @@ CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed in 16 min 9 s on
 0d62db5, two commits before the release commit, which adds the hand-made mutants of the sweep
 state logic to CI (about 10 s) and the ECO's equivalence proof to ``make signoff``. It passed
 again in 20 min 14 s on 71cf84c, which holds the release commit and this record's first text,
-with every step of both lanes, the mutants of the sweep state logic among them.
+with every step of both lanes, the mutants of the sweep state logic among them, and in
+22 min 7 s on ae4e707, whose ECO steps after the layout stage run on content stamps. A clean
+rebuild of the ECO with those stamps gave the same final DEF (SHA-256 81be1251af66250c...) and
+netlist.
