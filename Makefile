@@ -113,22 +113,17 @@ $(RESULTS)/final.gds: $(RESULTS)/6_final.odb flow/gds.py
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/goppingen_amc.toml --early $(RESULTS)/3_place.def
 
-# Whole sign-off of a fresh build: release 1.0 from synthesis to GDS with every sign-off check
-# and the own checks, then the release 1.1 ECO on that database with its own sign-off and checks.
+# Whole sign-off of a fresh build: synthesis to GDS, every sign-off check and the own checks.
 # It refuses to start beside another sign-off run, because one takes about 40 minutes and 36 GB.
 signoff:
 	@if pgrep -f '[/]opt/signoff run' > /dev/null; then \
 	  echo "signoff: another sign-off run is going, start this one when it has ended"; exit 1; fi
-	$(MAKE) --no-print-directory clean eco-clean
+	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory checks-copy
 	@failed=""; \
 	signoff run signoff/goppingen_amc.toml -D results=$(RESULTS) -D lib=$(BUILD)/lib || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory eco-final || failed="$$failed eco-layout"; \
-	signoff run signoff/goppingen_amc_eco.toml || failed="$$failed eco-sign-off"; \
-	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
-	$(MAKE) --no-print-directory eco-equivalence || failed="$$failed eco-equivalence"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"
 
@@ -202,9 +197,17 @@ own-checks:
 own-checks-bad:
 	scripts/test_own_checks.sh
 
+# Hand-made mutants of the sweep state logic, each of which the testbench must catch
+# (STATE_MUTANTS_INERT=--inert adds one that changes no logic, to see the check fail)
+STATE_MUTANTS_INERT ?=
+.PHONY: state-mutants
+state-mutants:
+	SIM_RTL='$(SIM_RTL)' python3 scripts/state_mutants.py --design $(DESIGN_FILES) \
+	  --models $(MACRO_MODELS) sim/asap7_icg.v --cases tests/cases --out build/state-mutants \
+	  $(STATE_MUTANTS_INERT)
+
 # Continuous integration
 .PHONY: ci
 ci:
 	.ci/run
 include flow/handoff.mk
-include eco/eco.mk

@@ -33,7 +33,8 @@
                  "+test=hold",
                  "+test=cancel",
                  "+test=ties",
-                 "+test=header"]
+                 "+test=header",
+                 "+test=state"]
   },
   "spec": "doc/plan.rst",
   "model": "model/amc_model.py",

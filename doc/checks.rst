@@ -14,12 +14,7 @@ Target                     Check                                                
 ``make targets``           utilization, SLVT share, clock tree and port registers    45 s
 ``make own-checks``        all three, then one OWN CHECKS PASS or FAIL line          2 min
 ``make own-checks-bad``    each check on bad inputs, which must fail                 3 min
-``make eco-own-checks``    all three on the release 1.1 ECO layout                   not timed
 =========================  ========================================================  ========
-
-``make eco-own-checks`` runs the same checks on copies of the ECO's results in
-``build/eco/checks/flow``, with the patched RTL for the reset check and the ECO's scan chain
-record, which the layout script writes after it stitches the new flops in.
 
 The checks read copies of the flow's results in ``build/checks/flow``, so a layout run in
 progress cannot change their input halfway. A missing copy is taken from ``build/flow`` when

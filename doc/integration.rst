@@ -187,9 +187,8 @@ Views
 -----
 
 ``make views`` writes the views into ``build/handoff/`` from the final database of the
-layout, and then reads every view back. ``make release-views`` does the same for both
-releases, with release 1.1's views in ``build/eco/handoff/``, and checks that the two
-abstracts are equal. It does not run the layout again, so run it after
+layout, and then reads every view back. ``make release-views`` does the same for the release
+layout. It does not run the layout again, so run it after
 every layout that you hand off. Working files and logs go to ``build/handoff-scratch/``. To
 keep a trial apart from the hand-off, name other folders::
 

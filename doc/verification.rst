@@ -204,24 +204,30 @@ Release 1.1: sweep state
 ------------------------
 
 Release 1.1 reports the sweep state in status word 0 bits 3:1 (Goppingen-AMC interface,
-Status report). Its testbench, model and test case generator are the release's with the patch
-``eco/status_state.patch``, which ``make eco-src`` applies to a copy under ``build/eco/src``,
-and where the model and vectors are generated again. Every status word of every run now
+Status report). Its testbench, model and test case generator were first the release's with a
+patch applied to a copy, and are now the project's own sources. Every status word of every run now
 compares bits 3:1 with the model, and the patch adds two checks:
 
-* The ``state`` run (95,000 cycles, 18 commands) places one-word status reads at the cycles
+* The ``state`` run (114,000 cycles, 22 commands) places one-word status reads at the cycles
   around each change of state, computed from the events that the generator sets up: the last
   publication *p* (*p* - 1, *p*, *p* + 1), the transfer, the end of the settle time, the first
   dwell's start, cancels in mid-dwell and 3 or 4 cycles before a publication of the first and
   the last dwell, writes 1 to 3 cycles before the last publication (the command is still
   issued), a write while the command is pending, a write in the transfer cycle, settle written
-  2 and 1 cycles before the transfer, settle values 5, 16, 17, 24 and 2,100 (with a write in
-  the middle of the settle time), run = 0 written while the command is pending, and a reset
+  2 and 1 cycles before the transfer, settle values 5, 16, 17, 24, 600 and 2,100 (with a write
+  in the middle of the settle time), run = 0 written while the command is pending, and a reset
   in mid-traffic while the command is pending, while the settle time runs and during a sweep,
-  each followed by a read in the first cycle in which the block accepts a beat. Cycle pairs
-  are covered by repeating a sweep with the reads one cycle later. Before it writes the
-  vectors, the generator compares all 138 reads with the values that it takes from the
-  interface document and stops on a difference.
+  each followed by a read in the first cycle in which the block accepts a beat. A transfer in
+  the issue cycle is read at *p* - 2 to *p* + 2, once with ``retune_ready`` high from 8
+  cycles before the issue. Three sweeps end with a settle write 3, 2 and 1 cycles before the
+  last publication and a transfer so late that the settle time, not the write, sets the start
+  in *c*\ :sub:`acc` + 1 + *S*. The write's restart point *w* + 1024 then falls in the last
+  settle cycle (settle 5, transfer in *w* + 1008), before the transfer (settle 24, transfer
+  in *w* + 1100) or inside the settle time (settle 600, transfer in *w* + 500). Cycle pairs
+  are covered by repeating a sweep with the reads one cycle later, and for the late writes by
+  reading the issue, the transfer and the start one cycle apart in the three sweeps. Before it
+  writes the vectors, the generator compares all 171 reads with the values that it takes from
+  the interface document and stops on a difference.
 * The testbench counts an error for any status word at position 0 of a report in which more
   than one of bits 3:1 is 1, in the cycles in which it compares the outputs with the model.
   Its first version also judged the cycles before reset has acted, and the sign-off's gate
@@ -236,12 +242,12 @@ the twelfth (a write one cycle before the transfer ending the settle time) canno
 model, whose write is taken before the transfer, and the reads after that write check it on
 the RTL.
 
-Every run passed on the patched RTL in both simulators, ``state`` in about 1 s. The sign-off
-of the ECO (``signoff/goppingen_amc_eco.toml``) runs the patched testbench, its coverage and
-its mutants on the patched RTL (``runs/release_1_1.rst``).
+Every run passed in both simulators, ``state`` in about 1 s. The sign-off runs the testbench,
+its coverage and its mutants on this RTL.
 
-The sign-off's own mutant draw on the patched RTL put no mutant into the new logic, so
-``make eco-mutants`` (``eco/mutants.py``, about 10 s) runs 13 hand-made mutants of it against
+The sign-off's own mutant draw can reach the new logic, but its draws on this RTL put no
+mutant there, so ``make state-mutants`` (``scripts/state_mutants.py``, about 10 s) runs 13
+hand-made mutants of it against
 the ``state`` and ``reset`` runs. Twelve are caught: the settle time's end, floor and step,
 the transfer that opens it and the write that ends it, the issue that ends a sweep, the
 pending command that keeps a late write from cancelling, the first dwell's index, the command
@@ -249,23 +255,24 @@ bit's delay, the order of the bits, and the reset of the sweep and settle flags.
 thirteenth drops the write term from the settle bit's output register. It acts only on a
 header in the cycle after a write, and no header can stand there, so it cannot change an
 output and is counted as equivalent. With a further mutant that changes only a comment, the
-check fails, as it must. CI runs it after the patch's bench.
+check fails, as it must. CI runs it after the sign-off's mutants.
 
 Writing the checks found one case in which the first text of the interface document and the
 model disagreed: a write in the transfer cycle itself. The model and the RTL restart the sweep
 in cycle *w* + 1024 without the settle time, as release 1.0 does, so with a settle time over
 1,023 cycles bits 2 and 3 would both have been 1. The document now says that such a write
 ends the settle time, and the RTL and model were written to it.
+The document's rule for the start also first left a write 1 to 3 cycles before the last
+publication out of "pending at *w*". It now names it, as the model reads it, and the late
+transfers after such a write agree with it.
 
 The weaknesses of the release 1.1 checks:
 
 * No header can stand in cycles *w* - 2 to *w* + 1 around a write in cycle *w*, so a write's
   effect is read in cycle *w* + 2 at the earliest and the state before it in *w* - 3.
-* The pair *p*, *p* + 1 with a transfer in the issue cycle is read at *p* and *p* + 2 only.
-* A write 1 to 3 cycles before the last publication followed by a transfer later than about
-  *w* + 1023 - *S* is not run, since the transfers of the run come 6 cycles after the issue.
-  The document's rule for the start first left that write out of "pending at *w*"; it now
-  names it, as the model reads it.
+* Each late write is run with one transfer time and one settle value, so the cycles around
+  its issue, transfer and start are each read on one side in its own sweep and on the other
+  side in another.
 * The patched design was simulated at ``LANES`` = 16 only.
 
 Release 1.0's model takes the settle time for the next start from register 1 as written up

@@ -149,3 +149,7 @@ views-constraints: $(HANDOFF_SCRATCH)/flat_$(HANDOFF_CHECK_CASE).txt
 
 # Keep the flat figures, which the timing views' check and the bad-input test read again
 .SECONDARY: $(foreach x,$(HANDOFF_CASES),$(HANDOFF_SCRATCH)/flat_$(x).txt)
+
+# Views of the release layout
+.PHONY: release-views
+release-views: views

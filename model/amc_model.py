@@ -356,6 +356,13 @@ class AmcModel:
         self.restart_floor = None
         self.even_half = None
         self.transfer = None
+        # sweep state of status word 0: retune_valid of the present cycle, the cycles of the
+        # settle time (first, last) and whether a sweep is in progress
+        self.valid_now = 0
+        self.settle_time = None
+        self.in_sweep = False
+        # settle as written up to the cycle before last, which a transfer takes
+        self.settle_lag = [self.registers.settle, self.registers.settle]
 
     def template_table(self):
         if self.templates is None:
@@ -383,14 +390,19 @@ class AmcModel:
         return out
 
     def edge(self, n, tvalid, tuser, tdata, ready):
+        self.valid_now = self.retune_valid
+        self.settle_lag = [self.settle_lag[1], self.registers.settle]
+        settle = max(self.settle_lag[0], 16)
+
         # retune transfer
         if self.retune_valid and ready:
             self.retune_valid = 0
             self.pending = False
             self.transfer = n
+            self.settle_time = (n + 1, n + settle)
             self.log.append(("transfer", n))
             if self.registers.run:
-                start = n + 1 + max(self.registers.settle, 16)
+                start = n + 1 + settle
                 if self.restart_floor is not None:
                     start = max(start, self.restart_floor)
                 self.next_start = (start, 0)
@@ -438,6 +450,8 @@ class AmcModel:
             m = index * self.lanes + lane
             offsets.append(self.candidates[m] & MASK24 if m < CANDIDATES else None)
         self.dwell = Dwell(index, n, exponent, self.registers.score_shift, scaled, offsets)
+        if index == 0:
+            self.in_sweep = True
         self.log.append(("start", n, index))
 
     def complete_dwell(self, n):
@@ -495,6 +509,7 @@ class AmcModel:
         # retune command
         score, lane, m, template, _, _ = min(self.sweep, key=lambda r: r[:4])
         self.sweep = []
+        self.in_sweep = False
         state.commands += 1
         self.sequence = (self.sequence + 1) % 128
         entry = self.candidates[m]
@@ -510,6 +525,9 @@ class AmcModel:
         # a publication within three cycles of the write still happens
         issue_coming = False
         dwell = self.dwell
+        if self.settle_time is not None and w + 1 >= self.settle_time[0]:
+            # a write from the transfer cycle on restarts the sweep without the settle time
+            self.settle_time = None
         if self.publish_at is not None and self.publish_at <= w + 3:
             dwell.end_sweep = True
             issue_coming = dwell.index + 1 == self.dwells_per_sweep
@@ -522,6 +540,8 @@ class AmcModel:
                 dwell.cancelled = True
             else:
                 self.dwell = None
+        if not issue_coming:
+            self.in_sweep = False
         self.next_start = None
         if not self.registers.run:
             self.restart_floor = None
@@ -534,8 +554,10 @@ class AmcModel:
     # packets
     def report(self, n):
         state = self.previous if self.published.cycle == n else self.published
+        settling = self.settle_time is not None and self.settle_time[0] <= n <= self.settle_time[1]
+        sweep_state = (int(self.in_sweep) << 3) | (int(settling) << 2) | (self.valid_now << 1)
         words = [((state.dwells & 0xFFFF) << 16) | ((state.commands & 0xFF) << 8)
-                 | (state.dwell_index << 4) | self.registers.run]
+                 | (state.dwell_index << 4) | sweep_state | self.registers.run]
         words += state.words
         words.append(((self.long & 0xFF) << 16) | ((self.short & 0xFF) << 8)
                      | (self.malformed & 0xFF))

@@ -1284,6 +1284,382 @@ def counters(lanes):
     return finish(stim)
 
 
+# sweep state bits 3:1 of status word 0
+IN_SWEEP, SETTLING, PENDING = 4, 2, 1
+
+
+class Handshake(Stimulus):
+    """A loop controller that takes a command only in chosen cycles."""
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.ready_cycles = set()
+
+    def tick(self, rst_n=1, tvalid=0, tuser=0, tdata=0, ready=None):
+        if ready is None:
+            ready = int(self.cycle in self.ready_cycles)
+        return super().tick(rst_n, tvalid, tuser, tdata, ready)
+
+
+def state(lanes):
+    stim = Handshake("state", lanes, seed=131, modulation="qpsk", carrier=2 * 4096 + 900, noise=0.06)
+    setup(stim, exponent=8, shift=0, offsets=grid(4096), table=k8_templates(), settle=5, sof=24000)
+    dwells = stim.model.dwells_per_sweep
+    probes = []
+
+    def free(cycle):
+        # a header needs a cycle without a configuration word before it
+        if stim.cycle > cycle:
+            raise RuntimeError("state: cycle %d is already past at cycle %d" % (cycle, stim.cycle))
+        stim.until(cycle)
+        _, valid, user, _, _ = stim.inputs[-1]
+        if valid and user:
+            raise RuntimeError("state: a packet runs into cycle %d" % cycle)
+
+    def probe(cycle, bits, label):
+        # one-word status read, header in the given cycle
+        free(cycle)
+        probes.append((cycle, bits, label))
+        stim.status(1)
+        stim.data(1)
+
+    def write(cycle, opcode, index, word):
+        # one payload word, written in the given cycle
+        free(cycle - 1)
+        stim.send(opcode, index, [word])
+        stim.data(1)
+
+    def poke(cycle):
+        # Rewrite a threshold with its own value: a configuration write that cancels and
+        # restarts, and changes nothing else.
+        write(cycle, 3, 14, RING_THRESHOLDS[14])
+
+    def settle_write(cycle, value):
+        write(cycle, 1, 1, value)
+
+    def run_write(cycle, run):
+        write(cycle, 1, 0, run | (8 << 4))
+
+    def transfer_at(cycle):
+        stim.ready_cycles.add(cycle)
+        return cycle
+
+    def start_at(cycle):
+        # check the start that the last write or transfer set
+        if stim.model.next_start != (cycle, 0):
+            raise RuntimeError("state: start %s, expected %d" % (stim.model.next_start, cycle))
+        return cycle
+
+    def publication(index):
+        # count the dwell's symbols, after which its publication cycle is known
+        stop = stim.cycle + 8000
+        while stim.cycle < stop:
+            dwell = stim.model.dwell
+            if stim.model.publish_at is not None and dwell is not None and dwell.index == index:
+                return stim.model.publish_at
+            stim.data(1)
+        raise RuntimeError("state: dwell %d is not published" % index)
+
+    def early(shift):
+        # bit 3 holds over the publications inside the sweep
+        for d in range(dwells - 1):
+            probe(publication(d) + shift, IN_SWEEP, "publication of dwell %d" % d)
+        return publication(dwells - 1)
+
+    def clean(odd, settle, hold=6):
+        # one sweep and its transfer without writes, probes shifted by one cycle when odd;
+        # returns the next start
+        last = early(int(odd))
+        c = transfer_at(last + hold)
+        if odd:
+            probe(last, PENDING, "issue")
+            probe(c + 1, SETTLING, "first settle cycle")
+            start_at(c + 1 + settle)
+            probe(c + settle + 1, IN_SWEEP, "start after the settle time")
+        else:
+            probe(last - 1, IN_SWEEP, "cycle before the issue")
+            probe(last + 1, PENDING, "cycle after the issue")
+            probe(c, PENDING, "transfer")
+            start_at(c + 1 + settle)
+            probe(c + settle, SETTLING, "last settle cycle")
+        return c + 1 + settle
+
+    # first sweep after the register write, settle 5 acting as 16
+    probe(stim.model.next_start[0] - 1, 0, "wait before the first start")
+    clean(False, 16)
+    s = clean(True, 16)
+
+    # cancel in the middle of dwell 0, then move the start with a settle write
+    w = s + 100
+    probe(w - 3, IN_SWEEP, "cycle before a cancel")
+    poke(w)
+    probe(w + 2, 0, "after a cancel")
+    settle_write(w + 10, 16)
+    s = start_at(w + 10 + 1024)
+    probe(s - 1, 0, "cycle before a moved start")
+
+    # settle 16
+    clean(False, 16)
+    clean(True, 16)
+
+    # write three cycles before the publication of dwell 0: published, but the sweep ends
+    if dwells > 1:
+        p = publication(0)
+        w = p - 3
+        probe(w - 4, IN_SWEEP, "before a write three cycles ahead of dwell 0")
+        poke(w)
+        s = start_at(w + 1024)
+        probe(p - 1, 0, "after a write three cycles ahead of dwell 0")
+        probe(p + 1, 0, "after the publication of a cancelled sweep")
+        probe(s, IN_SWEEP, "start after a cancel")
+
+    # write four cycles before the publication of dwell 0
+    if dwells > 1:
+        p = publication(0)
+        w = p - 4
+        probe(w - 3, IN_SWEEP, "before a write four cycles ahead of dwell 0")
+        poke(w)
+        probe(p - 2, 0, "after a write four cycles ahead of dwell 0")
+        probe(p, 0, "publication stopped")
+        s = start_at(w + 1024)
+        probe(s - 1, 0, "cycle before a start after a cancel")
+
+    # write four cycles before the last publication: no command, then settle 17
+    p = early(0)
+    w = p - 4
+    probe(w - 3, IN_SWEEP, "before a write four cycles ahead of the issue")
+    poke(w)
+    probe(p - 2, 0, "after a write four cycles ahead of the issue")
+    probe(p, 0, "issue stopped")
+    probe(p + 2, 0, "no command pending")
+    settle_write(p + 10, 17)
+    s = start_at(p + 10 + 1024)
+    probe(s, IN_SWEEP, "moved start")
+
+    # settle 17
+    clean(False, 17)
+    clean(True, 17)
+
+    # the controller takes the command in the issue cycle
+    p = early(1)
+    transfer_at(p)
+    probe(p - 2, IN_SWEEP, "sweep before the issue")
+    probe(p, PENDING, "issue and transfer")
+    probe(p + 2, SETTLING, "settle after a transfer in the issue cycle")
+    s = start_at(p + 1 + 17)
+    probe(p + 17, SETTLING, "last settle cycle")
+    probe(s + 1, IN_SWEEP, "after the start")
+
+    # the same one cycle later, with retune_ready high from before the issue
+    p = early(0)
+    stim.ready_cycles.update(range(p - 8, p + 1))
+    probe(p - 1, IN_SWEEP, "cycle before the issue")
+    probe(p + 1, SETTLING, "cycle after an issue and transfer")
+    s = start_at(p + 1 + 17)
+    probe(p + 16, SETTLING, "settle cycle before the start")
+    probe(s, IN_SWEEP, "start after a transfer in the issue cycle")
+
+    # write three cycles before the last publication: the command is still issued
+    p = early(0)
+    w = p - 3
+    probe(w - 3, IN_SWEEP, "before a write three cycles ahead of the issue")
+    poke(w)
+    probe(p - 1, IN_SWEEP, "sweep state kept up to the issue")
+    probe(p + 1, PENDING, "command issued after a late write")
+    c = transfer_at(p + 6)
+    probe(c, PENDING, "transfer")
+    s = start_at(w + 1024)
+    probe(c + 18, 0, "gap after the settle time")
+    probe(s - 1, 0, "cycle before a moved start")
+
+    # write two cycles before the last publication
+    p = early(1)
+    w = p - 2
+    probe(w - 3, IN_SWEEP, "before a write two cycles ahead of the issue")
+    poke(w)
+    probe(p, PENDING, "issue after a late write")
+    c = transfer_at(p + 6)
+    probe(c + 1, SETTLING, "first settle cycle")
+    s = start_at(w + 1024)
+    probe(c + 17, SETTLING, "last settle cycle")
+    probe(s, IN_SWEEP, "moved start")
+
+    # write one cycle before the last publication, then again while the command is pending
+    p = early(0)
+    w = p - 1
+    probe(w - 3, IN_SWEEP, "before a write one cycle ahead of the issue")
+    poke(w)
+    probe(p + 1, PENDING, "command issued after a late write")
+    w = p + 100
+    probe(w - 3, PENDING, "before a write while pending")
+    poke(w)
+    probe(w + 2, PENDING, "after a write while pending")
+    c = transfer_at(p + 300)
+    probe(c, PENDING, "transfer")
+    s = start_at(w + 1024)
+    probe(c + 18, 0, "gap after the settle time")
+    probe(s - 2, 0, "gap before a moved start")
+    probe(s, IN_SWEEP, "moved start")
+
+    # Late writes below set settle 1 to 3 cycles before the last publication, and the
+    # transfer comes so late that the settle time, not the write's restart point w + 1024,
+    # sets the start.
+
+    # write three cycles before the last publication, settle 5, restart point in the last
+    # settle cycle
+    p = early(0)
+    w = p - 3
+    probe(w - 3, IN_SWEEP, "before a settle write three cycles ahead of the issue")
+    settle_write(w, 5)
+    probe(p - 1, IN_SWEEP, "sweep state kept up to the issue")
+    probe(p + 1, PENDING, "command issued after a late write")
+    c = transfer_at(w + 1024 - 16)
+    probe(c, PENDING, "late transfer")
+    s = start_at(c + 1 + 16)
+    probe(w + 1024, SETTLING, "restart point of the write in the last settle cycle")
+    probe(s + 1, IN_SWEEP, "start one cycle after the restart point of the write")
+
+    # write two cycles before the last publication, settle 24, transfer after the restart point
+    p = early(1)
+    w = p - 2
+    probe(w - 3, IN_SWEEP, "before a settle write two cycles ahead of the issue")
+    settle_write(w, 24)
+    probe(p, PENDING, "issue after a late write")
+    probe(w + 1024, PENDING, "restart point of the write while the command is pending")
+    c = transfer_at(w + 1100)
+    probe(c - 1, PENDING, "cycle before a late transfer")
+    probe(c + 1, SETTLING, "first settle cycle after a late transfer")
+    s = start_at(c + 1 + 24)
+    probe(c + 23, SETTLING, "settle cycle before the start")
+    probe(s, IN_SWEEP, "start after the settle time of a late transfer")
+
+    # write one cycle before the last publication, settle 600, restart point inside the
+    # settle time
+    p = early(0)
+    w = p - 1
+    probe(w - 3, IN_SWEEP, "before a settle write one cycle ahead of the issue")
+    settle_write(w, 600)
+    probe(p + 1, PENDING, "command issued after a late write")
+    c = transfer_at(w + 500)
+    probe(c, PENDING, "late transfer")
+    s = start_at(c + 1 + 600)
+    probe(c + 2, SETTLING, "settle time after a late transfer")
+    probe(w + 1024, SETTLING, "restart point of the write inside the settle time")
+    probe(w + 1026, SETTLING, "after the restart point of the write")
+    probe(c + 600, SETTLING, "last settle cycle")
+    probe(s + 1, IN_SWEEP, "after the start")
+
+    # settle written two cycles before the transfer counts
+    p = early(1)
+    c = transfer_at(p + 30)
+    w = c - 2
+    probe(w - 3, PENDING, "before a settle write")
+    settle_write(w, 40)
+    probe(c, PENDING, "transfer")
+    start_at(w + 1024)
+    probe(c + 40, SETTLING, "last cycle of the new settle time")
+    probe(c + 42, 0, "after the new settle time")
+
+    # settle written one cycle before the transfer counts at the next one only
+    p = early(0)
+    c = transfer_at(p + 30)
+    w = c - 1
+    probe(w - 3, PENDING, "before a settle write")
+    settle_write(w, 24)
+    probe(c + 1, SETTLING, "settle time kept after a write before the transfer")
+    start_at(w + 1024)
+    probe(c + 39, SETTLING, "settle time of the old value")
+    probe(c + 41, 0, "after the old settle time")
+    clean(True, 24)
+
+    # write in the transfer cycle ends the settle time
+    p = early(0)
+    c = transfer_at(p + 20)
+    probe(c - 3, PENDING, "before a write in the transfer cycle")
+    poke(c)
+    s = start_at(c + 1024)
+    probe(c + 2, 0, "settle time ended by a write")
+    probe(c + 24, 0, "settle time ended by a write")
+    probe(s - 2, 0, "gap before a moved start")
+    probe(s, IN_SWEEP, "start without the settle time")
+
+    # run = 0 written while the command is pending: the settle time still runs
+    p = early(1)
+    w = p + 10
+    run_write(w, 0)
+    probe(w + 2, PENDING, "after run = 0")
+    c = transfer_at(p + 40)
+    probe(c, PENDING, "transfer")
+    probe(c + 2, SETTLING, "settle time with run = 0")
+    probe(c + 24, SETTLING, "last settle cycle with run = 0")
+    probe(c + 26, 0, "after the settle time with run = 0")
+    if stim.model.next_start is not None:
+        raise RuntimeError("state: a start is set with run = 0")
+    probe(w + 1030, 0, "no sweep with run = 0")
+
+    # run again, with a long settle time
+    w = w + 1100
+    run_write(w, 1)
+    probe(w + 2, 0, "wait after run = 1")
+    settle_write(w + 10, 2100)
+    s = start_at(w + 10 + 1024)
+    probe(s - 1, 0, "cycle before a moved start")
+
+    # write in the middle of a long settle time: the sweep starts before it would have ended
+    p = early(0)
+    c = transfer_at(p + 6)
+    probe(c + 1, SETTLING, "first cycle of a long settle time")
+    probe(c + 1030, SETTLING, "long settle time past 1024 cycles")
+    w = c + 1050
+    probe(w - 3, SETTLING, "before a write in the settle time")
+    poke(w)
+    s = start_at(w + 1024)
+    probe(w + 2, 0, "settle time ended by a write")
+    probe(s, IN_SWEEP, "start inside the old settle time")
+    probe(c + 2100, IN_SWEEP, "last cycle of the old settle time")
+    probe(c + 2102, IN_SWEEP, "after the old settle time")
+
+    # reset while a command is pending
+    p = early(1)
+    probe(p + 10, PENDING, "pending before a reset")
+    stim.until(p + 30)
+    stim.reset(2, "data")
+    stim.data(3)
+    probe(stim.cycle, 0, "first beat after a reset with a command pending")
+    program(stim, offsets=grid(4096), thresholds=RING_THRESHOLDS, settle=40)
+
+    # reset while the settle time runs
+    p = early(0)
+    c = transfer_at(p + 6)
+    probe(c + 1, SETTLING, "settle before a reset")
+    stim.until(c + 12)
+    stim.reset(2, "data")
+    stim.data(3)
+    probe(stim.cycle, 0, "first beat after a reset in the settle time")
+    program(stim, offsets=grid(4096), thresholds=RING_THRESHOLDS, settle=20)
+
+    # reset during a sweep
+    s = stim.model.next_start[0]
+    probe(s, IN_SWEEP, "start before a reset")
+    probe(s + 50, IN_SWEEP, "sweep before a reset")
+    stim.until(s + 100)
+    stim.reset(2, "data")
+    stim.data(3)
+    probe(stim.cycle, 0, "first beat after a reset in a sweep")
+    finish(stim)
+
+    # every probe reads what the interface document gives
+    for cycle, bits, label in probes:
+        valid, word, user = stim.outputs[cycle + LATENCY][:3]
+        got = (word >> 1) & 7
+        if not (valid and user & 1) or got != bits:
+            raise RuntimeError("state: %s, header in cycle %d reads %s, expected %s"
+                               % (label, cycle, format(got, "03b"), format(bits, "03b")))
+    print("%-10s %d probes of the sweep state agree with the interface document"
+          % (stim.name, len(probes)), flush=True)
+    return stim
+
+
 def exact_power_points(target):
     points = []
     for i in range(0, 2048):
@@ -1481,6 +1857,7 @@ SCENARIOS = {
     "ties": ties,
     "header": header,
     "counters": counters,
+    "state": state,
 }
 
 

@@ -26,6 +26,7 @@ module amc_sequencer #(
   // Retune command and tag
   output logic                         retune_load,
   output logic [47:0]                  retune_command,
+  input  logic                         retune_valid,
   input  logic                         retune_accept,
   output logic [7:0]                   best_tag,
   output logic [17:0]                  sof_threshold,
@@ -224,6 +225,14 @@ module amc_sequencer #(
   logic        read_q;
   logic [4:0]  position_q;
   logic [31:0] report_word;
+
+  logic        valid_q;
+  logic [15:0] settle_length;
+  logic [15:0] settle_left;
+  logic        settle_open;
+  logic        state_command;
+  logic        state_settle;
+  logic        state_sweep;
 
   always_ff @(posedge clk) begin
     reset_local_n <= reset_fanout_n;
@@ -685,10 +694,40 @@ module amc_sequencer #(
     end
   end
 
+  // Sweep state for status word 0, bits 3:1
+  // Each state register holds, after edge n + 1, the state of port cycle n, so the snapshot,
+  // taken two edges after a header's port cycle, shows the header's cycle like every other
+  // field. valid_q is retune_valid in the present port cycle. A transfer reaches this module
+  // one edge after its cycle and a write two edges after its port cycle, so a write made in
+  // the transfer cycle ends the settle time, as it restarts the sweep without it. The settle
+  // time is the one that the start count takes at the same edge.
+  assign settle_length = (settle < 16'd16) ? 16'd16 : settle;
+
+  always_ff @(posedge clk) begin
+    valid_q <= retune_valid;
+    state_command <= valid_q;
+    // It reads 1 in the last cycle of the settle time
+    settle_left <= retune_accept ? settle_length : settle_left - 16'd1;
+    state_settle <= settle_open && !cfg_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_local_n) begin
+      settle_open <= 1'b0;
+      state_sweep <= 1'b0;
+    end else begin
+      settle_open <= retune_accept || (settle_open && settle_left != 16'd1 && !cfg_write);
+      // A sweep runs from the opening of its first dwell until its command is valid, or until
+      // a write cancels it; once its command is decided (pending), a write no longer can.
+      state_sweep <= (state_sweep || (dwell_open && dwell == 3'd0)) && !valid_q && !(cfg_write && !pending);
+    end
+  end
+
   // Snapshot the report at each packet start
   always_ff @(posedge clk) begin
     if (packet_start) begin
-      snap_word0 <= {published_count, retune_count, 1'b0, published_dwell, 3'b000, run};
+      snap_word0 <= {published_count, retune_count, 1'b0, published_dwell, state_sweep, state_settle,
+                     state_command, run};
       snap_symbols <= symbol_count;
       snap_power <= power_mean;
       snap_c40_re <= c40_re;

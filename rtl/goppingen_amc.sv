@@ -214,6 +214,7 @@ module goppingen_amc #(
     .status_word         (status_word),
     .retune_load         (retune_load),
     .retune_command      (retune_command),
+    .retune_valid        (retune_valid),
     .retune_accept       (retune_accept),
     .best_tag            (best_tag),
     .sof_threshold       (sof_threshold),

@@ -28,8 +28,8 @@ Record                      RTL       Flow      Result
 ``release_1_1.rst``         patched   654a245   release 1.1: the ECO on the release 1.0 layout, signed off
 ==========================  ========  ========  ==============================================
 
-Release 1.1's RTL is a4ffe8a with ``eco/status_state.patch`` applied, and its layout is the
-ECO of ``eco/`` on the release 1.0 database.
+Release 1.1's RTL is a4ffe8a with the status state patch applied, and its layout is the ECO
+on the release 1.0 database, both at commit 654a245.
 
 The figures of each run, setup and hold as the run measured them (the flow's own timing
 before sign-off, sign-off's after), with overflow and router violations from the route and

@@ -103,6 +103,9 @@ module goppingen_amc_tb;
   int window_closes [16];
   int windows;
 
+  // sweep state check
+  logic status_before;
+
   // one cycle of inputs: {rst_n, tvalid, tuser, ready, tdata}
   task automatic next_input(output logic [35:0] beat);
     logic [71:0] record;
@@ -306,6 +309,7 @@ module goppingen_amc_tb;
     window_cycles = 0;
     window_beats = 0;
     windows = 0;
+    status_before = 1'b0;
     for (int k = 0; k < 16; k++) history[k] = '0;
 
     clk = 1'b0;
@@ -320,6 +324,18 @@ module goppingen_amc_tb;
         compare("m_axis_tdata", 64'(want[31:0]), 64'(m_axis_tdata));
         compare("retune_valid", 64'(ex_retune_valid), 64'(retune_valid));
         compare("retune_data", 64'(ex_retune_data), 64'(retune_data));
+      end
+
+      // at most one sweep state bit in the first word of a report, once outputs are judged
+      if (check && m_axis_tvalid === 1'b1 && m_axis_tuser[0] === 1'b1) begin
+        if (!status_before && $countones(m_axis_tdata[3:1]) > 1) begin
+          errors = errors + 1;
+          $display("ERROR cycle %0d status word 0 has sweep state %b, more than one bit set",
+                   cycle, m_axis_tdata[3:1]);
+        end
+        status_before = 1'b1;
+      end else begin
+        status_before = 1'b0;
       end
       if (errors >= REPORT_LIMIT) finish_run();
 

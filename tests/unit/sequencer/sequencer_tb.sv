@@ -20,6 +20,8 @@ module sequencer_tb;
   logic        retune_load;
   logic [47:0] retune_command;
   logic        retune_accept = 1'b0;
+  logic        retune_held = 1'b0;
+  logic        retune_valid;
   logic [7:0]  best_tag;
   logic [17:0] sof_threshold;
   logic        dwell_open;
@@ -57,7 +59,8 @@ module sequencer_tb;
   amc_sequencer #(.LANES(LANES)) dut (
     .clk, .scan_en(1'b0), .reset_fanout_n, .cfg_write, .cfg_target, .cfg_address, .cfg_data,
     .packet_start, .malformed_count(8'd3), .short_count(8'd2), .long_count(8'd1), .status_read,
-    .status_position, .status_word, .retune_load, .retune_command, .retune_accept, .best_tag,
+    .status_position, .status_word, .retune_load, .retune_command, .retune_valid,
+    .retune_accept, .best_tag,
     .sof_threshold, .dwell_open, .dwell_log2, .dwell_last, .count_enable_d, .dwell_start,
     .dwell_done, .publish, .results_ready, .symbol_count, .power_mean(24'h123456),
     .c40_re(24'h800001), .c40_im(24'h000002), .c41_re(24'hfffffd), .c41_im(24'h000004),
@@ -66,6 +69,10 @@ module sequencer_tb;
     .group_score_clear, .group_score_valid, .group_score_field, .group_template_word,
     .group_best_valid, .group_best_index, .score_shift, .lane_best_score, .lane_best_template
   );
+
+  // Model the port's retune_valid, which falls in the cycle that the transfer reaches the sequencer
+  always_ff @(posedge clk) retune_held <= retune_load | (retune_held & !retune_accept);
+  assign retune_valid = retune_held & !retune_accept;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     amc_lane #(.LANE(l)) u_lane (
@@ -357,7 +364,8 @@ module sequencer_tb;
     tick();
     packet_start = 1'b0;
     read_report(0, word);
-    expect_true(word == {16'd3, 8'd1, 4'(DWELLS - 1), 3'd0, 1'b1}, $sformatf("word 0 %08x", word));
+    // The snapshot shows the port cycle two edges before packet_start, the last of the settle time
+    expect_true(word == {16'd3, 8'd1, 4'(DWELLS - 1), 3'b010, 1'b1}, $sformatf("word 0 %08x", word));
     read_report(1, word);
     expect_true(word == 32'd3, $sformatf("word 1 %08x", word));
     read_report(3, word);

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Mutants of the sweep state logic against the patched testbench
+# Mutants of the sweep state logic
 
 import argparse
 import os
@@ -9,7 +9,7 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
-# Each mutant replaces one text of the patched sequencer, which must occur exactly once. The
+# Each mutant replaces one text of the sequencer, which must occur exactly once. The
 # settle bit's own write term acts only on a header in the cycle after a write, and no header
 # can stand there, since that cycle carries on the write's packet or ends it: that mutant
 # cannot change an output and is listed as equivalent, not as caught.
@@ -56,7 +56,7 @@ def run_one(index, name, old, new, options):
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
 
-    # Copy the patched RTL and change the sequencer
+    # Copy the RTL and change the sequencer
     rtl = os.path.join(folder, "rtl")
     shutil.copytree(os.path.join(options.source, "rtl"), rtl)
     path = os.path.join(rtl, "amc_sequencer.sv")
@@ -85,8 +85,8 @@ def run_one(index, name, old, new, options):
 
 def main():
     parser = argparse.ArgumentParser(description="Run hand-made mutants of the sweep state logic "
-                                     "against the patched testbench; every one must be caught.")
-    parser.add_argument("--source", required=True, help="the patched sources (build/eco/src)")
+                                     "against the testbench; every one must be caught.")
+    parser.add_argument("--source", default=".", help="the folder holding rtl/ and tb/")
     parser.add_argument("--design", nargs="+", required=True, help="the design's RTL files, in order")
     parser.add_argument("--models", nargs="+", required=True, help="macro and cell models")
     parser.add_argument("--cases", required=True)
@@ -97,28 +97,28 @@ def main():
     options = parser.parse_args()
     options.command = os.environ.get("SIM_RTL", "")
     if not options.command:
-        sys.exit("eco mutants: FAIL, no simulator command in SIM_RTL")
+        sys.exit("state mutants: FAIL, no simulator command in SIM_RTL")
 
     # Run the unchanged design first, then the mutants
     mutants = list(MUTANTS) + ([INERT] if options.inert else [])
-    print(f"eco mutants: {len(mutants)} mutants, tests {' '.join(options.tests)}", flush=True)
+    print(f"state mutants: {len(mutants)} mutants, tests {' '.join(options.tests)}", flush=True)
     _, _, baseline, _ = run_one(0, "unchanged", None, None, options)
-    print(f"eco mutants: unchanged design {baseline}", flush=True)
+    print(f"state mutants: unchanged design {baseline}", flush=True)
     if baseline != "pass":
-        sys.exit("eco mutants: FAIL, the unchanged design does not pass")
+        sys.exit("state mutants: FAIL, the unchanged design does not pass")
     with ThreadPoolExecutor(options.jobs) as pool:
         futures = [pool.submit(run_one, k + 1, *mutant, options) for k, mutant in enumerate(mutants)]
         results = []
         for future in futures:
             result = future.result()
-            print("eco mutants: %2d %-42s %-9s %s" % result, flush=True)
+            print("state mutants: %2d %-42s %-9s %s" % result, flush=True)
             results.append(result)
     missed = [r for r in results if r[2] not in ("caught", "equivalent")]
     if missed:
-        print(f"eco mutants: FAIL, {len(missed)} of {len(results)} not caught")
+        print(f"state mutants: FAIL, {len(missed)} of {len(results)} not caught")
         sys.exit(1)
     equivalent = sum(1 for r in results if r[2] == "equivalent")
-    print(f"eco mutants: PASS, {len(results) - equivalent} of {len(results)} caught, {equivalent} equivalent")
+    print(f"state mutants: PASS, {len(results) - equivalent} of {len(results)} caught, {equivalent} equivalent")
 
 
 if __name__ == "__main__":
