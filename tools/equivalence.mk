@@ -35,9 +35,3 @@ eqcheck-bad:
 .PHONY: equivalence equivalence-bad
 equivalence: eqcheck
 equivalence-bad: eqcheck-bad
-
-# The release 1.1 ECO's routed netlist against the patched RTL, with the patched synthesis's stages
-.PHONY: eco-equivalence
-eco-equivalence:
-	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN) \
-	  EQCHECK_STAGES=$(ECO_REF)/synth/stages EQCHECK_LIBS='$(CELL_LIBS) $(DRIVER_LIBS) $(MACRO_LIBS)'
