@@ -206,6 +206,18 @@ state-mutants:
 	  --models $(MACRO_MODELS) sim/asap7_icg.v --cases tests/cases --out build/state-mutants \
 	  $(STATE_MUTANTS_INERT)
 
+# Scan links of a routed layout at the fast corner, with each flop's clock leaf and arrival
+# (make scan-links LINKS_DESIGN=... LINKS_SPEF=... LINKS_OUT=...)
+LINKS_DESIGN ?= $(RESULTS)/6_final.odb
+LINKS_SPEF ?= build/signoff/$(DESIGN_TOP)/parasitics/FF.spef
+LINKS_OUT ?= $(REPORTS)/scan_links.tsv
+.PHONY: scan-links
+scan-links: THREADS = $(CHECK_THREADS)
+scan-links:
+	FF_LIB_FILES='$(FAST_CELL_LIBS) $(abspath $(MACRO_LIBS))' LINKS_DESIGN=$(LINKS_DESIGN) \
+	  LINKS_SDC=constraints/$(DESIGN_TOP)_shift.sdc LINKS_SPEF=$(LINKS_SPEF) LINKS_OUT=$(LINKS_OUT) \
+	  $(PNR_RUN) scripts/scan_links.tcl
+
 # Continuous integration
 .PHONY: ci
 ci:

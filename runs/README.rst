@@ -26,6 +26,7 @@ Record                      RTL       Flow      Result
 ``signoff_release.rst``     a4ffe8a   8e53390   ``--release`` on the clean layouts of 8e53390 and ce629fd: SIGNOFF PASS
 ``release.rst``             a4ffe8a   b921675   release 1.0: clean ``make signoff`` and ``make views`` pass
 ``release_1_1.rst``         patched   654a245   release 1.1: the ECO on the release 1.0 layout, signed off
+``scan_estimate.rst``       a4ffe8a   ce629fd   estimate: about 250 shift hold buffers with chains ordered by leaf
 ==========================  ========  ========  ==============================================
 
 Release 1.1's RTL is a4ffe8a with the status state patch applied, and its layout is the ECO

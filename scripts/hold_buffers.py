@@ -41,6 +41,9 @@ def unit_of(name):
 def main():
     ap = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     ap.add_argument('netlist')
+    ap.add_argument('--list', help='write each hold buffer with its master, class and unit to this file')
+    ap.add_argument('--max-shift', type=int,
+                    help='fail when the scan shift, scan enable and scan out classes hold more buffers')
     args = ap.parse_args()
     text = open(args.netlist).read()
     body = text[text.index(');') + 2:]
@@ -114,6 +117,7 @@ def main():
     count = collections.Counter()
     by_unit = collections.defaultdict(collections.Counter)
     drive = collections.Counter()
+    listing = []
     for buffer in holds:
         found = ends(buffer)
         classes = {klass(i, p) for i, p in found}
@@ -123,6 +127,12 @@ def main():
         count[cls] += 1
         by_unit[unit][cls] += 1
         drive[masters[buffer]] += 1
+        listing.append((buffer, masters[buffer], cls, unit))
+    if args.list:
+        with open(args.list, 'w') as out:
+            out.write('buffer\tmaster\tclass\tunit\n')
+            for row in listing:
+                out.write('\t'.join(row) + '\n')
     classes = ['scan shift', 'scan enable', 'scan out', 'functional', 'macro pins', 'mixed']
     classes = [c for c in classes if count[c]]
     print(f'Hold buffers in {args.netlist}: {len(holds)} of {len(masters)} instances\n')
@@ -173,6 +183,15 @@ def main():
             print(label.ljust(width) + '  ' + f'{tally[label]:,}')
     print('total'.ljust(width) + '  ' + f'{sum(tally.values()):,}')
     print('=' * width + '  ' + '=' * 8)
+
+    # Judge the shift mode's buffers against their limit
+    if args.max_shift is not None:
+        shift = count['scan shift'] + count['scan enable'] + count['scan out']
+        verdict = 'PASS' if shift <= args.max_shift else 'FAIL'
+        print(f'\nshift hold buffers: {verdict}, {shift} in the scan shift, scan enable and scan out '
+              f'classes, limit {args.max_shift}')
+        if verdict == 'FAIL':
+            return 1
     return 0
 
 
