@@ -92,7 +92,7 @@ $(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.v,floorplan,$(SETTINGS_FLOO
 $(eval $(call stage,2_2_scan,$(RESULTS)/2_1_floorplan.odb,scan_swap,,$(BEFORE_TREE)))
 $(eval $(call stage,2_3_pdn,$(RESULTS)/2_2_scan.odb,pdn,,$(BEFORE_TREE)))
 $(eval $(call stage,3_place,$(RESULTS)/2_3_pdn.odb,place,$(SETTINGS_PLACE),$(BEFORE_TREE),flow/scan_stitch.tcl flow/report_timing.tcl))
-$(eval $(call stage,4_cts,$(RESULTS)/3_place.odb,cts,$(SETTINGS_CTS),$(AFTER_TREE),flow/report_timing.tcl))
+$(eval $(call stage,4_cts,$(RESULTS)/3_place.odb,cts,$(SETTINGS_CTS) $(SCAN_CHAINS) $(SCAN_CHAIN_MAX),$(AFTER_TREE),flow/report_timing.tcl flow/scan_order.tcl))
 $(eval $(call stage,5_route,$(RESULTS)/4_cts.odb,route,$(SETTINGS_ROUTE),$(AFTER_TREE),flow/report_timing.tcl))
 
 # Engineering change on the routed design: timing repair on the extracted wires, or the
@@ -186,9 +186,18 @@ targets: $(TARGETS_DESIGN) $(CHECK_FLOW)/6_final.spef $(CHECK_MACRO_LIBS)
 	  TT_LIB_FILES='$(subst _SS_,_TT_,$(CHECK_CELL_LIBS)) $(CHECK_MACRO_LIBS)' \
 	  $(PNR_RUN) scripts/report_targets.tcl
 
+# Shift mode hold buffers of the routed netlist
+SHIFT_HOLD_MAX ?= 300
+SHIFT_HOLD_NETLIST ?= $(CHECK_FLOW)/6_final.v
+.PHONY: shift-holds
+shift-holds: $(SHIFT_HOLD_NETLIST)
+	@mkdir -p $(CHECKS)
+	python3 scripts/hold_buffers.py $(SHIFT_HOLD_NETLIST) --max-shift $(SHIFT_HOLD_MAX) > $(CHECKS)/shift_holds.txt; \
+	  status=$$?; sed -n '/^==/,/^$$/p' $(CHECKS)/shift_holds.txt | head -16; tail -1 $(CHECKS)/shift_holds.txt; exit $$status
+
 own-checks:
 	@failed=""; \
-	for check in scan-check xcheck targets; do \
+	for check in scan-check xcheck targets shift-holds; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \

@@ -113,11 +113,17 @@ puts "clock: $count macros hung on the register tree"
 global_connect
 detailed_placement
 
-# Time against the built tree and repair
+# Time against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Order the scan chains by clock leaf before hold repair, which then finds few shift paths to pad
+source $::env(FLOW_DIR)/scan_order.tcl
+estimate_parasitics -placement
+
+# Repair setup
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Repair hold with scan_en timed, so that the shift paths are padded too

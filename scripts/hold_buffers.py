@@ -16,7 +16,8 @@ A chain whose ends fall in more than one class is counted as 'mixed'. The unit i
 top-level unit (a lane counts as 'lane') of the instance at the chain's end. Writes a
 table in reStructuredText to stdout, followed by the placed cells by origin, read from the
 names that synthesis and each repair give them (fill, taps and macros left out); exits 1 if the netlist holds no hold buffer or a
-buffer has no output net.
+buffer has no output net, or with --max-shift if the scan shift, scan enable and scan out
+classes together hold more buffers than it gives.
 """
 import argparse
 import collections

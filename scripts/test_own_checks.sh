@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bad inputs must fail the scan shift, reset and layout target checks
+# Bad inputs must fail the scan shift, reset, layout target and shift hold checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,6 +35,9 @@ expect_failure targets-tight-limit "^SLVT share of cells .* FAIL$" targets TARGE
 make --no-print-directory build/checks/flow/final.def > /dev/null
 sed -E 's/ (INVx1|AO32x1)_ASAP7_75t_L / \1_ASAP7_75t_SL /' build/checks/flow/final.def > "$work/slvt.def"
 expect_failure targets-slvt-def "^SLVT share of cells .* FAIL$" targets TARGETS_DESIGN="$work/slvt.def"
+
+# Allow fewer shift hold buffers than the netlist has
+expect_failure shift-holds-tight "^shift hold buffers: FAIL" shift-holds SHIFT_HOLD_MAX=0
 
 echo "bad-input test: $missed missed"
 [ $missed -eq 0 ]
