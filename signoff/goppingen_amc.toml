@@ -47,3 +47,21 @@ reason = "scan flops are swapped in and chained after the floorplan; scan_out is
 # Power
 [power]
 mode = "func"
+
+# Release 1.2 recovers the shift hold buffers. Both goals are release 1.1's figures less half of
+# the saving that runs/scan_estimate.rst estimates (224 um2 and 0.49 mW): 13,447.8 - 112 um2
+# and 87.58 - 0.25 mW.
+[[goal]]
+figure = "cell_area_um2"
+max = 13335.8
+
+[[goal]]
+figure = "power_mw"
+max = 87.33
+
+# The abstract keeps release 1.1's pins and outline. The start holds only the outline, rows,
+# macros and pins of release 1.1's final DEF, written by scripts/pins_def.py.
+[frozen]
+start = "signoff/release_1_1_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is laid out anew behind release 1.1's abstract"
