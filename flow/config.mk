@@ -43,6 +43,8 @@ TAP_CELL = TAPCELL_ASAP7_75t_L
 TAP_DISTANCE = 25
 IO_LAYER_H = M4
 IO_LAYER_V = M5
+# Signal pins as release 1.1's final DEF placed them (scripts/pins_def.py wrote the file)
+PIN_FILE = flow/release_1_1_pins.def
 
 # Scan
 SCAN_CHAINS = 32

@@ -235,6 +235,45 @@ for {set g 0} {$g < [llength $gaps]} {incr g} {
 }
 place_pins -hor_layers $::env(IO_LAYER_H) -ver_layers $::env(IO_LAYER_V)
 
+# Move the signal pins to where the pin file puts them, which keeps an earlier release's abstract
+if {$::env(PIN_FILE) ne ""} {
+  set handle [open $::env(PIN_FILE)]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "floorplan: $::env(PIN_FILE) has no pins"
+  }
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set moved {}
+  foreach record [split $section ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s} $record -> name] || [string match "*SPECIAL*" $record]} {
+      continue
+    }
+    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $record -> layer x1 y1 x2 y2] ||
+        ![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\M} $record -> x y]} {
+      error "floorplan: pin $name of $::env(PIN_FILE) is not one shape placed north"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: the design has no port $name"
+    }
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $pin setPlacementStatus PLACED
+    lappend moved $name
+  }
+  foreach bterm [$block getBTerms] {
+    if {![[$bterm getNet] isSpecial] && [$bterm getName] ni $moved} {
+      error "floorplan: $::env(PIN_FILE) lacks port [$bterm getName]"
+    }
+  }
+  puts "floorplan: [llength $moved] pins placed from $::env(PIN_FILE)"
+}
+
 run_hook floorplan
 report_design_area
 save_stage 2_1_floorplan

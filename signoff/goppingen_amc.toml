@@ -59,9 +59,10 @@ max = 13335.8
 figure = "power_mw"
 max = 87.33
 
-# The abstract keeps release 1.1's pins and outline. The start holds only the outline, rows,
-# macros and pins of release 1.1's final DEF, written by scripts/pins_def.py.
+# The abstract keeps release 1.1's pins and outline. The start, which also places the flow's
+# pins, holds only the outline, rows, macros and pins of release 1.1's final DEF, written by
+# scripts/pins_def.py.
 [frozen]
-start = "signoff/release_1_1_pins.def"
+start = "flow/release_1_1_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 is laid out anew behind release 1.1's abstract"
