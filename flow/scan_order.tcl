@@ -26,10 +26,13 @@ proc driver_input {net} {
   return NULL
 }
 
-# Find the input of the first buffer on the path from a chain's last flop to its output port
+# Find the input of the first cell on the path to a chain's output port that drives nothing
+# else. Cells before it can carry functional loads, and rewiring one of them would move those
+# loads to another flop.
 proc output_head {c} {
   set block [ord::get_db_block]
   set net [[$block findBTerm scan_out\[$c\]] getNet]
+  set head ""
   while {1} {
     set driver ""
     foreach term [$net getITerms] {
@@ -38,21 +41,23 @@ proc output_head {c} {
       }
     }
     if {$driver eq ""} {
-      error "scan order: no driver on the path to scan_out\[$c\]"
+      break
     }
     set inst [$driver getInst]
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      error "scan order: [$inst getName] drives the path to scan_out\[$c\]"
+      break
     }
-    set input [$inst findITerm A]
-    set upstream [$input getNet]
-    foreach term [$upstream getITerms] {
-      if {[$term isOutputSignal] && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
-        return $input
-      }
+    set loads [llength [$net getITerms]]
+    if {$head ne "" && ($loads != 2 || [llength [$net getBTerms]] > 0)} {
+      break
     }
-    set net $upstream
+    set head [$inst findITerm A]
+    set net [$head getNet]
   }
+  if {$head eq ""} {
+    error "scan order: no buffer drives scan_out\[$c\]"
+  }
+  return $head
 }
 
 # Index a point on a Hilbert curve over an n by n grid
