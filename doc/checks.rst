@@ -2,9 +2,9 @@ Own checks
 ==========
 
 Goppingen-AMC is signed off as a routed ASAP7 block, and sign-off judges timing, layout and
-function from the project's files. Three checks of the project's own cover what it does not
-measure: the scan chains of the routed netlist, the reset from an unknown state, and the
-layout targets of the physical plan. You run them from the project's root with make.
+function from the project's files. Four checks of the project's own cover what it does not
+measure: the scan chains of the routed netlist, the reset from an unknown state, the layout
+targets of the physical plan and the hold buffers of the shift mode. You run them from the project's root with make.
 
 =========================  ========================================================  ========
 Target                     Check                                                     Run time
@@ -12,7 +12,8 @@ Target                     Check                                                
 ``make scan-check``        shift through all 32 chains of the routed netlist         15 s
 ``make xcheck``            reset from unknown state, RTL and routed netlist          40 s
 ``make targets``           utilization, SLVT share, clock tree and port registers    45 s
-``make own-checks``        all three, then one OWN CHECKS PASS or FAIL line          2 min
+``make shift-holds``       hold buffers on the shift mode's paths, at most 300       5 s
+``make own-checks``        all four, then one OWN CHECKS PASS or FAIL line           2 min
 ``make own-checks-bad``    each check on bad inputs, which must fail                 3 min
 =========================  ========================================================  ========
 
@@ -115,6 +116,19 @@ gates hang off the tree and are left out of them, as the port budgets' mean arri
 them out. The scan ports are left out of the port registers because the shift mode times them
 at 5 ns.
 
+Shift hold buffers
+------------------
+
+``scripts/hold_buffers.py`` reads the routed netlist, takes every instance that hold repair
+named (``hold*``, ``eco_hold*``) as a hold buffer, follows it to the pins where its chain of
+buffers ends and sorts it by those pins (``runs/hold_buffers.rst``). ``make shift-holds``
+fails when the scan shift class (scan inputs), the scan enable class (the ``scan_en`` tree)
+and the scan out class together hold more than ``SHIFT_HOLD_MAX`` buffers, 300 for release
+1.2, whose goal it is. The chains are ordered by clock leaf after the tree is built
+(``flow/scan_order.tcl``), so these classes hold the scan input links and the crossings
+between clock branches. Buffers that serve a shift path and a functional path are counted as
+mixed and stay out of the figure.
+
 Bad inputs
 ----------
 
@@ -134,6 +148,8 @@ xcheck-lane-gate       RTL copy whose lane clock gate enable       16 reset regi
 targets-tight-limit    SLVT limit set to 10%                       SLVT share 17.7% fails
 targets-slvt-def       ``INVx1`` and ``AO32x1`` turned to SLVT     SLVT share 43.9% fails
                        in a DEF copy
+shift-holds-tight      shift hold limit set to 0                   the netlist's shift hold
+                                                                   buffers fail the limit
 =====================  ==========================================  ================================
 
 The lane gate fault passes the four-state reset run, in which the lanes' busy signal happens

@@ -8,6 +8,25 @@ the same layout. This guide says what the top must provide and what it may assum
 come from the clean ``make signoff`` of release 1.0 (``runs/release.rst``) unless another run
 is named.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function laid out anew from synthesis, with the scan chains
+ordered by clock leaf once the clock tree is built. For the top, it changes only this:
+
+* The scan chain order is new. Each chain keeps its ports and its place among the 32, but it
+  holds other flops in another order, so a test program for release 1.0 or 1.1 does not fit
+  release 1.2. Take the new order from release 1.2's scan chain record, which now lists every
+  flop of every chain in shift order, and generate the patterns again from it and the netlist.
+* The ports, pin shapes and order and the outline are release 1.1's, which the sign-off's
+  frozen check holds, so a top placed and routed around release 1.1 takes release 1.2 at the
+  same pins. The supply straps and blockages are drawn by the same flow.
+* The timing views, netlist, SPEF, hand-off constraints and GDS are new. Use release 1.2's
+  views together, and time the top again with them.
+
+Nothing else changes for the top: the function, ports, latency, tag, retune command and status
+report are release 1.1's.
+
 Release 1.1
 -----------
 
@@ -106,11 +125,14 @@ reset and hold whatever was last written, so reload the templates after a scan t
 Scan
 ----
 
-Every flop of the block is a scan flop, in 32 chains of at most 494 flops (15,781 in all),
-stitched by location. ``scan_in`` and ``scan_out`` are 32 bits wide, one bit a chain, on the
-north edge. The scan flops have only an inverted output, so a chain inverts or not depending
-on its number of flops. ``goppingen_amc_scan_chains.txt`` among the views gives each chain's
-length and its first and last flop, and the routed netlist gives the order in between.
+Every flop of the block is a scan flop, in 32 chains of at most 494 flops (15,802 in all).
+From release 1.2 on, the chains are ordered by clock leaf: the flops of one leaf of the clock
+tree follow each other, and a chain steps from later to earlier clock arrivals, so its shift
+paths need few hold buffers. ``scan_in`` and ``scan_out`` are 32 bits wide, one bit a chain,
+on the north edge. The scan flops have only an inverted output, so a chain inverts or not
+depending on its number of flops. ``goppingen_amc_scan_chains.txt`` among the views gives
+each chain's length and its first and last flop, then every flop of every chain in shift
+order with its clock leaf.
 
 =========  ======  ===========  =========================================================
 Mode       Period  ``scan_en``  What the top must do
@@ -210,7 +232,7 @@ File                                            Contents
 five of ``func`` and ``shift`` at ``SS``,       corner, resolved on this layout
 ``TT`` and ``FF``
 ``goppingen_amc_scan_chains.txt``               the length, first and last flop of each scan
-                                                chain
+                                                chain, then each chain's flops in shift order
 ==============================================  ==============================================
 
 Parasitics
