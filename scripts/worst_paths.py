@@ -39,13 +39,14 @@ def read_paths(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Print the worst setup paths at SS and hold paths at FF "
-                                     "of a sign-off run's functional timing as RST tables.")
+                                     "of one mode of a sign-off run's timing as RST tables.")
     parser.add_argument("run", help="the sign-off run's folder")
     parser.add_argument("--count", type=int, default=5)
+    parser.add_argument("--mode", default="func", help="the mode's name (func or shift)")
     args = parser.parse_args()
 
     for title, corner, kind in (("Setup at SS", "SS", "setup"), ("Hold at FF", "FF", "hold")):
-        report = os.path.join(args.run, "timing", "func", corner, f"{kind}.rpt")
+        report = os.path.join(args.run, "timing", args.mode, corner, f"{kind}.rpt")
         if not os.path.exists(report):
             sys.exit(f"worst_paths: no report {report}")
         paths = read_paths(report)
