@@ -63,6 +63,10 @@ CLOCK_WIRE_LAYER = M5
 CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# Each macro's clock buffer may move up to this many levels of the register tree above the
+# nearest leaf, keeping this much setup slack at its inputs above SETUP_MARGIN (flow/macro_clock.tcl)
+MACRO_CLOCK_LEVELS = 6
+MACRO_CLOCK_SETUP_RESERVE = 20
 CLOCK_CLUSTER_SIZE = 24
 CLOCK_CLUSTER_DIAMETER = 40
 SETUP_MARGIN = 10

@@ -119,6 +119,9 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock each macro from the tree level that its input hold and setup call for
+source $::env(FLOW_DIR)/macro_clock.tcl
+
 # Order the scan chains by clock leaf before hold repair, which then finds few shift paths to pad
 source $::env(FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement

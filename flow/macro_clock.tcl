@@ -1,0 +1,207 @@
+# Macro clock insertion: the tree level that clocks each macro
+#
+# cts.tcl hangs each macro's clock buffer on the input net of the nearest leaf buffer of the
+# register tree. A macro's inputs have a library hold time of 50 ps, so where the macro's clock
+# arrives as late as the registers that drive it, hold repair pads each input with several
+# buffers. This script tries each macro's clock buffer on the nets above that one, up to the
+# clock gate or the root, and keeps for each macro the lowest level at which the hold slack of
+# its inputs at the fast corner reaches HOLD_MARGIN, or else the level with the most hold slack,
+# among the levels that keep the setup slack of its inputs at the slow corner at
+# SETUP_MARGIN + MACRO_CLOCK_SETUP_RESERVE or more, and the hold slack of its outputs at
+# HOLD_MARGIN or more. The level where the buffer hangs now is always allowed. Where the
+# buffer hangs right after a clock gate that drives macro clock buffers alone (the template
+# RAMs), the gate's clock input moves instead, and the gate's enable counts with the macro's
+# inputs.
+#
+# It expects the constraints read, the clocks propagated and the placement's parasitics
+# estimated, and writes its table to REPORTS_DIR/4_cts_macro_clock.txt.
+
+set block [ord::get_db_block]
+set reserve $::env(MACRO_CLOCK_SETUP_RESERVE)
+set levels $::env(MACRO_CLOCK_LEVELS)
+
+proc driver_term {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc input_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      return $term
+    }
+  }
+  return ""
+}
+
+# The clock input of a cell: the pin on a clock net, or the first connected input
+proc clock_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      return $term
+    }
+  }
+  return [input_term $inst]
+}
+
+# The cell whose clock input moves for a macro: its clock buffer, or the clock gate that drives
+# that buffer when the gate drives macro clock buffers alone (the template RAMs' gates)
+proc mover {buffer} {
+  set net [[input_term $buffer] getNet]
+  set driver [driver_term $net]
+  if {$driver eq "" || [is_buffer [$driver getInst]]} {
+    return $buffer
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && ![string match macro_clock_buffer_* [[$term getInst] getName]]} {
+      return $buffer
+    }
+  }
+  return [$driver getInst]
+}
+
+# The nets above a cell's clock input, nearest first, through clock buffers only
+proc nets_above {inst count} {
+  set net [[clock_term $inst] getNet]
+  set nets [list $net]
+  while {[llength $nets] <= $count} {
+    set driver [driver_term $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set net [[input_term [$driver getInst]] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc worst_slack {kind corner pins direction} {
+  if {![llength $pins]} {
+    return 1e9
+  }
+  set paths [find_timing_paths -path_delay $kind -corner $corner -$direction $pins -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Slacks of one macro's data pins: hold and setup of its inputs, setup and hold of its outputs
+proc macro_slacks {macro mover} {
+  set inputs {}
+  set outputs {}
+  # A moved clock gate's enable counts with the macro's inputs
+  if {![string match macro_clock_buffer_* [$mover getName]]} {
+    set names {}
+    foreach term [$mover getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] ne "CLOCK"} {
+        lappend names [[$term getMTerm] getName]
+      }
+    }
+    foreach pin [get_pins -of_objects [get_cells [$mover getName]]] {
+      if {[get_property $pin lib_pin_name] in $names} {
+        lappend inputs $pin
+      }
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells $macro]] {
+    set name [get_property $pin lib_pin_name]
+    if {$name in $::env(MACRO_CLOCK_PINS)} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      lappend inputs $pin
+    } elseif {$direction eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  return [list [worst_slack min fast $inputs to] [worst_slack max slow $inputs to] \
+    [worst_slack max slow $outputs through] [worst_slack min fast $outputs through]]
+}
+
+# The macro clock buffers, their macros and the nets they may hang on
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[string match macro_clock_buffer_* [$inst getName]]} {
+    set macro ""
+    foreach term [[[lindex [lmap t [$inst getITerms] { expr {[$t isOutputSignal] ? $t : [continue]} }] 0] getNet] getITerms] {
+      if {[[[$term getInst] getMaster] isBlock]} {
+        set macro [[$term getInst] getName]
+      }
+    }
+    set cell [mover $inst]
+    dict set buffers [$inst getName] [list $cell $macro [nets_above $cell $levels]]
+  }
+}
+
+# Time every buffer at each level, all buffers moved together, since their macros' paths are apart
+proc hang {inst net} {
+  set term [clock_term $inst]
+  if {[$term getNet] ne $net} {
+    $term disconnect
+    $term connect $net
+  }
+}
+
+set table {}
+for {set level 0} {$level <= $levels} {incr level} {
+  set moved 0
+  dict for {name entry} $buffers {
+    lassign $entry inst macro nets
+    if {$level < [llength $nets]} {
+      hang $inst [lindex $nets $level]
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+  dict for {name entry} $buffers {
+    lassign $entry inst macro nets
+    if {$level < [llength $nets]} {
+      dict set table $name $level [macro_slacks $macro $inst]
+    }
+  }
+}
+
+# Choose each buffer's level and hang it there
+set log [open $::env(REPORTS_DIR)/4_cts_macro_clock.txt w]
+puts $log "Macro clock level: each level's slacks in ps (hold in at fast, setup in at slow,\
+  setup out at slow, hold out at fast); level 0 is the leaf buffer's input net"
+set hold_target $::env(HOLD_MARGIN)
+set setup_floor [expr {$::env(SETUP_MARGIN) + $reserve}]
+dict for {name entry} $buffers {
+  lassign $entry inst macro nets
+  set best 0
+  set best_hold [lindex [dict get $table $name 0] 0]
+  if {$best_hold < $hold_target} {
+    dict for {level slacks} [dict get $table $name] {
+      lassign $slacks hold_in setup_in setup_out hold_out
+      if {$level == 0 || $setup_in < $setup_floor || $hold_out < $hold_target} {
+        continue
+      }
+      if {$hold_in > $best_hold} {
+        set best $level
+        set best_hold $hold_in
+      }
+      if {$hold_in >= $hold_target} {
+        break
+      }
+    }
+  }
+  hang $inst [lindex $nets $best]
+  puts $log [format "%-24s %-40s %s level %d of %d" $name $macro [$inst getName] $best [expr {[llength $nets] - 1}]]
+  dict for {level slacks} [dict get $table $name] {
+    puts $log [format "    level %d  %-44s %8.1f %8.1f %8.1f %8.1f" $level \
+      [[lindex $nets $level] getName] {*}$slacks]
+  }
+}
+close $log
+estimate_parasitics -placement
+puts "clock: macro clock levels in $::env(REPORTS_DIR)/4_cts_macro_clock.txt"
