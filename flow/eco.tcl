@@ -2,7 +2,8 @@
 #
 # Times the routed wires as extracted and repairs them: setup to SETUP_MARGIN by the timing
 # repair, and hold to ECO_HOLD_MARGIN by one buffer (ECO_HOLD_BUFFER) in front of each endpoint
-# below it at the fast corner, with scan_en free so that shift paths count. ECO_HOLD_MARGIN adds
+# below it at the fast corner, with scan_en free so that shift paths count. The endpoints come
+# from a session with the fast corner alone (flow/hold_endpoints.tcl). ECO_HOLD_MARGIN adds
 # to the flow's hold margin the largest amount by which the flow's extraction read an endpoint's
 # hold slack above sign-off's (runs/hold_correlation.rst). The timing repair's own hold mode was
 # not used here: on this design it inserted 746 buffers for 15 endpoints. Edits given in
@@ -41,16 +42,22 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 } else {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  # Hold with scan_en timed, so that the shift paths are padded too
+  # Hold endpoints as the fast corner alone times them (flow/hold_endpoints.tcl), with scan_en
+  # free, so that the shift paths are padded too
   unset_case_analysis [get_ports scan_en]
   set margin $::env(ECO_HOLD_MARGIN)
   set fixes {}
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
+  set list [open $results/5_hold_endpoints.txt]
+  foreach line [split [string trimright [read $list] "\n"] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line "\t"] name hold
+    set pin [get_pins $name]
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    lappend fixes [list [get_full_name $pin] [get_property $path slack] $setup]
+    lappend fixes [list $name $hold $setup]
   }
+  close $list
   set_case_analysis 0 [get_ports scan_en]
   set log [open $reports/5_eco_hold.txt w]
   puts $log [format "%-64s %10s %10s  %s" endpoint "hold (ps)" "setup (ps)" action]

@@ -12,18 +12,12 @@ estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/report_timing.tcl
 report_stage 5_1_global_route
 
+# Hold is not repaired here but on the extracted wires by the ECO stage: on the global routes'
+# estimates this repair padded 321 paths that the extracted wires showed to meet the margin
+# (runs/functional_hold.rst)
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-
-# Repair hold with scan_en timed, so that the shift paths are padded too
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-
-# Repair setup again where the hold padding took it, then the limits
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_design
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
