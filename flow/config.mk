@@ -67,6 +67,10 @@ MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # nearest leaf, keeping this much setup slack at its inputs above SETUP_MARGIN (flow/macro_clock.tcl)
 MACRO_CLOCK_LEVELS = 6
 MACRO_CLOCK_SETUP_RESERVE = 20
+# and at most this clock slew on the loads of the net it taps, at the slow corner on the
+# placement's estimates, in ps: the own check allows 60 ps at TT, and a clock gate read at
+# 75.6 ps here ended at 61.9 ps at TT
+MACRO_CLOCK_SLEW_LIMIT = 65
 CLOCK_CLUSTER_SIZE = 24
 CLOCK_CLUSTER_DIAMETER = 40
 SETUP_MARGIN = 10

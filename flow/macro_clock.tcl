@@ -7,9 +7,10 @@
 # clock gate or the root, and keeps for each macro the lowest level at which the hold slack of
 # its inputs at the fast corner reaches HOLD_MARGIN, or else the level with the most hold slack,
 # among the levels that keep the setup slack of its inputs at the slow corner at
-# SETUP_MARGIN + MACRO_CLOCK_SETUP_RESERVE or more, and the hold slack of its outputs at
-# HOLD_MARGIN or more. The level where the buffer hangs now is always allowed. Where the
-# buffer hangs right after a clock gate that drives macro clock buffers alone (the template
+# SETUP_MARGIN + MACRO_CLOCK_SETUP_RESERVE or more, the hold slack of its outputs at
+# HOLD_MARGIN or more, and the slew at the slow corner on the loads of the net it hangs on at
+# MACRO_CLOCK_SLEW_LIMIT or less, since the buffer's input wire loads that net. The level where
+# the buffer hangs now is always allowed. Where the buffer hangs right after a clock gate that drives macro clock buffers alone (the template
 # RAMs), the gate's clock input moves instead, and the gate's enable counts with the macro's
 # inputs.
 #
@@ -148,6 +149,26 @@ proc hang {inst net} {
   }
 }
 
+# The worst slew at the slow corner, in ps, at the loads of the net that a cell hangs on
+proc pin_slew {pin} {
+  with_output_to_variable text {report_slews -scenes slow -digits 3 $pin}
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    error "macro clock: no slew at [get_full_name $pin]"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+proc load_slew {inst} {
+  set worst 0.0
+  foreach load [[[clock_term $inst] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set worst [expr {max($worst, [pin_slew $pin])}]
+    }
+  }
+  return $worst
+}
+
 set table {}
 for {set level 0} {$level <= $levels} {incr level} {
   set moved 0
@@ -165,7 +186,7 @@ for {set level 0} {$level <= $levels} {incr level} {
   dict for {name entry} $buffers {
     lassign $entry inst macro nets
     if {$level < [llength $nets]} {
-      dict set table $name $level [macro_slacks $macro $inst]
+      dict set table $name $level [concat [macro_slacks $macro $inst] [load_slew $inst]]
     }
   }
 }
@@ -173,17 +194,20 @@ for {set level 0} {$level <= $levels} {incr level} {
 # Choose each buffer's level and hang it there
 set log [open $::env(REPORTS_DIR)/4_cts_macro_clock.txt w]
 puts $log "Macro clock level: each level's slacks in ps (hold in at fast, setup in at slow,\
-  setup out at slow, hold out at fast); level 0 is the leaf buffer's input net"
+  setup out at slow, hold out at fast) and worst clock slew at slow; level 0 is the leaf\
+  buffer's input net"
 set hold_target $::env(HOLD_MARGIN)
 set setup_floor [expr {$::env(SETUP_MARGIN) + $reserve}]
+set slew_limit $::env(MACRO_CLOCK_SLEW_LIMIT)
+set chosen {}
 dict for {name entry} $buffers {
   lassign $entry inst macro nets
   set best 0
   set best_hold [lindex [dict get $table $name 0] 0]
   if {$best_hold < $hold_target} {
     dict for {level slacks} [dict get $table $name] {
-      lassign $slacks hold_in setup_in setup_out hold_out
-      if {$level == 0 || $setup_in < $setup_floor || $hold_out < $hold_target} {
+      lassign $slacks hold_in setup_in setup_out hold_out slew
+      if {$level == 0 || $setup_in < $setup_floor || $hold_out < $hold_target || $slew > $slew_limit} {
         continue
       }
       if {$hold_in > $best_hold} {
@@ -196,12 +220,38 @@ dict for {name entry} $buffers {
     }
   }
   hang $inst [lindex $nets $best]
-  puts $log [format "%-24s %-40s %s level %d of %d" $name $macro [$inst getName] $best [expr {[llength $nets] - 1}]]
+  dict set chosen $name $best
+}
+
+# Cells that chose one net load it together: step a cell down a level while the net it taps
+# breaks the slew limit
+while {1} {
+  estimate_parasitics -placement
+  set stepped 0
+  dict for {name entry} $buffers {
+    lassign $entry inst macro nets
+    set level [dict get $chosen $name]
+    if {$level > 0 && [load_slew $inst] > $slew_limit} {
+      incr level -1
+      dict set chosen $name $level
+      hang $inst [lindex $nets $level]
+      puts $log "$name steps down to level $level: [format %.1f [load_slew $inst]] ps of slew together"
+      set stepped 1
+      break
+    }
+  }
+  if {!$stepped} {
+    break
+  }
+}
+dict for {name entry} $buffers {
+  lassign $entry inst macro nets
+  puts $log [format "%-24s %-40s %s level %d of %d, slew %.1f ps" $name $macro [$inst getName] \
+    [dict get $chosen $name] [expr {[llength $nets] - 1}] [load_slew $inst]]
   dict for {level slacks} [dict get $table $name] {
-    puts $log [format "    level %d  %-44s %8.1f %8.1f %8.1f %8.1f" $level \
+    puts $log [format "    level %d  %-44s %8.1f %8.1f %8.1f %8.1f %8.1f" $level \
       [[lindex $nets $level] getName] {*}$slacks]
   }
 }
 close $log
-estimate_parasitics -placement
 puts "clock: macro clock levels in $::env(REPORTS_DIR)/4_cts_macro_clock.txt"
