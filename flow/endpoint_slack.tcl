@@ -9,10 +9,12 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
 read_db $::env(SLACK_DB)
+# The parasitics come before the constraints, which pick the port budgets' reference register
+# by its clock arrival
+read_spef -corner $corner $::env(SLACK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $::env(SLACK_SPEF)
 
 set out [open $::env(SLACK_OUT) w]
 foreach {check delay} {setup max hold min} {

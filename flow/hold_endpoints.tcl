@@ -14,16 +14,19 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $::env(RESULTS_DIR)/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Extract before the constraints are read, since they pick the budgets' reference register by
+# its clock arrival: read before the parasitics, they picked a register 9 ps later than the
+# sign-off's pick at FF, and read the hold of paths from input ports that much too high
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_OPTIONS)
 write_spef $results/5_hold_endpoints.spef
 read_spef -corner fast $results/5_hold_endpoints.spef
 file delete $results/5_hold_endpoints.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 unset_case_analysis [get_ports scan_en]
 set out [open $results/5_hold_endpoints.txt.tmp w]
