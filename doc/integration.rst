@@ -12,7 +12,8 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1's function laid out anew from synthesis, with the scan chains
-ordered by clock leaf once the clock tree is built. For the top, it changes only this:
+ordered by clock leaf once the clock tree is built and the macros clocked from the tree level
+that their input hold calls for. For the top, it changes only this:
 
 * The scan chain order is new. Each chain keeps its ports and its place among the 32, but it
   holds other flops in another order, so a test program for release 1.0 or 1.1 does not fit
@@ -23,6 +24,12 @@ ordered by clock leaf once the clock tree is built. For the top, it changes only
   same pins. The supply straps and blockages are drawn by the same flow.
 * The timing views, netlist, SPEF, hand-off constraints and GDS are new. Use release 1.2's
   views together, and time the top again with them.
+* The register files and template RAMs are clocked from other levels of the block's tree, and
+  hold is repaired on the extracted wires alone. Hold inside the block has +6.7 ps left at
+  FF, against +7.1 ps in release 1.1, so time the instances flat at FF as the Clock section
+  says. The mean clock arrival at the registers reads 272.4 ps at SS, 206.9 ps at TT
+  and 170.7 ps at FF (sign-off of the release run), against 260.3, 198.0 and 163.6 ps in
+  release 1.0; the hand-off constraints take it as their reference as before.
 
 Nothing else changes for the top: the function, ports, latency, tag, retune command and status
 report are release 1.1's.

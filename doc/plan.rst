@@ -329,7 +329,10 @@ Clocking
 --------
 
 ``clk`` enters on the west edge. The register files and template RAMs hang on the register
-tree, beside the leaf buffers of their own clock, not on a tree of their own. The clock gates
+tree, not on a tree of their own: each macro's clock buffer taps the net above the nearest
+leaf buffer of its own clock, or a net further up the tree where the macro's 50 ps input hold
+calls for an earlier clock and its input setup and the tapped net's clock slew allow it
+(``flow/macro_clock.tcl``). The template RAMs' own clock gates move up the tree for them. The clock gates
 (one a lane, one a template RAM and a few in the statistics units) sit higher in the tree, so
 their enable paths see an earlier clock than the flops behind them. Registers on port paths
 stay within 30 ps of the mean clock arrival, and the clock-pin slew at TT stays within 60 ps.

@@ -27,8 +27,8 @@ Record                      RTL       Flow      Result
 ``release.rst``             a4ffe8a   b921675   release 1.0: clean ``make signoff`` and ``make views`` pass
 ``release_1_1.rst``         patched   654a245   release 1.1: the ECO on the release 1.0 layout, signed off
 ``scan_estimate.rst``       a4ffe8a   ce629fd   estimate: about 250 shift hold buffers with chains ordered by leaf
-``release_1_2.rst``         0c6efef   c932990   release 1.2: chains ordered by leaf; clean ``make signoff`` passes, 186 shift hold buffers
-``functional_hold.rst``     0c6efef   c932990   1,630 functional and macro-pin hold buffers by cause; 991 from macro hold
+``release_1_2.rst``         0c6efef   bf29c20   release 1.2: chains by leaf, macro clock levels; clean ``make signoff`` passes
+``functional_hold.rst``     0c6efef   bf29c20   hold buffers by cause; macro clock levels and one hold repair: 1,630 to 703
 ==========================  ========  ========  ==============================================
 
 Release 1.1's RTL is a4ffe8a with the status state patch applied, and its layout is the ECO
@@ -51,7 +51,7 @@ Record                      Stage        Setup WNS    TNS       Hold        Over
 ``signoff_clean.rst``       sign-off     +22.9 ps SS  0         +7.1 ps FF  0          0           89,076 cells, 67.6%
 ``release.rst``             sign-off     +22.9 ps SS  0         +7.1 ps FF  0          0           89,076 cells, 67.6%
 ``release_1_1.rst``         sign-off     +22.8 ps SS  0         +7.1 ps FF  0          0           89,232 cells, 67.7%
-``release_1_2.rst``         sign-off     +26.6 ps SS  0         +9.3 ps FF  0          0           85,631 cells, 66.5%
+``release_1_2.rst``         sign-off     +26.6 ps SS  0         +6.7 ps FF  0          0           84,403 cells, 65.5%
 ==========================  ===========  ===========  ========  ==========  =========  ==========  ======================
 
 Overflow is counted against the router's real track capacity: the final route of

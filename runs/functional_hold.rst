@@ -1,10 +1,11 @@
 Functional hold buffers
 =======================
 
-This record breaks the functional and macro-pin hold buffers of the release 1.2 layout down
-by cause. It reads the development build of d6f6913, whose final DEF equals the release
-commit's (SHA-256 6e3bcb60ed32baea...), with the sign-off's FF parasitics of that build. The
-tables were written by::
+This record breaks the functional and macro-pin hold buffers of release 1.2's first layout
+down by cause, and follows the flow changes that came of it to the release layout. The first
+layout is the development build of d6f6913 (flow of 04d8fbc), final DEF SHA-256
+6e3bcb60ed32baea..., read with the sign-off's FF parasitics of that build. The tables were
+written by::
 
     python3 scripts/hold_causes.py --release <folder with flow/results, flow/lib and
       signoff/goppingen_amc> --commit d6f6913 --work <scratch folder> --threads 4
@@ -97,13 +98,137 @@ Causes in the flow
   port budget's minimum input delay of 0. The constraints set this, and the layout cannot
   remove it.
 
-A flow change could clock the template RAMs and the five late register files from a tree
-level above their leaves, some 30 to 50 ps earlier, which removes most of the macro-pin cause
-if the macros' input setup paths keep their slack, and could leave hold repair at the route
-stage to the ECO stage's repair on the extracted wires. Neither change was made or tried in
-release 1.2. The release was signed off with the clock tree and hold repair of the release
-1.0 flow, and each change moves the layout, so each is open for a later release, with these
-figures as its starting point.
+Two flow changes follow: clock the template RAMs and the five late register files from a
+tree level above their leaves, where the macros' input setup paths keep their slack, and
+leave hold repair after the clock tree to the ECO stage's repair on the extracted wires. Both
+were made for release 1.2 and are described below.
+
+Flow changes
+------------
+
+Macro clock level (6635455, e7039cc)
+    ``flow/macro_clock.tcl``, sourced by the clock tree stage once the macros hang on the
+    register tree, times each macro's clock buffer on up to six nets above its leaf, all
+    macros together, one level at a time. It keeps for each macro the lowest level at which
+    the hold slack of its inputs at the fast corner reaches the 5 ps margin, or else the level
+    with the most, among the levels that keep the setup slack of its inputs at the slow
+    corner 20 ps above the 10 ps setup margin and the clock slew on the loads of the net that
+    it taps at 65 ps or less at the slow corner on the placement's estimates. Cells that chose
+    one net are stepped down while they break that limit together. The template RAMs' clock
+    buffers hang straight after their own clock gates, so there the gate's clock input moves,
+    and its enable counts with the RAM's inputs. The stage writes its table to
+    ``reports/4_cts_macro_clock.txt``.
+
+    The first version had no slew limit. It moved five register files two levels up and the
+    template RAMs' gates three, and cut the hold buffers from 1,816 to 851, but the own
+    targets check of a clean ``make signoff`` of its tree failed: lane 8's clock gate, on the
+    net that lane 10's register file then tapped, read 61.9 ps of clock slew at TT, over the
+    60 ps limit, and lane 10's gate 60.0 ps. A limit of 70 ps put lane 4's gate at 72.4 ps at
+    TT, since the estimates at the clock tree stage read the net of the template RAMs' gates
+    at 68.1 ps; a limit of 65 ps passed, with the worst clock gate at 57.6 ps. The levels
+    kept:
+
+    ==========================  =====  =================================
+    Macro                       Level  Input hold at FF, at that stage
+    ==========================  =====  =================================
+    template RAM 0 (its gate)   2      -47.8 to -9.2 ps
+    template RAM 1 (its gate)   2      -55.3 to -18.9 ps
+    register files 7, 8, 15     2      -24.9, -15.3, -19.4 to +11.4,
+                                       +19.5, +5.8 ps
+    register file 4             1      -22.7 to -1.1 ps
+    register file 10            0      -19.6 ps (level 1 breaks the slew limit)
+    other 11 register files     0      +34.1 to +81.6 ps
+    ==========================  =====  =================================
+
+Hold repair on the extracted wires (b4d9418, 4bb263f)
+    The route stage no longer repairs hold on the global routes' estimates; the 321 buffers
+    that it placed on the first layout with macro clock levels were all above the ECO stage's
+    7.5 ps on the extracted wires. The ECO stage now takes its hold endpoints from a session
+    with the fast corner alone (``flow/hold_endpoints.tcl``), which reads the extracted
+    parasitics before the constraints. The constraints' port budgets take as reference the
+    register nearest the mean clock arrival of the corners loaded, picked when the
+    constraints are read. With both corners loaded that register sat 8.6 ps after the fast
+    corner's pick; read before the parasitics, the fast corner alone picked one 9 ps after
+    the sign-off's. Either way the flow read the hold of paths from input ports some 9 ps too
+    high, and the sign-off found ``scan_in[30]`` to ``u_header.bank_b[31][8]`` at +3.8 ps and
+    then at +1.9 ps where the flow had read over 7.5 ps. With the parasitics first, the flow
+    read that path at 1.1 ps and the ECO stage buffered it among 14 endpoints.
+
+Hold correlation on the new layout
+    On the first build without the route stage's repair, the same 3,000-endpoint comparison
+    as in ``hold_correlation.rst`` (``flow/endpoint_slack.tcl`` at the fast corner alone,
+    once on the flow's extraction and once on the sign-off's ``FF.spef``, then
+    ``scripts/compare_slack.py``) gave flow minus sign-off on 2,895 hold endpoints: min
+    -3.73, median +0.31, p95 +0.72, max +2.44 ps. The ECO stage's 7.5 ps still covers the
+    5 ps margin plus the largest difference. Both lists of that comparison picked their
+    reference register before the parasitics, so paths from input ports were compared on
+    one pick, not on the sign-off's.
+
+Release layout
+--------------
+
+The release layout (the flow of 4bb263f, final DEF SHA-256 8bfa491e9cc6b353..., the same from
+the development build and from the clean run) was broken down by the same script, with
+``--commit 4bb263f`` and the FF parasitics of the development build's sign-off run
+(``--only ... --record`` of bf29c20). It has 839 hold buffers: 703 in the functional and
+macro-pin classes, and 136 in the scan shift and scan enable classes.
+
+=============  ========  =============  =============  ==============  =====
+Unit           (a) skew  (b) macro pin  (d) data port  (e) not needed  Total
+=============  ========  =============  =============  ==============  =====
+u_sequencer    60        177            0              46              283
+u_west_port    0         0              131            0               131
+lane           0         66             0              40              106
+top            0         26             12             13              51
+several        0         48             0              0               48
+u_east_port    23        0              0              22              45
+u_cumulant     3         0              0              20              23
+u_header       8         0              0              7               15
+u_input_stage  0         0              0              1               1
+total          94        317            143            149             703
+=============  ========  =============  =============  ==============  =====
+
+The clock tree stage's repair placed 698 of them, the ECO stage 5 (with the 9 of the shift
+classes that it placed too), the route stage none. Against the first layout:
+
+==============  ============  ==============
+Cause           First layout  Release layout
+==============  ============  ==============
+(a) skew        124           94
+(b) macro pin   991           317
+(d) data port   118           143
+(e) not needed  397           149
+total           1,630         703
+==============  ============  ==============
+
+The macros' clock pins at FF against the mean of the registers that drive their inputs (mid
+arrival, from the same run): the template RAMs at 163.1 and 166.2 ps, 5.6 and 2.5 ps before
+their drivers (32 and 37 ps after them on the first layout), with 41 and 73 buffers on their
+clock pins' paths; register files 4 and 10 at 9 ps before and 10 ps after, with 2 and 8;
+the other fourteen 18 to 86 ps before, with none.
+
+What remains, and why:
+
+* Macro pins, 317. 248 sit on ``u_sequencer.buffer_data`` into the template RAMs' write
+  data, on 88 paths. Their clock now arrives with their drivers, not 50 ps before them as
+  their hold time asks: level 3 breaks the slew limit on the net it taps, and level 4 their
+  gates' enable setup. Of the other 69, 49 sit on the lanes' register file read and write
+  addresses (``read_bin``, ``merge_bin``), and the script puts 20 against the clock pins of
+  register files 4 and 10, which the slew limit keeps at levels 1 and 0.
+* Data ports, 143. 132 sit on ``s_axis_tdata`` into ``u_west_port.beat_data``. The port
+  budget's minimum input delay of 0 from the mean clock arrival sets them, and the layout
+  cannot remove them. They rose from 118, since the budget's reference now counts as the
+  sign-off counts it.
+* Skew, 94, on 66 register paths between leaves 3.7 um apart on average, with 7.6 ps of
+  nominal skew and 17.5 ps of derate on the unshared clock path, most of them from the
+  cumulant engine's gated leaves into ``u_sequencer.snap_*``. The tree builder clusters by
+  location within each gated branch and does not balance neighbouring leaves of different
+  branches; this was not changed.
+* Not needed, 149. The clock tree stage repairs hold on placement estimates, and these
+  buffers' paths meet the margin on the extracted wires without them. Taken out together,
+  all 149 leave the worst hold at FF at +5.08 ps, and the 364 that their own paths could
+  lose at +5.04 ps, in the flow's timing with the sign-off's parasitics. The flow does not
+  take them out: a removal step on the routed layout was not written or tried, and is open.
 
 Not run
 -------

@@ -95,7 +95,8 @@ Open
 ----
 
 * The flow's extraction still differs from sign-off's, and the ECO margin of 7.5 ps rests
-  on the largest difference seen on this layout (2.2 ps). A layout with other wires can
+  on the largest difference seen on this layout (2.2 ps). On a development layout of release
+  1.2 the same comparison read 2.44 ps (``functional_hold.rst``). A layout with other wires can
   differ by more, so the margin is checked again by each whole sign-off.
 * The setup gap (flow pessimistic by up to 17 ps) is left as it is, since it only costs
   repair effort.
