@@ -168,9 +168,37 @@ Development builds
   port budgets' reference register otherwise (``functional_hold.rst``). The hold list now
   reads the parasitics before the constraints (4bb263f).
 
+Runs of the release commit
+--------------------------
+
+Each ran in a fresh clone of the release commit a5c31f2 under ``/work``:
+
+* ``make signoff`` with ``build/`` linked to an empty folder: SIGNOFF PASS with 30 checks
+  (lock 3 of 3, frozen 4 of 4, goals 6 of 6, record 16 of 16, gatesim 24 of 24, mutants,
+  equiv and rtl among them), OWN CHECKS PASS (scan shift through all 32 chains, longest 494;
+  xcheck 9 runs; targets 11 items; 136 shift mode hold buffers, limit 300) and SIGNOFF
+  TARGET PASS, in 19 min 32 s, on the same final DEF (SHA-256 8bfa491e9cc6b353...).
+* ``signoff run --release`` on that build's layout, with its own ``--out``: SIGNOFF PASS with
+  30 checks, in 15 min 54 s.
+* ``make release-views`` on the same build: exit 0, and every read-back check passed (the
+  abstract; the timing views at SS, TT and FF, whose port figures lie 0.0 to 2.9 ps from flat
+  timing; the hand-off constraints of both modes at each corner). The hand-off constraints
+  take registers at the mean arrivals of 272.4, 206.9 and 170.7 ps as their reference.
+* ``scripts/test_views.sh`` on those views: 0 missed, each of its 10 faulty views failed its
+  read-back check.
+* ``.ci/run`` in another fresh clone with an empty ``HOME``: CI PASSED in 12 min 13 s, the
+  equivalence proof of the routed netlist with ``scan_en`` at 0 among its steps (EQUIVALENT,
+  exit 0).
+* ``make own-checks-bad`` in the clean clone of bf29c20, whose scripts and layout the release
+  commit keeps: 0 missed, each of the six bad inputs (a cut chain, crossed chains, reset taken
+  out of the lane clock gate's enable, a tight targets limit, an SLVT cell planted in the DEF,
+  a shift hold limit of 0) failed its check.
+
 Not run or open
 ---------------
 
-* The runs of the release commit itself (a clean ``make signoff``, ``signoff run
-  --release``, ``make release-views``, the bad-input tests and CI) are recorded below as
-  they end.
+* 149 hold buffers of the clock tree stage are not needed on the extracted wires, and the
+  template RAMs' write data keeps 248; both are open (``functional_hold.rst``).
+* The static drop fell from 2.24% to 1.42% between releases 1.1 and 1.2. Its cause was not
+  looked into.
+* Only ``LANES`` = 16 was built and simulated. No chip top was built with the views.
