@@ -1,7 +1,7 @@
 # Goppingen-AMC functional mode
 
 # Clock
-set period 709
+set period 666
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -18,7 +18,7 @@ foreach macro {fakeregfile_128x64 fakeram_256x64} {
 
 # Scan enable
 # Hold scan_en at 0, its functional value, so that shift paths through the scan flops and the
-# clock gates' test enable are not timed at 709 ps. The shift mode times them at 5 ns.
+# clock gates' test enable are not timed at the functional period. The shift mode times them at 5 ns.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads

@@ -48,16 +48,14 @@ reason = "scan flops are swapped in and chained after the floorplan; scan_out is
 [power]
 mode = "func"
 
-# Release 1.2 recovers the shift hold buffers. Both goals are release 1.1's figures less half of
-# the saving that runs/scan_estimate.rst estimates (224 um2 and 0.49 mW): 13,447.8 - 112 um2
-# and 87.58 - 0.25 mW.
+# Release 1.3 is the 1.50 GHz speed grade of release 1.2's function: its functional clock is
+# 666 ps (constraints/goppingen_amc_func.sdc, design.json). The locked limits keep 709 ps as the
+# longest period, so this goal stops a layout timed at the old clock from passing as release 1.3.
+# Release 1.2's goals on cell area and power are not carried over: release 1.3 sets no bar on
+# either, and records both against release 1.2.
 [[goal]]
-figure = "cell_area_um2"
-max = 13335.8
-
-[[goal]]
-figure = "power_mw"
-max = 87.33
+figure = "period_ns"
+max = 0.666
 
 # The abstract keeps release 1.1's pins and outline. The start, which also places the flow's
 # pins, holds only the outline, rows, macros and pins of release 1.1's final DEF, written by
@@ -65,4 +63,4 @@ max = 87.33
 [frozen]
 start = "flow/release_1_1_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is laid out anew behind release 1.1's abstract"
+reason = "releases 1.2 and 1.3 are laid out anew behind release 1.1's abstract"

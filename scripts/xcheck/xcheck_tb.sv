@@ -45,8 +45,8 @@ module xcheck_tb;
     .scan_out      (scan_out)
   );
 
-  // Clock, 709 ps
-  always #0.3545 clk = !clk;
+  // Clock, 666 ps
+  always #0.333 clk = !clk;
 
   // Count edges, noting the first that samples reset low
   always @(posedge clk) begin

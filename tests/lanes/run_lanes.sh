@@ -25,7 +25,7 @@ verilator --binary --timing -Wno-fatal -j 3 --top goppingen_amc_tb --Mdir "$out/
 
 failed=0
 for run in $runs; do
-    "$out/obj/tb" +test="$run" +cases="$out/cases" +period_ns=0.709 > "$out/$run.log" 2>&1 || true
+    "$out/obj/tb" +test="$run" +cases="$out/cases" +period_ns=0.666 > "$out/$run.log" 2>&1 || true
     last=$(grep -v '^- ' "$out/$run.log" | tail -1)
     echo "$run: $last"
     [ "$last" = "BENCH PASS" ] || { grep -E "MISMATCH|ERROR" "$out/$run.log" | head -5; failed=$((failed + 1)); }
