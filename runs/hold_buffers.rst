@@ -33,20 +33,6 @@ several         0             0             49            0             6       
 total           2898          34            1393          295           32            4652        
 ==============  ============  ============  ============  ============  ============  ============
 
-=======================================================  ========
-Origin                                                   Cells
-=======================================================  ========
-synthesis, in the units                                  74,484
-synthesis, at the top level                              990
-hold repair (hold*, eco_hold*)                           4,652
-timing and design repair, buffers (rebuffer*, split*)    5,237
-timing repair, gates named remap*                        2,654
-clock tree (clkbuf*, clkload*, macro clock buffers)      840
-port buffers (input*, output*)                           199
-electrical repair (load_slew*, max_cap*, wire*)          20
-total                                                    89,076
-=======================================================  ========
-
 The buffers are BUFx2 (2,936 LVT and 43 SLVT), BUFx4 (1,672 LVT) and one BUFx3 SLVT.
 Of the 4,652, 4,637 were placed by timing repair, 3,227 of them by the clock tree stage and the
 rest by the route stage, and 15 by the ECO stage, every one of those on a scan shift path.
