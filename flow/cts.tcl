@@ -113,10 +113,10 @@ puts "clock: $count macros hung on the register tree"
 global_connect
 detailed_placement
 
-# Time against the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# Time against the built tree, with the constraints read once its wires are estimated, as the
+# sign-off reads them after the parasitics
+estimate_parasitics -placement
+read_constraints
 estimate_parasitics -placement
 
 # Clock each macro from the tree level that its input hold and setup call for

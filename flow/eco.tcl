@@ -24,6 +24,7 @@ write_spef $results/5_eco_input.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $results/5_eco_input.spef
 }
+read_constraints
 report_stage 5_eco_before
 foreach corner $::env(CORNERS) {
   report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 > $reports/5_eco_before_hold_$corner.txt

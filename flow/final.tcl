@@ -7,7 +7,10 @@ load_stage 5_eco.odb 1
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_OPTIONS)
 write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/6_final.spef
+}
+read_constraints
 source $::env(FLOW_DIR)/report_timing.tcl
 report_stage 6_final
 report_clock_skew > $reports/6_final_skew.txt

@@ -9,6 +9,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_route_congestion.rpt
 estimate_parasitics -global_routing
+read_constraints
+estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/report_timing.tcl
 report_stage 5_1_global_route
 
