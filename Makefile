@@ -101,18 +101,19 @@ $(eval $(call stage,5_route,$(RESULTS)/4_cts.odb,route,$(SETTINGS_ROUTE),$(AFTER
 # edits of ECO_EDITS (make final ECO_EDITS=edits.tcl); the final views come from it
 ECO_EDITS ?=
 export ECO_EDITS
-# Hold endpoints of the routed design, timed with the fast corner alone
+# Hold endpoints of the routed design, timed with the fast corner alone, and the clock tree
+# stage's hold buffers that it finds not needed
 $(STAMPS)/5_hold_endpoints.stamp: FORCE $(RESULTS)/5_route.odb
 	@$(STAMP) $@ $(RESULTS)/5_route.odb $(SDC_FILE) flow/hold_endpoints.tcl $(COMMON_SCRIPTS) $(MACRO_LIBS) \
 	  -- $(PNR_TOOL) fast $(ECO_HOLD_MARGIN)
-$(RESULTS)/5_hold_endpoints.txt: $(STAMPS)/5_hold_endpoints.stamp
+$(RESULTS)/5_hold_endpoints.txt $(RESULTS)/5_hold_removals.txt &: $(STAMPS)/5_hold_endpoints.stamp
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) -log $(LOGS)/5_hold_endpoints.log flow/hold_endpoints.tcl > /dev/null 2>&1 \
 	  || (tail -30 $(LOGS)/5_hold_endpoints.log; exit 1)
-	@tail -1 $(LOGS)/5_hold_endpoints.log
-$(STAMPS)/5_eco.stamp: $(RESULTS)/5_hold_endpoints.txt
+	@grep '^hold endpoints:' $(LOGS)/5_hold_endpoints.log
+$(STAMPS)/5_eco.stamp: $(RESULTS)/5_hold_endpoints.txt $(RESULTS)/5_hold_removals.txt
 
-$(eval $(call stage,5_eco,$(RESULTS)/5_route.odb,eco,$(ECO_EDITS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(FILL_CELLS),$(AFTER_TREE),$(ECO_EDITS) flow/report_timing.tcl $(RESULTS)/5_hold_endpoints.txt))
+$(eval $(call stage,5_eco,$(RESULTS)/5_route.odb,eco,$(ECO_EDITS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(FILL_CELLS),$(AFTER_TREE),$(ECO_EDITS) flow/report_timing.tcl $(RESULTS)/5_hold_endpoints.txt $(RESULTS)/5_hold_removals.txt))
 $(eval $(call stage,6_final,$(RESULTS)/5_eco.odb,final,,$(AFTER_TREE),flow/report_timing.tcl))
 
 # GDS merge of the final DEF, which the final stage writes, with the cells' drawings

@@ -37,11 +37,33 @@ foreach inst [$block getInsts] {
 }
 
 # Apply the edits, or repair timing where none are given
+set removals {}
+set removed_nets {}
 remove_fillers
 global_route -start_incremental
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 } else {
+  # Remove the clock tree stage's hold buffers that the fast corner alone finds not needed
+  set removals [split [string trim [exec cat $results/5_hold_removals.txt]] "\n"]
+  foreach name $removals {
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} {
+      error "eco: no hold buffer $name to remove"
+    }
+    foreach term [$cell getITerms] {
+      if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+        lappend removed_nets [[$term getNet] getName]
+      }
+    }
+  }
+  if {[llength $removals]} {
+    remove_buffers {*}[get_cells $removals]
+    if {[llength [get_cells -quiet $removals]]} {
+      error "eco: [llength [get_cells -quiet $removals]] hold buffers were not removed"
+    }
+  }
+  puts "eco: [llength $removals] hold buffers removed"
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   # Hold endpoints as the fast corner alone times them (flow/hold_endpoints.tcl), with scan_en
   # free, so that the shift paths are padded too
@@ -113,6 +135,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Route the nets that the removed buffers joined again too
+foreach name $removed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -120,7 +149,7 @@ dict for {name net} $touched {
   }
 }
 set summary [open $reports/5_eco.txt w]
-puts $summary "cells added $added, changed or moved $changed, nets routed again [dict size $touched]"
+puts $summary "cells added $added, changed or moved $changed, removed [llength $removals], nets routed again [dict size $touched]"
 close $summary
 puts [exec cat $reports/5_eco.txt]
 

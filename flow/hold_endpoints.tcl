@@ -6,7 +6,9 @@
 # a reference register chosen nearest to the mean clock arrival of every corner loaded, and in a
 # session with both corners that register was clocked 8.6 ps after the fast corner's mean, so
 # the ECO stage's own session read the hold of paths from input ports 8.6 ps above the sign-off
-# (runs/functional_hold.rst). The list is tab-separated: endpoint pin, hold slack in ps.
+# (runs/functional_hold.rst). The list is tab-separated: endpoint pin, hold slack in ps. The
+# session first picks the clock tree stage's hold buffers that the extracted wires do not need,
+# which the ECO stage removes, and lists the endpoints without them.
 
 source $::env(FLOW_DIR)/setup.tcl
 define_corners fast
@@ -29,6 +31,70 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 unset_case_analysis [get_ports scan_en]
+
+# Pick the clock tree stage's hold buffers that the extracted wires do not need
+# A buffer goes where the worst hold path through it keeps the margin without the buffer's own
+# delay. Buffers whose worst paths end at one endpoint share that endpoint's slack above the
+# margin, so that two in a row are not both taken on the same slack.
+set margin $::env(ECO_HOLD_MARGIN)
+set candidates {}
+foreach cell [get_cells -quiet hold*] {
+  set name [get_full_name $cell]
+  if {![regexp {^hold\d+$} $name]} {
+    continue
+  }
+  set ends [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1]
+  if {![llength $ends]} {
+    continue
+  }
+  set end [lindex $ends 0]
+  set slack [get_property $end slack]
+  set endpoint [get_full_name [get_property $end endpoint]]
+  set input ""
+  set delay ""
+  foreach point [get_property $end points] {
+    set pin_name [get_full_name [get_property $point pin]]
+    if {$pin_name eq "$name/A"} {
+      set input [get_property $point arrival]
+    } elseif {$pin_name eq "$name/Y" && $input ne ""} {
+      set delay [expr {[get_property $point arrival] - $input}]
+    }
+  }
+  if {$delay ne "" && $slack - $delay >= $margin} {
+    lappend candidates [list $name $slack $delay $endpoint]
+  }
+}
+set removals {}
+set budgets {}
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+  lassign $candidate name slack delay endpoint
+  if {![dict exists $budgets $endpoint]} {
+    dict set budgets $endpoint [expr {$slack - $margin}]
+  }
+  if {$delay <= [dict get $budgets $endpoint]} {
+    dict set budgets $endpoint [expr {[dict get $budgets $endpoint] - $delay}]
+    lappend removals $name
+  }
+}
+set out [open $results/5_hold_removals.txt.tmp w]
+foreach name [lsort $removals] {
+  puts $out $name
+}
+close $out
+puts "hold endpoints: [llength $removals] of [llength [get_cells -quiet hold*]] clock tree stage hold buffers not needed"
+
+# Take them out before the endpoints are listed
+# Their merged nets carry no extracted wire, which reads hold early at their loads, so an
+# endpoint that the removal takes below the margin is listed and padded again.
+if {[llength $removals]} {
+  remove_buffers {*}[get_cells $removals]
+  set left [llength [get_cells -quiet $removals]]
+  if {$left} {
+    puts "hold endpoints: $left of the buffers picked were not removed"
+    exit 1
+  }
+}
+
 set out [open $results/5_hold_endpoints.txt.tmp w]
 set count 0
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::env(ECO_HOLD_MARGIN) \
@@ -37,5 +103,6 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::env(E
   incr count
 }
 close $out
+file rename -force $results/5_hold_removals.txt.tmp $results/5_hold_removals.txt
 file rename -force $results/5_hold_endpoints.txt.tmp $results/5_hold_endpoints.txt
 puts "hold endpoints: $count below $::env(ECO_HOLD_MARGIN) ps at the fast corner alone"
