@@ -1,7 +1,12 @@
 # Goppingen-AMC functional mode
 
 # Clock
+# Release 1.3's grade. The 1.41 GHz grade times the same layout with PERIOD at 709
+# (signoff/goppingen_amc_709.toml).
 set period 666
+if {[info exists ::PERIOD]} {
+  set period $::PERIOD
+}
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
