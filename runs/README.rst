@@ -30,6 +30,7 @@ Record                      RTL       Flow      Result
 ``release_1_2.rst``         0c6efef   bf29c20   release 1.2: chains by leaf, macro clock levels; clean ``make signoff`` passes
 ``functional_hold.rst``     0c6efef   bf29c20   hold buffers by cause; macro clock levels and one hold repair: 1,630 to 703
 ``period_estimate.rst``     0c6efef   a5c31f2   release 1.2 at 666 ps: -16.4 ps, 296 endpoints in three units
+``ir_drop.rst``             a4ffe8a   ce629fd   static IR drop 2.24% to 1.42%: placement, not the grid (also 0c6efef at a5c31f2)
 ==========================  ========  ========  ==============================================
 
 Release 1.1's RTL is a4ffe8a with the status state patch applied, and its layout is the ECO
