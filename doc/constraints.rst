@@ -2,14 +2,15 @@ Constraints
 ===========
 
 Goppingen-AMC has one clock, ``clk``, entering on the west edge, and two timing modes. The
-functional mode runs the clock at 709 ps. The scan shift mode runs it at 5 ns with ``scan_en``
+functional mode runs the clock at 666 ps (1.50 GHz) from release 1.3 on, and at 709 ps
+(1.41 GHz) up to release 1.2. The scan shift mode runs it at 5 ns with ``scan_en``
 free, so that both the shift paths and the functional paths are timed at the slower clock. Each
 mode has its own SDC in ``constraints/``, written in ps and fF as the ASAP7 libraries are.
 
 =========  =================================  ======  ================================
 Mode       SDC                                Period  ``scan_en``
 =========  =================================  ======  ================================
-``func``   ``goppingen_amc_func.sdc``         709 ps  held at 0 by case analysis
+``func``   ``goppingen_amc_func.sdc``         666 ps  held at 0 by case analysis
 ``shift``  ``goppingen_amc_shift.sdc``        5 ns    timed as an input (40% budget)
 =========  =================================  ======  ================================
 
@@ -52,17 +53,19 @@ exists, with ``clock_tree_built`` set to 1.
 
 What is left inside the block is the period minus the budget and the setup uncertainty. It
 must cover the port buffer, the wire to or from the port register, and the register's setup
-time or clock-to-output delay. For ``s_axis`` you get 709 - 320 - 21 = 368 ps, for example.
+time or clock-to-output delay. For ``s_axis`` you get 666 - 320 - 21 = 325 ps, for example. The budgets are the
+same number of picoseconds in both speed grades, so the 43 ps that release 1.3 takes from the
+period come out of what is left inside.
 
 =====================================  =========  ==========  ==========  ===========
 Ports (functional mode)                Direction  Max budget  Min budget  Left inside
 =====================================  =========  ==========  ==========  ===========
-``s_axis_*``                           in         320 ps      0           368 ps
-``retune_ready``                       in         355 ps      0           333 ps
-``retune_valid``, ``retune_data``      out        355 ps      0           333 ps
-``m_axis_*``                           out        285 ps      0           403 ps
-``rst_n``, ``scan_en``, ``scan_in``    in         354.5 ps    0           333.5 ps
-``scan_out``                           out        354.5 ps    0           333.5 ps
+``s_axis_*``                           in         320 ps      0           325 ps
+``retune_ready``                       in         355 ps      0           290 ps
+``retune_valid``, ``retune_data``      out        355 ps      0           290 ps
+``m_axis_*``                           out        285 ps      0           360 ps
+``rst_n``, ``scan_en``, ``scan_in``    in         333 ps      0           312 ps
+``scan_out``                           out        333 ps      0           312 ps
 =====================================  =========  ==========  ==========  ===========
 
 The stream budgets follow the neighbours. The channelizer on the west and the demodulator on
@@ -82,7 +85,7 @@ Exceptions
 
 The constraints hold one exception. In functional mode ``scan_en`` is held at 0 by case
 analysis, because it is 0 in normal operation, and the shift paths through the scan flops and
-the clock gates' test enable would otherwise be timed at 709 ps. The line carries this reason
+the clock gates' test enable would otherwise be timed at the functional period. The line carries this reason
 as a comment. The shift mode leaves ``scan_en`` free, so that its own paths are timed there.
 
 There are no false paths, multicycle paths or clock groups. The flow reads the functional SDC

@@ -9,8 +9,9 @@ a histogram of the symbols over amplitude ring and phase sector, the histograms 
 against eight templates, and the best candidate of each sweep is sent upstream as a retune
 command. A cumulant engine measures the fourth-order statistics of every dwell alongside.
 
-The block is ``goppingen_amc``, a flat ASAP7 block with one clock, ``clk``, at 709 ps
-(1.41 GHz) in functional mode and 5 ns in scan shift. Everything visible at the ports is
+The block is ``goppingen_amc``, a flat ASAP7 block with one clock, ``clk``, at 666 ps
+(1.50 GHz) in functional mode and 5 ns in scan shift. Releases up to 1.2 ran the functional
+clock at 709 ps (1.41 GHz), with the same function and port timing. Everything visible at the ports is
 specified in the interface description (``doc/interface.rst``). This plan gives the
 arithmetic behind it, which the reference model in ``model/`` follows bit for bit, and the
 implementation: units, memories, floorplan, clocking, reset and modes.
@@ -246,7 +247,7 @@ gates are open while reset is asserted, so the synchronous reset reaches gated r
 =========  ============  ===========  ==========================================================
 Mode       Clock period  ``scan_en``  Use
 =========  ============  ===========  ==========================================================
-``func``   709 ps        0            normal operation
+``func``   666 ps        0            normal operation
 ``shift``  5 ns          timed        scan shift through 32 chains of at most 500 flops
 =========  ============  ===========  ==========================================================
 

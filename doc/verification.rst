@@ -39,7 +39,8 @@ Sign-off builds the testbench with Verilator and runs all twelve runs::
 
 To run one by hand, build the same files and start the binary from the project's root with
 ``+test=NAME``, and with ``+cases=FOLDER`` for vectors outside ``tests/cases``. The clock
-period is ``+period_ns`` (0.709 by default).
+period is ``+period_ns``. The testbench's default is 0.709, and the sign-off passes 0.666, the
+period of ``design.json``.
 
 The first four cycles, before reset has acted, are not compared. In every later cycle the
 testbench compares ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tdata``, ``retune_valid``
