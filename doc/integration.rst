@@ -8,6 +8,34 @@ the same layout. This guide says what the top must provide and what it may assum
 come from the clean ``make signoff`` of release 1.0 (``runs/release.rst``) unless another run
 is named.
 
+Release 1.3
+-----------
+
+Release 1.3 runs release 1.2's function at 666 ps (1.50 GHz) behind release 1.2's abstract.
+For the top, it changes this:
+
+* The functional clock is 666 ps. The port budgets keep their picoseconds (320 ps into
+  ``s_axis``, 285 ps out of ``m_axis``, 355 ps each way on ``retune``), so the top's side of
+  each port is as before. The reset and scan ports get half the period, 333 ps, in
+  functional mode. Scan shift stays at 5 ns.
+* The timing views, netlist, SPEF, hand-off constraints and GDS are new, and the hand-off
+  constraints are written at 666 ps. The mean clock arrival at the registers reads 245.3 ps at
+  SS, 185.3 ps at TT and 152.6 ps at FF (sign-off of the development build), against 272.4,
+  206.9 and 170.7 ps in release 1.2, so balance the top's tree again to the new views.
+* Hold inside the block has +6.4 ps left at FF, against +6.7 ps in release 1.2. Time the
+  instances flat at FF as the Clock section says.
+* Power at the sustained workload is 91.41 mW against 85.72 mW, with the macros at the same
+  estimated 26.1 mW. The static drop inside the block is 1.52% (10.6 mV, VDD), against 1.42%
+  in release 1.2, so the top's grid may drop at most 1.48% under each instance.
+* The scan chain order is new, since the layout is new. Take it from release 1.3's scan chain
+  record and generate the patterns again.
+
+The ports, pin shapes and order and the outline are release 1.2's (and 1.1's), which the
+sign-off's frozen check holds. The function, latency of 13 cycles, tag, retune command and
+status report do not change. The same layout meets release 1.2's 709 ps timing as well
+(setup +57.0 ps at SS), so one set of release 1.3 views serves a top at either clock, timed
+with the constraints of the clock it runs. Release 1.2 remains the release signed off at 709 ps.
+
 Release 1.2
 -----------
 
@@ -63,7 +91,7 @@ Connections
 =====================  =====================================================================
 Interface              What the top must provide
 =====================  =====================================================================
-``clk``                the core clock, 709 ps in functional mode and 5 ns in scan shift,
+``clk``                the core clock, 666 ps in functional mode and 5 ns in scan shift,
                        on the west edge
 ``rst_n``              a synchronous active-low reset on the west edge
 ``s_axis_*``           the channelizer output, on the west edge within the 320 ps budget
@@ -144,7 +172,7 @@ order with its clock leaf.
 =========  ======  ===========  =========================================================
 Mode       Period  ``scan_en``  What the top must do
 =========  ======  ===========  =========================================================
-``func``   709 ps  0            hold ``scan_en`` at 0, which the views assume
+``func``   666 ps  0            hold ``scan_en`` at 0, which the views assume
 ``shift``  5 ns    1 to shift   drive ``scan_en``, ``scan_in`` and the clock at 200 MHz
 =========  ======  ===========  =========================================================
 
@@ -152,7 +180,7 @@ In shift mode the scan ports get 40% of the period outside the block (2 ns), and
 port gets half. ``scan_en`` reaches every flop and every clock gate's test enable through a
 buffer tree of its own, which is timed only at the shift period. Change ``scan_en`` a whole
 shift cycle ahead of the next edge, and run the capture cycles at the shift clock as well,
-because no path from ``scan_en`` is timed at 709 ps. The timing views hold ``scan_en`` at 0,
+because no path from ``scan_en`` is timed at the functional period. The timing views hold ``scan_en`` at 0,
 so time the scan paths at the top with the shift mode's hand-off constraints, the netlist and
 the SPEF.
 
