@@ -34,7 +34,9 @@ The ports, pin shapes and order and the outline are release 1.2's (and 1.1's), w
 sign-off's frozen check holds. The function, latency of 13 cycles, tag, retune command and
 status report do not change. The same layout meets release 1.2's 709 ps timing as well
 (setup +57.0 ps at SS), so one set of release 1.3 views serves a top at either clock, timed
-with the constraints of the clock it runs. Release 1.2 remains the release signed off at 709 ps.
+with the constraints of the clock it runs. The functional hand-off constraints take their
+period from a Tcl variable ``PERIOD`` where one is set before they are read, so set it to
+709 to time a top at 1.41 GHz. Release 1.2 remains the release signed off at 709 ps.
 
 Release 1.2
 -----------

@@ -193,6 +193,55 @@ sdc item fails because the design's target is 666 ps, as expected. Power, IR dro
 of the sign-off were not run at 709 ps, so release 1.2 (a5c31f2) stays the release signed off
 at 1.41 GHz.
 
+Runs of the release commit
+--------------------------
+
+Each ran in a fresh clone of the release commit bd0c97e under ``/work``:
+
+* ``make signoff`` with ``build/`` linked to an empty folder, in 21 min 50 s on 8 threads, on
+  the development build's final DEF (SHA-256 7c87abd8d67998ad...), so every figure above
+  stands:
+
+  .. code-block:: text
+
+     PASS  lock         3 of 3 items passed, 0 s
+     PASS  frozen       4 of 4 items passed, 263 s
+     PASS  slack        36 of 36 items passed, 289 s
+     PASS  sdc          20 of 20 items passed, 620 s
+     PASS  mutants      2 of 2 items passed, 660 s
+     PASS  gatesim      24 of 24 items passed, 692 s
+     PASS  ir           2 of 2 items passed, 804 s
+     PASS  rtl          7 of 7 items passed, 984 s
+     PASS  goals        5 of 5 items passed, 0 s
+     PASS  record       16 of 16 items passed, 0 s
+     SIGNOFF PASS goppingen_amc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     scan shift: PASS, 32 chains, 15802 flops, longest 494 (limit 500)
+     xcheck: PASS, 9 runs, outputs defined from reset edge + 3 and reset registers the same after every start
+     targets: PASS, 11 items
+     shift hold buffers: PASS, 70 in the scan shift, scan enable and scan out classes, limit 300
+     OWN CHECKS PASS
+     SIGNOFF TARGET PASS
+
+  The goals check held the period (0.666 ns), die area, latency and throughput. Mutants read
+  29 of 30 and 19 of 20 (survivors 29 and 112), lines 99.7% and branches 99.6%.
+* ``signoff run --release`` on that build's layout, with its own ``--out``: SIGNOFF PASS with
+  30 checks, in 20 min 13 s. Counting the design's own bench alone, as the release bar does,
+  mutant 93 (bit 9 of ``u_sequencer.published_count`` stuck at 0 in its reset mux) survives
+  too, as in release 1.2's release run. The counters run of ``[[extra_bench]]``, which takes
+  the counts past bit 9, catches it in the whole sign-off.
+* ``make release-views`` on the same build: exit 0 in 14 min 36 s, and every read-back check
+  passed. The timing views' port figures lie 0.0 to 2.8 ps from flat timing, and the hand-off
+  constraints are written at 666 ps and take registers at the mean arrivals of 245.3, 185.3
+  and 152.6 ps as their reference.
+* ``scripts/test_views.sh`` on those views: 0 missed, each of its 10 faulty views failed its
+  read-back check.
+* ``make own-checks-bad`` on the development build of the same layout: 0 missed, each of the
+  six bad inputs (a cut chain, crossed chains, reset taken out of the lane clock gate's
+  enable, a tight targets limit, an SLVT cell planted in the DEF, a shift hold limit of 0)
+  failed its check.
+* ``.ci/run`` in another fresh clone with an empty ``HOME``: CI PASSED in 11 min 1 s, the
+  equivalence proof of the routed netlist with ``scan_en`` at 0 among its steps.
+
 Not run or open
 ---------------
 
