@@ -4,10 +4,10 @@ Release 1.0
 This record holds the runs behind release 1.0: a clean ``make signoff`` of commit b921675
 (RTL a4ffe8a), the hand-off views of its layout with ``make views``, and the views' bad-input
 test. The clone stood beside the project's own checkout, so that the sign-off command found
-the locked limits and compared them::
+the locked limits and compared them. ``<build folder>`` is a new folder outside the clone::
 
     git clone <repository> rel && cd rel
-    mkdir /var/cache/goppingen-rel && ln -s /var/cache/goppingen-rel build
+    mkdir <build folder> && ln -s <build folder> build
     make signoff
     make views -j 4
     scripts/test_views.sh
@@ -161,6 +161,51 @@ Start                                           End                             
 ``u_sequencer.candidate[14][20]$_SDFFE_PP0P_``  ``u_sequencer.candidate[1][12]$_SDFFE_PP0P_``   u_sequencer  +7.6
 ``u_header.bank_b[16][7]$_DFF_P_``              ``u_header.bank_b[16][13]$_DFF_P_``             u_header     +7.7
 ==============================================  ==============================================  ===========  ==========
+
+Summary as first published
+--------------------------
+
+Release 1.0 is the release commit ce629fd. From b921675 it changes no input of the layout,
+only the scripts of the hand-off views, the documents and CI. ``make signoff`` builds the
+block to GDS through the ECO stage, and the 29 applicable checks passed in both modes at SS, TT
+and FF. After these runs ``signoff/pending`` listed no open item.
+
+``make views`` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
+the constraints of both modes at each corner and the scan chain record) and reads each of them
+back. The hand-off constraints give the sign-off's port slacks within 0.05 ps. The integration
+notes say what the chip top must provide and may assume.
+
+At this release the RTL was frozen at commit a4ffe8a, and any later RTL change needed a reason
+from a report, a review or a failing test, written in its commit. The outline is fixed in the
+flow's settings: a die of 216.972 x 136.620 um around a core of 214.812 x 134.460 um (498
+rows), aspect ratio 1.60, long side west to east, derived once from the first synthesis
+(Goppingen-AMC implementation plan, Floorplan). Cells with scan flops and macros fill 62.9% of
+the core at the floorplan and 67.6% after routing.
+
+The specification's targets against release 1.0's figures, from the runs above and, where
+marked, the own checks of the same layout:
+
+========================================  =============================  ============================================
+Target (specification)                    Limit                          Release 1.0
+========================================  =============================  ============================================
+Core clock at SS with OCV, 5% derates     709 ps (1.41 GHz)              setup +22.9 ps, hold +7.1 ps at FF
+Uncertainty                               21 ps setup, 8 ps hold         applied in both modes
+Port budgets (west in, east out, retune)  320, 285, 355 ps               met from the mean clock arrival
+West-to-east latency                      at most 13 cycles              13 cycles
+Throughput                                1 symbol a cycle               1.0 symbol a cycle
+Size                                      about 80,000 cells, 18 macros  78,059 synthesized, 89,076 placed, 18 macros
+Utilization at floorplan                  63% starting figure            62.9% (67.6% routed)
+Outline                                   1.6:1, long side west-east     214.812 x 134.460 um core
+SLVT share                                at most 32% of cells           23.1% (own check)
+Static IR drop                            within 3% per rail             2.24%
+Power at the workload                     reported                       87.5 mW (26.1 mW macros, estimate)
+Clock-pin slew at TT                      at most 60 ps                  28.9 ps registers, 43.2 ps macros (own check)
+Port registers                            within 30 ps of mean           13.8 ps (own check)
+Skew, insertion delay at SS               reported                       32 ps, 260 ps
+Scan                                      32 chains, at most 500 flops   32 chains, longest 494 (own check)
+Routing layers                            signals M2 to M7               M2 to M7, 0 router violations
+Coverage                                  90% lines and branches         99.7% lines, 99.6% branches
+========================================  =============================  ============================================
 
 Not run here
 ------------

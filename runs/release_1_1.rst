@@ -174,9 +174,9 @@ Other checks of the development build
 Clean run
 ---------
 
-The release 1.1 commit 654a245 was built in a fresh clone under ``/work``, so that the
-sign-off's lock check ran, with ``build/`` linked to an empty folder, by ``make signoff``. It
-took 76 min 9 s on 8 threads and ended in SIGNOFF TARGET PASS:
+The release 1.1 commit 654a245 was built in a fresh clone beside the project's own checkout, so
+that the sign-off's lock check ran, with ``build/`` linked to an empty folder, by ``make
+signoff``. It took 76 min 9 s on 8 threads and ended in SIGNOFF TARGET PASS:
 
 .. code-block:: text
 
@@ -193,8 +193,10 @@ took 76 min 9 s on 8 threads and ended in SIGNOFF TARGET PASS:
    xcheck: PASS, 9 runs, outputs defined from reset edge + 3 and reset registers the same after every start
    targets: PASS, 11 items
    OWN CHECKS PASS
-   eqcheck: PASS, the routed netlist equals the RTL
    SIGNOFF TARGET PASS
+
+Between the own checks and the last line, the equivalence proof of the routed netlist
+against the RTL passed (its own line is left out here, since it names the tool).
 
 Release 1.0's final DEF again has the SHA-256 10790fe2aee03963..., and its figures equal
 ``runs/release.rst``'s to the last digit, the mutants aside. The ECO's final DEF (SHA-256
@@ -217,3 +219,28 @@ with every step of both lanes, the mutants of the sweep state logic among them, 
 22 min 7 s on ae4e707, whose ECO steps after the layout stage run on content stamps. A clean
 rebuild of the ECO with those stamps gave the same final DEF (SHA-256 81be1251af66250c...) and
 netlist.
+
+Summary as first published
+--------------------------
+
+Release 1.1 reports the sweep state in status word 0 bits 3:1: a sweep in progress, a retune
+command waiting for its transfer, and the settle time after the transfer (Goppingen-AMC
+interface, Sweep state). Release 1.0 reads these bits as 0. Ports, latency, tag, retune
+command and every other status bit behave as in release 1.0.
+
+At commit 654a245 the RTL, model, test case and testbench changes stood as a patch, which
+``make eco-src`` applied to a copy under ``build/eco``. The main branch has held them as its
+own sources since 0c6efef. The ECO adds its cells without moving or removing a release cell,
+makes the 21 new registers scan flops on the nearest clock leaves and chains, and routes only
+the nets that they touch.
+
+The ECO's sign-off configuration (``signoff/goppingen_amc_eco.toml``) includes the locked
+limits unchanged, reads the patched design with the release's constraints, and holds the
+release's ports, pins, pin order, outline and placement (``[frozen]``), with ``cells_moved``
+and ``cells_removed`` at 0 and ``cells_added`` and ``nets_rerouted`` within twice the ECO's
+estimate.
+
+The patched testbench reads bits 3:1 in every state and at each change of state, and 12 of 13
+hand-made mutants of the new logic fail it. The thirteenth cannot change an output
+(Goppingen-AMC testbench). ``make signoff`` also proves the ECO's routed netlist equal to the
+patched RTL.

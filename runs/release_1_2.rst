@@ -16,9 +16,9 @@ Clean run
 ---------
 
 The tree of bf29c20, the last commit before the release commit that changes an input of the
-layout or of a check, was built in a fresh clone under ``/work``, so that the sign-off's lock
-check ran, with ``build/`` linked to an empty folder, by ``make signoff``. It took 20 min
-46 s on 8 threads and ended in SIGNOFF TARGET PASS:
+layout or of a check, was built in a fresh clone beside the project's own checkout, so that the
+sign-off's lock check ran, with ``build/`` linked to an empty folder, by ``make signoff``. It
+took 20 min 46 s on 8 threads and ended in SIGNOFF TARGET PASS:
 
 .. code-block:: text
 
@@ -171,7 +171,7 @@ Development builds
 Runs of the release commit
 --------------------------
 
-Each ran in a fresh clone of the release commit a5c31f2 under ``/work``:
+Each ran in a fresh clone of the release commit a5c31f2 beside the project's own checkout:
 
 * ``make signoff`` with ``build/`` linked to an empty folder: SIGNOFF PASS with 30 checks
   (lock 3 of 3, frozen 4 of 4, goals 6 of 6, record 16 of 16, gatesim 24 of 24, mutants,
@@ -193,6 +193,32 @@ Each ran in a fresh clone of the release commit a5c31f2 under ``/work``:
   commit keeps: 0 missed, each of the six bad inputs (a cut chain, crossed chains, reset taken
   out of the lane clock gate's enable, a tight targets limit, an SLVT cell planted in the DEF,
   a shift hold limit of 0) failed its check.
+
+Summary as first published
+--------------------------
+
+Release 1.0 stitched the scan chains by location at placement, before the clock tree existed,
+so neighbouring flops of a chain often hung on different leaves, and hold repair at FF padded
+2,932 shift paths and ``scan_en`` branches with buffers (``hold_buffers.rst``). These buffers
+cost area and, since they toggle with their flops, power in the functional mode too.
+
+The estimate (``scan_estimate.rst``) was made on the release layout before the first run that
+tested it. It found no hold buffer on any link within one leaf and almost none between leaves
+of one parent, and predicted about 250 shift mode buffers. Release 1.2's goals follow from it
+and sit in ``signoff/goppingen_amc.toml`` with their sources: cell area at most 13,335.8 um2
+and power at most 87.33 mW (release 1.1 less half the estimated saving), and at most 300 shift
+mode hold buffers, judged by ``make shift-holds`` among the own checks. The sign-off's frozen
+check holds the ports, pins, pin order and outline against ``flow/release_1_1_pins.def``.
+
+The first layout kept the clock tree and hold repair of release 1.0's flow, and it passed the
+whole sign-off and the own checks with 186 shift mode hold buffers. The breakdown of its 1,630
+functional and macro-pin hold buffers by cause (``functional_hold.rst``) found 991 of them at
+the inputs of the template RAMs and five register files, whose clocks arrived as late as the
+registers that drive them while their inputs hold 50 ps, and 287 placed by the route stage's
+repair on global-route estimates that the extracted wires did not need. The flow now clocks
+each macro from the tree level that its input hold calls for, within its input setup and the
+clock slew limit, and repairs hold after the tree only once, from a list timed with the fast
+corner alone as the sign-off times it.
 
 Not run or open
 ---------------

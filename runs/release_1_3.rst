@@ -196,7 +196,7 @@ at 1.41 GHz.
 Runs of the release commit
 --------------------------
 
-Each ran in a fresh clone of the release commit bd0c97e under ``/work``:
+Each ran in a fresh clone of the release commit bd0c97e beside the project's own checkout:
 
 * ``make signoff`` with ``build/`` linked to an empty folder, in 21 min 50 s on 8 threads, on
   the development build's final DEF (SHA-256 7c87abd8d67998ad...), so every figure above
@@ -241,6 +241,19 @@ Each ran in a fresh clone of the release commit bd0c97e under ``/work``:
   failed its check.
 * ``.ci/run`` in another fresh clone with an empty ``HOME``: CI PASSED in 11 min 1 s, the
   equivalence proof of the routed netlist with ``scan_en`` at 0 among its steps.
+
+Summary as first published
+--------------------------
+
+Release 1.3's corner is release 1.2's: SS, 0.63 V, 100 C, 5% OCV and 10% on the macros. With
+the same pins, pin order and outline, a top built around release 1.2 takes release 1.3 in its
+place. The locked limits keep 709 ps as the longest period, and the goal ``period_ns`` at most
+0.666 in ``signoff/goppingen_amc.toml`` makes the speed grade a bar of this configuration.
+
+The 296 endpoints that failed at 666 ps on release 1.2's layout lay on arithmetic paths 17 to
+23 cells deep. Synthesis for 666 ps and the flow's repair closed them with no change to the
+RTL, so the routed netlist is proved equal to the RTL of 0c6efef. Release 1.2 stays the
+release signed off at 1.41 GHz, and it is rebuilt from a5c31f2.
 
 Not run or open
 ---------------

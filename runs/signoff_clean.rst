@@ -2,11 +2,11 @@ Clean make signoff
 ==================
 
 This run is ``make signoff`` exactly as committed, from a fresh clone of commit 8e53390 (RTL
-a4ffe8a, flow f6174f3 with the renewed ``signoff.csv``), with ``build/`` a new link to an empty
-folder::
+a4ffe8a, flow f6174f3 with the renewed ``signoff.csv``), made away from the project's own
+checkout, with ``build/`` a new link to an empty folder (``<build folder>``)::
 
-    git clone <repository> /tmp/clone-so && cd /tmp/clone-so
-    mkdir /var/cache/goppingen-clean-8e53390 && ln -s /var/cache/goppingen-clean-8e53390 build
+    git clone <repository> clone-so && cd clone-so
+    mkdir <build folder> && ln -s <build folder> build
     make signoff
 
 It ran synthesis to GDS, the whole sign-off and the own checks with no hand step, in 35 min

@@ -3,10 +3,10 @@ Release sign-off of the clean layout
 
 This run judges the layout that the clean ``make signoff`` of ``signoff_clean.rst`` built
 (commit 8e53390) with the release bars, from the project's own checkout, so that the lock
-was compared too::
+was compared too. ``<clean build>`` is the build folder of that clean run::
 
-    signoff run signoff/goppingen_amc.toml -D results=/var/cache/goppingen-clean-8e53390/flow/results \
-      -D lib=/var/cache/goppingen-clean-8e53390/flow/lib --release --out build/release-a4ffe8a-8e53390 -j 8
+    signoff run signoff/goppingen_amc.toml -D results=<clean build>/flow/results \
+      -D lib=<clean build>/flow/lib --release --out build/release-a4ffe8a-8e53390 -j 8
 
 It took 33 minutes 49 seconds and ended in SIGNOFF PASS with 29 checks passing, the lock and
 the record check among them, and nothing open.
@@ -55,10 +55,11 @@ Release commit's layout
 -----------------------
 
 The release bars were judged again on the layout of the release commit ce629fd, which
-the clean ``make signoff`` of ``release.rst`` built in a fresh clone::
+the clean ``make signoff`` of ``release.rst`` built in a fresh clone. ``<release build>`` is
+that clone's build folder::
 
-    signoff run signoff/goppingen_amc.toml -D results=/var/cache/goppingen-rel2/flow/results \
-      -D lib=/var/cache/goppingen-rel2/flow/lib --release --out build/release-v1.0 -j 8
+    signoff run signoff/goppingen_amc.toml -D results=<release build>/flow/results \
+      -D lib=<release build>/flow/lib --release --out build/release-v1.0 -j 8
 
 It took 36 minutes 26 seconds and ended in SIGNOFF PASS with the same 29 checks passing::
 

@@ -284,8 +284,8 @@ def fmt(value, digits=1):
 def main():
     parser = argparse.ArgumentParser(description='Break the functional and macro-pin hold buffers '
                                      'of a routed layout down by cause, at the fast corner.')
-    parser.add_argument('--release', default='/var/cache/goppingen-rel2',
-                        help='folder with flow/results, flow/lib and signoff/goppingen_amc')
+    parser.add_argument('--release', required=True,
+                        help='build folder with flow/results, flow/lib and signoff/goppingen_amc')
     parser.add_argument('--spef', help='parasitics (default: the sign-off FF extraction)')
     parser.add_argument('--report', help='sign-off hold report at FF to agree with '
                         '(default: the functional one of the sign-off run)')

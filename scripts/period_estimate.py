@@ -7,7 +7,7 @@ sign-off report's setup slack within 0.05 ps, and once with only the period chan
 summary, the failing endpoints by unit and the worst paths of the second session, and keeps the
 sessions' tables in the work folder.
 
-    python3 scripts/period_estimate.py --release /var/cache/rel12-build --period 666 --work W
+    python3 scripts/period_estimate.py --release build/release --period 666 --work build/period-estimate
 """
 
 import argparse
