@@ -11,7 +11,7 @@ Target                     Check                                                
 =========================  ========================================================  ========
 ``make scan-check``        shift through all 32 chains of the routed netlist         15 s
 ``make xcheck``            reset from unknown state, RTL and routed netlist          40 s
-``make targets``           utilization, SLVT share, clock tree and port registers    45 s
+``make targets``           utilization, SLVT share, clock tree, ports, spare cells   45 s
 ``make shift-holds``       hold buffers on the shift mode's paths, at most 300       5 s
 ``make own-checks``        all four, then one OWN CHECKS PASS or FAIL line           2 min
 ``make own-checks-bad``    each check on bad inputs, which must fail                 3 min
@@ -94,12 +94,14 @@ Layout targets
 --------------
 
 ``scripts/report_targets.tcl`` reads the final database (or a DEF, with ``TARGETS_DESIGN``)
-with its parasitics and the libraries of the SS and TT corners, and reports the items below.
-``TARGET_LIMITS`` changes a limit (for example ``TARGET_LIMITS=slvt_share=0.10``).
+with its parasitics and the libraries of the SS and TT corners, and the spare cell record of
+the place stage (``spare_cells.txt``, or another with ``SPARE_RECORD``). It reports the items
+below. ``TARGET_LIMITS`` changes a limit (for example ``TARGET_LIMITS=slvt_share=0.10``), and
+the spare limits are named ``spare_distance`` and ``spare_registers_per_unit``.
 
-========================  ===============================================================  ========
+========================  ===============================================================  =========
 Item                      Measure                                                          Limit
-========================  ===============================================================  ========
+========================  ===============================================================  =========
 utilization               cell and macro area over the core area, without taps and         75%
                           fillers
 SLVT share                SLVT cells over all cells, without taps, fillers and macros      32%
@@ -109,12 +111,46 @@ clock pin slew            greatest slew at TT at the clock pins of flops, macros
                           clock gates
 port registers            clock arrival of the registers on the paths of ``s_axis``,       ±30 ps
                           ``retune``, ``rst_n`` and ``m_axis``, from the mean arrival
-========================  ===============================================================  ========
+spare record              lines of the record that cannot be read                          none
+spare groups complete     recorded groups whose cells are all in the design with their     all
+                          recorded masters, which must be those of ``SPARE_TIES`` and
+                          ``SPARE_GROUP``
+spare cells by type       spares in the design for each master, and in the record          reported
+spares in tile            whole groups, spare cells and spare registers in each lane tile  reported
+spare distance            greatest Manhattan distance from a logic cell to the centre of   22 um
+                          the nearest whole group
+spare registers           spare registers within ``spare_distance`` of each unit's cells   4 or more
+spare places and status   spares more than 1 nm from their recorded place, or not fixed    none
+spare pins                inputs off the group's tie net, outputs on a net with another    none
+                          pin, and tie nets with a pin other than the group's inputs and
+                          its TIELO output
+========================  ===============================================================  =========
 
 The latency figures are the minimum, mean and maximum over the flops. The macros and clock
 gates hang off the tree and are left out of them, as the port budgets' mean arrival leaves
 them out. The scan ports are left out of the port registers because the shift mode times them
 at 5 ns.
+
+The spare rows measure the groups that the place stage laid over the core (Goppingen-AMC
+implementation plan, Spare cells). Logic cells are the standard cells other than spares,
+taps, fillers, decaps and macros, each taken at its centre. The centre of a group is the
+centre of its cells' bounding box, and only whole groups count. The distance row names the
+logic cell that sets the figure and the group nearest to it, and prints the first cells over
+the limit.
+
+The lane tiles are those of the floorplan. The core is cut into eight columns of equal width
+and into north and south halves, so north column N holds the register file of lane N and south
+column N that of lane N + 8. A group counts in the tile of its centre, a cell in that of its
+own.
+
+The units are the first part of the instance names (``g_lane[0]`` to ``g_lane[15]``,
+``u_header``, ``u_cumulant``, ``u_input_stage``, ``u_sequencer``, ``u_west_port`` and
+``u_east_port``), and the two template RAM wrappers (``u_sequencer.g_template_ram[0]`` and
+``[1]``) count apart from the sequencer. A spare register counts for a unit when the Manhattan
+distance from its centre to the bounding box of the unit's cells is at most ``spare_distance``.
+
+A missing record, a line that cannot be read and a recorded spare that the design lacks each
+fail the check. The first few spares that fail a row are printed above it.
 
 Shift hold buffers
 ------------------
@@ -136,21 +172,30 @@ Bad inputs
 of the input and passes only if the matching item fails. Flops are counted from 0 along each
 chain.
 
-=====================  ==========================================  ================================
-Case                   Bad input                                   Failure seen
-=====================  ==========================================  ================================
-scan-cut               chain 5 cut in the middle (``SI`` of its    chain 5: ``scan_out`` stays
-                       flop 247 left open)                         unknown
-scan-swap              flop 200 of chains 7 and 8 take each        chains 7 and 8 carry the other's
-                       other's ``SI``                              ``scan_in``
-xcheck-lane-gate       RTL copy whose lane clock gate enable       16 reset registers differ
-                       lacks reset                                 (``u_lane.active``)
-targets-tight-limit    SLVT limit set to 10%                       SLVT share 17.7% fails
-targets-slvt-def       ``INVx1`` and ``AO32x1`` turned to SLVT     SLVT share 43.9% fails
-                       in a DEF copy
-shift-holds-tight      shift hold limit set to 0                   the netlist's shift hold
-                                                                   buffers fail the limit
-=====================  ==========================================  ================================
+======================  ==========================================  ================================
+Case                    Bad input                                   Failure seen
+======================  ==========================================  ================================
+scan-cut                chain 5 cut in the middle (``SI`` of its    chain 5: ``scan_out`` stays
+                        flop 247 left open)                         unknown
+scan-swap               flop 200 of chains 7 and 8 take each        chains 7 and 8 carry the other's
+                        other's ``SI``                              ``scan_in``
+xcheck-lane-gate        RTL copy whose lane clock gate enable       16 reset registers differ
+                        lacks reset                                 (``u_lane.active``)
+targets-tight-limit     SLVT limit set to 10%                       SLVT share 17.7% fails
+targets-slvt-def        ``INVx1`` and ``AO32x1`` turned to SLVT     SLVT share 43.9% fails
+                        in a DEF copy
+targets-spare-moved     ``spare_g040_nand2_0`` moved four sites     spare places fails, 1 moved
+                        east in a DEF copy
+targets-spare-output    its output ``Y`` added to net ``_0001_``    spare outputs fails, 1 driving
+                        in a DEF copy                               a net
+targets-spare-input     its input ``A`` taken off the tie net in a  spare inputs fails, 1 pin off
+                        DEF copy                                    the tie net
+targets-spare-distance  spare distance limit set to 8 um            spare distance fails
+targets-spare-record    record copy naming ``spare_g040_inv_7``     spare groups complete fails,
+                        for ``spare_g040_inv_1``                    group 40 lacks a cell
+shift-holds-tight       shift hold limit set to 0                   the netlist's shift hold
+                                                                    buffers fail the limit
+======================  ==========================================  ================================
 
 The lane gate fault passes the four-state reset run, in which the lanes' busy signal happens
 to be known and opens the gate, and fails the scan runs.
@@ -188,6 +233,7 @@ Not checked
 -----------
 
 The simulations run without delays, so they show neither hold nor shift timing, which the
-shift mode of sign-off times. The scan check shifts only and never captures. The reset check
+shift mode of sign-off times. The spare rows read places and connections only, and do not
+check the spares' power pins or whether the router can reach them. The scan check shifts only and never captures. The reset check
 idles after reset and runs no traffic. The reset registers of the threshold table sit in a
 generate block and are probed in the netlist but not in the RTL.

@@ -337,3 +337,115 @@ calls for an earlier clock and its input setup and the tapped net's clock slew a
 (one a lane, one a template RAM and a few in the statistics units) sit higher in the tree, so
 their enable paths see an earlier clock than the flops behind them. Registers on port paths
 stay within 30 ps of the mean clock arrival, and the clock-pin slew at TT stays within 60 ps.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a late logic fix can be made in the metal layers alone,
+with every cell and its place unchanged. They are planned for fixes of a few gates and up to
+four registers in any unit. ``flow/spare_cells.tcl`` places them, and the settings
+``SPARE_PITCH``, ``SPARE_CLEARANCE``, ``SPARE_TIES`` and ``SPARE_GROUP`` hold the choices below.
+
+Mix
+~~~
+
+Every spare is LVT, the threshold of the design's flops and of 79% of its cells. A spare sits
+idle for the life of the part, so SLVT would cost leakage everywhere for a speed that only a
+fix on a critical path needs, and the SLVT share stays the synthesis's. The gates are the
+smallest drive that the flow may use (x1, x2 for the inverters), because an ECO net stays
+within one grid pitch. One buffer of drive 4 serves a longer net or a fanout. The library has
+no multiplexer cell, and synthesis builds the design's multiplexers from AO and AOI gates, so
+an AO22 with a spare inverter on its select is the group's multiplexer. The register is the
+design's own scan flop, so that a reused register can join a scan chain by a metal change.
+
+One group holds 17 cells:
+
+==============  =====  ===============================================================
+Cell            Count  Use
+==============  =====  ===============================================================
+TIELOx1         1      drives every input of the group
+TIEHIx1         1      a constant 1 for a fix, output open
+INVx2           2      inversion, select of the multiplexer
+BUFx4           1      a longer ECO net or a fanout
+NAND2x1         2      two-input functions
+NOR2x1          2      two-input functions
+AOI21x1         1      and-or with inversion
+OAI21x1         1      or-and with inversion
+AOI22x1         1      and-or with inversion
+OAI22x1         1      or-and with inversion
+AO22x1          1      2:1 multiplexer with an inverter on the select
+XOR2x1          1      parity, comparison, controlled inversion
+XNOR2x1         1      parity, comparison, controlled inversion
+SDFHx1          1      register
+==============  =====  ===============================================================
+
+The group takes 2.03 um\ :sup:`2`, 138 sites in two rows of about 3.8 um.
+
+Count and distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+The groups stand on a grid over the core at a pitch of 14.3 um by 14.9 um (15 columns and 9
+rows, ``SPARE_PITCH`` of 15 um). A group whose grid point falls on a macro, its 2 um halo or a
+further 3 um (``SPARE_CLEARANCE``) moves to the nearest free point within half a pitch, and is
+left out where there is none. The clearance keeps the groups off the macros' pin faces, where
+the hold buffers of the macro inputs stand, and 3 um off the core's edge, where the port
+buffers stand. 22 of the 135 grid points fall on macros, which leaves 113 groups: 1,921 cells
+and 229 um\ :sup:`2`, or 2.2% of the placed cells and 1.7% of the cell area. The customary
+budget is 1 to 2% of the cell area.
+
+The pitch follows from how far an ECO net may run at 666 ps. A reconnected gate adds a net
+from its driver to the spare and one from the spare to the old load. Wire on M2 to M4 adds
+about 0.17 fF/um, and an x1 gate at SS slows by about 5 ps/fF, so each micrometre of ECO net
+costs about 0.9 ps at a spare gate's output. Inside the grid no point lies more than half a
+pitch in each direction, 14.6 um Manhattan, from a group's centre. Beside the macros, where
+groups were moved or left out, the largest distance from a logic cell to a complete group is
+about 20 um, and the plan's limit is 22 um: each of the two nets then costs at most about
+20 ps at SS. A finer grid, at 1.5 times the groups, would break the area budget.
+
+Every lane tile holds at least six groups, so each unit has at least four spare registers
+within the limit. The targets check (``make targets``) reports the count by type and region,
+the largest distance and the registers within reach of each unit.
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Each group's TIELO drives every input of the group, on a net of its own that spans the group's
+two rows. A single tie net across the block would be a long antenna and would join every
+group to every change. A fix takes a spare's inputs off this net. Outputs are left open, so a
+spare drives nothing until a change connects it.
+
+Spare registers
+~~~~~~~~~~~~~~~
+
+The spare registers are not in the scan chains and their clock pins are tied low. On the
+tree, 113 more sinks would draw clock power in every cycle for registers that hold nothing,
+and would change the leaves that the tree balances. In the chains they would lengthen 32
+chains of up to 494 flops for no coverage. A change that reuses a register connects its clock
+pin to the nearest leaf net of the tree, one more sink on a leaf of up to 24, and its timing
+run shows the small change in that leaf's arrival. A reused register is outside the chains,
+so its own faults are untested unless the change also threads it into a chain in metal, by
+taking its ``SI`` from one chain link and its ``QN`` to the next. The change's record must say
+which.
+
+Placement and protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are placed at the end of placement, after timing repair and the last legalization
+of the placed cells and before the clock tree. The logic has then found its place, and the tree,
+hold repair and routing see the spares as obstacles. Each group is first set at its centre in
+two rows, and legalized with the rest, which moves its cells by at most a few sites. The
+spares are then fixed, and the record ``spare_cells.txt`` in the results keeps their places.
+
+Every later step must leave them alone:
+
+* Fixed cells are never moved by legalization.
+* Every spare carries the database's do-not-touch flag, which keeps timing and design repair
+  from resizing, buffering or removing it. The clock tree builder accepts the flagged
+  registers, since their clock pins are not on the clock net.
+* The scan ordering at the clock tree skips ``spare_*`` cells, both when it orders the chains
+  and when it removes buffers that drive nothing.
+* The ECO stage removes only the clock tree's ``hold*`` buffers that its list names.
+* Filler goes only into empty sites.
+
+The targets check holds each spare to its recorded place, its group's tie net and an open
+output in the routed block.

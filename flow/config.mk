@@ -52,6 +52,15 @@ SCAN_CHAIN_MAX = 500
 
 # Placement, at the slow corner alone
 PLACE_DENSITY = 0.62
+
+# Spare cell groups for metal-only changes, one at each point of a grid over the core, placed
+# after timing repair and fixed there (doc/plan.rst derives the mix, pitch and clearance)
+SPARE_PITCH = 15.0
+SPARE_CLEARANCE = 3.0
+SPARE_TIES = TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
+SPARE_GROUP = INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+  NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L \
+  OAI22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 

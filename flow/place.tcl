@@ -30,6 +30,9 @@ report_stage 3_3_resized
 # Repair setup on the placed wires, which the limits alone leave slow
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
+
+# Place the spare groups, held from here on
+source $::env(FLOW_DIR)/spare_cells.tcl
 check_placement -verbose
 run_hook place
 

@@ -112,7 +112,7 @@ set leaf_flops [dict create]
 set leaf_parent [dict create]
 set arrival_sum [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -317,7 +317,7 @@ while {$again} {
   set again 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+    if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set used 0

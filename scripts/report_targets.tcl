@@ -1,7 +1,8 @@
 # Layout targets report
 
 # Limits, which TARGET_LIMITS can change (name=value ...)
-set limits [dict create utilization 0.75 slvt_share 0.32 clock_pin_slew_tt 60 port_register_offset 30]
+set limits [dict create utilization 0.75 slvt_share 0.32 clock_pin_slew_tt 60 port_register_offset 30 \
+  spare_distance 22 spare_registers_per_unit 4]
 if {[info exists ::env(TARGET_LIMITS)]} {
   foreach entry $::env(TARGET_LIMITS) {
     lassign [split $entry =] name value
@@ -218,6 +219,357 @@ foreach corner $corners {
     "+-$limit ps" [expr {$count > 0 && $over == 0}]
   puts "  worst at $worst_pin"
 }
+
+# Read the spare cell record of the place stage
+set record_file [require SPARE_RECORD]
+set recorded [dict create]
+set group_cells [dict create]
+set unparsed 0
+set record_found [file readable $record_file]
+if {$record_found} {
+  set handle [open $record_file]
+  set lines [split [string trimright [read $handle] \n] \n]
+  close $handle
+  if {[lindex $lines 0] ne "group\tinstance\tmaster\tx_um\ty_um"} {
+    incr unparsed
+    puts "  header not understood: [lindex $lines 0]"
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    lassign $fields group name master x y
+    if {[llength $fields] != 5 || ![string is integer -strict $group] || ![string is double -strict $x] ||
+        ![string is double -strict $y] || [dict exists $recorded $name]} {
+      incr unparsed
+      if {$unparsed <= 5} {
+        puts "  line not understood: $line"
+      }
+      continue
+    }
+    dict set recorded $name [list $group $master $x $y]
+    dict lappend group_cells $group $name
+  }
+} else {
+  puts "  no spare record at $record_file"
+}
+row "spare record" [format "%d cells in %d groups, %d lines unread" [dict size $recorded] \
+  [dict size $group_cells] $unparsed] "all read" [expr {$record_found && $unparsed == 0 && [dict size $recorded] > 0}]
+
+# Check that every recorded group is whole in the design
+set expected [lsort [concat [require SPARE_TIES] [require SPARE_GROUP]]]
+set complete {}
+set missing 0
+set broken 0
+foreach group [lsort -integer [dict keys $group_cells]] {
+  set masters {}
+  set problems {}
+  set gx0 Inf
+  set gy0 Inf
+  set gx1 -Inf
+  set gy1 -Inf
+  foreach name [dict get $group_cells $group] {
+    set inst [$block findInst $name]
+    set master [lindex [dict get $recorded $name] 1]
+    if {$inst eq "NULL"} {
+      incr missing
+      lappend problems "$name missing"
+      continue
+    }
+    set found [[$inst getMaster] getName]
+    if {$found ne $master} {
+      lappend problems "$name is $found, recorded $master"
+    }
+    lappend masters $found
+    set box [$inst getBBox]
+    set gx0 [expr {min($gx0, [$box xMin] / double($dbu))}]
+    set gy0 [expr {min($gy0, [$box yMin] / double($dbu))}]
+    set gx1 [expr {max($gx1, [$box xMax] / double($dbu))}]
+    set gy1 [expr {max($gy1, [$box yMax] / double($dbu))}]
+  }
+  if {![llength $problems] && [lsort $masters] ne $expected} {
+    lappend problems "masters differ from SPARE_TIES and SPARE_GROUP"
+  }
+  if {[llength $problems]} {
+    incr broken
+    if {$broken <= 5} {
+      puts "  group $group: [join $problems {, }]"
+    }
+  } else {
+    lappend complete [list $group [expr {($gx0 + $gx1) / 2}] [expr {($gy0 + $gy1) / 2}]]
+  }
+}
+set groups [dict size $group_cells]
+row "spare groups complete" [format "%d of %d, %d cells missing" [llength $complete] $groups $missing] \
+  "all" [expr {$groups > 0 && $broken == 0}]
+
+# Count the spares in the design by master
+set placed [dict create]
+set listed [dict create]
+foreach master [concat [require SPARE_TIES] [require SPARE_GROUP]] {
+  dict set placed $master 0
+  dict set listed $master 0
+}
+dict for {name entry} $recorded {
+  dict incr listed [lindex $entry 1]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    dict incr placed [[$inst getMaster] getName]
+  }
+}
+foreach master [dict keys [dict merge $listed $placed]] {
+  set count [expr {[dict exists $placed $master] ? [dict get $placed $master] : 0}]
+  set record_count [expr {[dict exists $listed $master] ? [dict get $listed $master] : 0}]
+  row "spare cells by type" [format "%-22s %4d, %d recorded" $master $count $record_count] "reported"
+}
+
+# Sort the logic cells into units by name, the template RAM wrappers apart from the sequencer
+set logic {}
+set units [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [dict exists $recorded $name] ||
+      [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set clean [string map {\\ {}} $name]
+  lappend logic [list $clean $x $y]
+  if {[regexp {^([^.]+\.g_template_ram\[[0-9]+\])\.} $clean -> unit] || [regexp {^([^.]+)\.} $clean -> unit]} {
+    set ux0 [expr {[$box xMin] / double($dbu)}]
+    set uy0 [expr {[$box yMin] / double($dbu)}]
+    set ux1 [expr {[$box xMax] / double($dbu)}]
+    set uy1 [expr {[$box yMax] / double($dbu)}]
+    if {[dict exists $units $unit]} {
+      lassign [dict get $units $unit] bx0 by0 bx1 by1
+      dict set units $unit [list [expr {min($bx0, $ux0)}] [expr {min($by0, $uy0)}] [expr {max($bx1, $ux1)}] \
+        [expr {max($by1, $uy1)}]]
+    } else {
+      dict set units $unit [list $ux0 $uy0 $ux1 $uy1]
+    }
+  }
+}
+
+# Count the spares by the floorplan's lane tiles, one column per lane in each half of the core,
+# where north column N holds lane N and south column N lane N + 8
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set lanes [llength [lsearch -all -regexp [dict keys $units] {^g_lane\[[0-9]+\]$}]]
+set per_row [expr {($lanes + 1) / 2}]
+if {$per_row == 0} {
+  puts "targets: FAIL, no lane units found"
+  exit 1
+}
+set tile_width [expr {[$core dx] / double($dbu) / $per_row}]
+proc tile {x y} {
+  global core_x0 core_middle tile_width per_row
+  set column [expr {min($per_row - 1, max(0, int(floor(($x - $core_x0) / $tile_width))))}]
+  return [expr {$y >= $core_middle ? "north $column" : "south $column"}]
+}
+set tile_groups [dict create]
+set tile_cells [dict create]
+set tile_registers [dict create]
+foreach half {north south} {
+  for {set column 0} {$column < $per_row} {incr column} {
+    dict set tile_groups "$half $column" 0
+    dict set tile_cells "$half $column" 0
+    dict set tile_registers "$half $column" 0
+  }
+}
+foreach entry $complete {
+  lassign $entry group x y
+  dict incr tile_groups [tile $x $y]
+}
+set registers {}
+dict for {name entry} $recorded {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  dict incr tile_cells [tile $x $y]
+  if {[[$inst getMaster] isSequential]} {
+    dict incr tile_registers [tile $x $y]
+    lappend registers [list $name $x $y]
+  }
+}
+dict for {key groups} $tile_groups {
+  lassign $key half column
+  set lane [expr {$half eq "north" ? $column : $column + $per_row}]
+  row "spares in tile $key (lane $lane)" [format "%d groups, %d cells, %d registers" $groups \
+    [dict get $tile_cells $key] [dict get $tile_registers $key]] "reported"
+}
+
+# Find the nearest whole group of every logic cell, the groups binned by 10 um
+set limit [dict get $limits spare_distance]
+set bin 10.0
+set bins [dict create]
+foreach entry $complete {
+  lassign $entry group x y
+  dict lappend bins [expr {int(floor(($x - $core_x0) / $bin))}],[expr {int(floor(($y - $core_y0) / $bin))}] $entry
+}
+set span [expr {int(ceil(max([$core dx], [$core dy]) / double($dbu) / $bin)) + 1}]
+proc nearest_group {x y} {
+  global bins bin core_x0 core_y0 span
+  set i [expr {int(floor(($x - $core_x0) / $bin))}]
+  set j [expr {int(floor(($y - $core_y0) / $bin))}]
+  set best ""
+  set best_distance Inf
+  # A group in ring r lies more than r - 1 bins away, so stop once the best is that close
+  for {set r 0} {$r <= $span && $best_distance > ($r - 1) * $bin} {incr r} {
+    for {set di -$r} {$di <= $r} {incr di} {
+      set step [expr {abs($di) == $r ? 1 : 2 * $r}]
+      for {set dj -$r} {$dj <= $r} {incr dj $step} {
+        set key [expr {$i + $di}],[expr {$j + $dj}]
+        if {![dict exists $bins $key]} {
+          continue
+        }
+        foreach entry [dict get $bins $key] {
+          set distance [expr {abs($x - [lindex $entry 1]) + abs($y - [lindex $entry 2])}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $entry
+          }
+        }
+      }
+    }
+  }
+  return [list $best_distance {*}$best]
+}
+set worst 0.0
+set worst_line ""
+set over 0
+if {[llength $complete]} {
+  foreach cell $logic {
+    lassign $cell name x y
+    lassign [nearest_group $x $y] distance group gx gy
+    if {$distance > $limit} {
+      incr over
+      if {$over <= 5} {
+        puts [format "  %.1f um from %s (%.2f, %.2f) to group %d" $distance $name $x $y $group]
+      }
+    }
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_line [format "%s (%.2f, %.2f), group %d at (%.2f, %.2f)" $name $x $y $group $gx $gy]
+    }
+  }
+} else {
+  puts "  no whole spare group in the design"
+}
+row "spare distance (worst cell)" [format "%.1f um, %d of %d cells over" $worst $over [llength $logic]] \
+  "<= $limit um" [expr {[llength $complete] > 0 && [llength $logic] > 0 && $over == 0}]
+if {$worst_line ne ""} {
+  puts "  worst at $worst_line"
+}
+
+# Count the spare registers near each unit's cell box
+set needed [dict get $limits spare_registers_per_unit]
+foreach unit [lsort -dictionary [dict keys $units]] {
+  lassign [dict get $units $unit] bx0 by0 bx1 by1
+  set near 0
+  foreach entry $registers {
+    lassign $entry name x y
+    if {max(0, $bx0 - $x, $x - $bx1) + max(0, $by0 - $y, $y - $by1) <= $limit} {
+      incr near
+    }
+  }
+  row "spare registers within $limit um" [format "%-30s %3d" $unit $near] ">= $needed" [expr {$near >= $needed}]
+}
+
+# Check each spare's place, status and pins against its group's tie net
+set tie_nets [dict create]
+foreach group [dict keys $group_cells] {
+  dict set tie_nets $group NULL
+  foreach name [dict get $group_cells $group] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getType] eq "CORE_TIELOW"} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+          dict set tie_nets $group [$term getNet]
+        }
+      }
+    }
+  }
+}
+proc note {kind text} {
+  global notes
+  dict lappend notes $kind $text
+}
+proc spare_row {kind item figure limit checked} {
+  global notes
+  set found [dict get $notes $kind]
+  foreach text [lrange $found 0 4] {
+    puts "  $text"
+  }
+  row $item [format $figure [llength $found]] $limit [expr {$checked > 0 && [llength $found] == 0}]
+}
+set notes [dict create moved {} loose {} inputs {} outputs {} ties {}]
+set present 0
+set input_pins 0
+dict for {name entry} $recorded {
+  lassign $entry group master x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  incr present
+  lassign [$inst getLocation] ix iy
+  set ix [expr {$ix / double($dbu)}]
+  set iy [expr {$iy / double($dbu)}]
+  if {abs($ix - $x) > 0.0011 || abs($iy - $y) > 0.0011} {
+    note moved [format "%s at (%.3f, %.3f), recorded (%.3f, %.3f)" $name $ix $iy $x $y]
+  }
+  set status [$inst getPlacementStatus]
+  if {$status ni {FIRM FIXED LOCKED}} {
+    note loose "$name is $status"
+  }
+  set tie [dict get $tie_nets $group]
+  set tielo [expr {[[$inst getMaster] getType] eq "CORE_TIELOW"}]
+  foreach term [$inst getITerms] {
+    set pin [[$term getMTerm] getName]
+    set net [$term getNet]
+    if {[$term isInputSignal]} {
+      incr input_pins
+      if {$tie eq "NULL" || $net ne $tie} {
+        note inputs "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not its group's tie net"
+      }
+    } elseif {[$term isOutputSignal] && !$tielo && $net ne "NULL" &&
+              [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      note outputs "$name/$pin drives [$net getName] with [llength [$net getITerms]] pins"
+    }
+  }
+}
+
+# Check that each tie net holds its group's inputs and tie cell alone
+dict for {group tie} $tie_nets {
+  if {$tie eq "NULL"} {
+    note ties "group $group has no tie net"
+    continue
+  }
+  foreach port [$tie getBTerms] {
+    note ties "[$tie getName] reaches port [$port getName]"
+  }
+  foreach term [$tie getITerms] {
+    set inst [$term getInst]
+    set name [$inst getName]
+    set own [expr {[dict exists $recorded $name] && [lindex [dict get $recorded $name] 0] == $group}]
+    set tielo [expr {[[$inst getMaster] getType] eq "CORE_TIELOW" && [$term isOutputSignal]}]
+    if {!$own || !($tielo || [$term isInputSignal])} {
+      note ties "[$tie getName] reaches $name/[[$term getMTerm] getName]"
+    }
+  }
+}
+set tie_count [dict size $tie_nets]
+spare_row moved "spare places" "%d of $present moved" "within 1 nm" $present
+spare_row loose "spare placement status" "%d of $present not fixed" "FIXED" $present
+spare_row inputs "spare inputs" "%d of $input_pins pins off their tie net" "none" $input_pins
+spare_row outputs "spare outputs" "%d of $present driving a net" "none" $present
+spare_row ties "spare tie nets" "%d faults in $tie_count nets" "none" $tie_count
 
 if {$failures} {
   puts "targets: FAIL, $failures of [llength $rows] items missed"

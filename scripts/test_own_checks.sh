@@ -36,6 +36,21 @@ make --no-print-directory build/checks/flow/final.def > /dev/null
 sed -E 's/ (INVx1|AO32x1)_ASAP7_75t_L / \1_ASAP7_75t_SL /' build/checks/flow/final.def > "$work/slvt.def"
 expect_failure targets-slvt-def "^SLVT share of cells .* FAIL$" targets TARGETS_DESIGN="$work/slvt.def"
 
+# Move one spare by four sites, wire one spare output onto a functional net and take one spare
+# input off its tie net, each in a copy of the final DEF
+awk '$1 == "-" && $2 == "spare_g040_nand2_0" { $7 += 216 } { print }' build/checks/flow/final.def > "$work/spare_moved.def"
+expect_failure targets-spare-moved "^spare places .* FAIL$" targets TARGETS_DESIGN="$work/spare_moved.def"
+sed -E 's/^( +- _0001_ )\(/\1( spare_g040_nand2_0 Y ) (/' build/checks/flow/final.def > "$work/spare_output.def"
+expect_failure targets-spare-output "^spare outputs .* FAIL$" targets TARGETS_DESIGN="$work/spare_output.def"
+sed 's/ ( spare_g040_nand2_0 A )//' build/checks/flow/final.def > "$work/spare_input.def"
+expect_failure targets-spare-input "^spare inputs .* FAIL$" targets TARGETS_DESIGN="$work/spare_input.def"
+
+# Tighten the spare distance, and name a spare in the record that the design lacks
+expect_failure targets-spare-distance "^spare distance .* <= 8 um +FAIL$" targets TARGET_LIMITS=spare_distance=8
+make --no-print-directory build/checks/flow/spare_cells.txt > /dev/null
+sed 's/\tspare_g040_inv_1\t/\tspare_g040_inv_7\t/' build/checks/flow/spare_cells.txt > "$work/spare_record.txt"
+expect_failure targets-spare-record "^spare groups complete .* FAIL$" targets SPARE_RECORD="$work/spare_record.txt"
+
 # Allow fewer shift hold buffers than the netlist has
 expect_failure shift-holds-tight "^shift hold buffers: FAIL" shift-holds SHIFT_HOLD_MAX=0
 
