@@ -57,10 +57,21 @@ mode = "func"
 figure = "period_ns"
 max = 0.666
 
+# Release 1.4 is release 1.3 with spare cells. The spares must cost no timing: setup at SS in
+# the functional mode and hold at FF in both modes stay at or above zero, with the
+# specification's uncertainty and derates (the limits file) and the flow's own margins.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
 # The abstract keeps release 1.1's pins and outline. The start, which also places the flow's
 # pins, holds only the outline, rows, macros and pins of release 1.1's final DEF, written by
 # scripts/pins_def.py.
 [frozen]
 start = "flow/release_1_1_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "releases 1.2 and 1.3 are laid out anew behind release 1.1's abstract"
+reason = "releases 1.2, 1.3 and 1.4 are laid out anew behind release 1.1's abstract"
