@@ -124,6 +124,62 @@ $(RESULTS)/final.gds: $(RESULTS)/6_final.odb flow/gds.py
 	  -rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(LOGS)/final_gds.log 2>&1 \
 	  || (tail -20 $(LOGS)/final_gds.log; exit 1)
 
+# Metal-only change on the spare cells of a routed build, in a build folder of its own:
+# make metal-eco ECO_CHANGES=list ECO_START=build/flow ECO_BUILD=build/spare-trial
+# (flow/metal_eco.tcl gives the change list's format). The start's database is copied in
+# as 6_start.odb, and the change writes its own 6_final views and final.gds.
+ECO_START ?= build/flow
+ECO_BUILD ?= build/spare-trial
+ECO_CHANGES ?=
+ECO_DIR = $(abspath $(ECO_BUILD))
+ECO_LIBS = $(foreach m,$(MACROS),$(ECO_DIR)/lib/$(m).lib)
+ifneq ($(filter metal-eco spare-trial,$(MAKECMDGOALS)),)
+ifneq ($(filter $(ECO_DIR),$(abspath $(ECO_START) $(BUILD))),)
+$(error ECO_BUILD must be a folder of its own, apart from ECO_START and BUILD)
+endif
+endif
+.PHONY: metal-eco spare-trial
+metal-eco: $(ECO_DIR)/results/final.gds
+
+$(ECO_DIR)/results/6_start.odb: $(ECO_START)/results/6_final.odb
+	@mkdir -p $(@D)
+	cp -p $< $@
+$(ECO_DIR)/results/1_synth.v $(ECO_DIR)/results/spare_cells.txt: $(ECO_DIR)/results/%: $(ECO_START)/results/%
+	@mkdir -p $(@D)
+	cp -p $< $@
+$(ECO_LIBS): $(ECO_DIR)/lib/%: $(ECO_START)/lib/%
+	@mkdir -p $(@D)
+	cp -p $< $@
+
+$(ECO_DIR)/results/6_final.odb: $(ECO_CHANGES) flow/metal_eco.tcl $(COMMON_SCRIPTS) flow/report_timing.tcl \
+  $(ECO_DIR)/results/6_start.odb $(ECO_DIR)/results/1_synth.v $(ECO_DIR)/results/spare_cells.txt $(ECO_LIBS)
+	@test -n "$(ECO_CHANGES)" || (echo "metal-eco: give the change list as ECO_CHANGES"; exit 1)
+	@mkdir -p $(ECO_DIR)/logs
+	ECO_CHANGES=$(abspath $(ECO_CHANGES)) RESULTS_DIR=$(ECO_DIR)/results REPORTS_DIR=$(ECO_DIR)/reports \
+	  SLOW_LIB_FILES="$(CELL_LIBS) $(DRIVER_LIBS) $(ECO_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(ECO_LIBS)" \
+	  $(AFTER_TREE) $(PNR_RUN) -log $(ECO_DIR)/logs/metal_eco.log flow/metal_eco.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(ECO_DIR)/logs/metal_eco.log; exit 1)
+	@cat $(ECO_DIR)/reports/metal_eco.txt
+
+$(ECO_DIR)/results/final.gds: $(ECO_DIR)/results/6_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/results/final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
+	  -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	  -rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(ECO_DIR)/logs/final_gds.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/logs/final_gds.log; exit 1)
+
+# The trial of runs/spare_trial.rst, whose change list is the literal block named
+# spare-trial-changes there. The list is copied out only when it differs, so an unchanged
+# record leaves the trial's results as they are.
+SPARE_TRIAL_CHANGES = $(ECO_DIR)/spare_trial_changes.txt
+spare-trial:
+	@mkdir -p $(ECO_DIR)
+	awk '/:name: spare-trial-changes/ {block = 1; next} block && /^[^ ]/ {exit} block {sub(/^   /, ""); print}' \
+	  runs/spare_trial.rst > $(SPARE_TRIAL_CHANGES).new
+	@grep -q '[^[:space:]]' $(SPARE_TRIAL_CHANGES).new || (echo "spare-trial: no change list in runs/spare_trial.rst"; exit 1)
+	@cmp -s $(SPARE_TRIAL_CHANGES).new $(SPARE_TRIAL_CHANGES) || mv $(SPARE_TRIAL_CHANGES).new $(SPARE_TRIAL_CHANGES)
+	@rm -f $(SPARE_TRIAL_CHANGES).new
+	$(MAKE) --no-print-directory metal-eco ECO_CHANGES=$(SPARE_TRIAL_CHANGES)
+
 # Constraints and taps of the placed design
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/goppingen_amc.toml --early $(RESULTS)/3_place.def
