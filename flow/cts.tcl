@@ -23,15 +23,20 @@ foreach inst [$block getInsts] {
 
 # Build the tree on M5 wire values
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+# The settings hook can add options of the layout tool's own in clock_tree_options
+set clock_tree_options {}
 run_hook cts_settings
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
+  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) {*}$clock_tree_options
 repair_clock_nets
 
 # Hang each macro on the register tree through a buffer beside the nearest leaf buffer of its
 # clock, or right after the clock gate where no tree lies below it
 # The buffer has one strong master, because a copy of the leaf's master (BUFx4 at some files)
-# and the template RAMs' clock gate alone left up to 89 ps of clock pin slew at TT.
+# and the template RAMs' clock gate alone left up to 89 ps of clock pin slew at TT. Where it
+# stands beside a leaf, a second buffer at the macro drives the clock pins, so the long wire
+# to the macro loads neither the tree net nor the pins' edge.
 proc is_buffer {inst} {
   set master [$inst getMaster]
   return [expr {![$master isBlock] && [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]}]
@@ -65,6 +70,17 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
+# Connect a buffer's input and output
+proc connect_buffer {buffer output input} {
+  foreach t [$buffer getITerms] {
+    if {[$t isInputSignal]} {
+      $t connect $input
+    } elseif {[$t isOutputSignal]} {
+      $t connect $output
+    }
+  }
+}
+
 set macro_buffer [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
 set count 0
 dict for {name terms} $hung {
@@ -94,17 +110,22 @@ dict for {name terms} $hung {
     set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$count]
     set leaf_net [odb::dbNet_create $block macro_clock_$count]
     $leaf_net setSigType CLOCK
-    foreach t [$buffer getITerms] {
-      if {[$t isInputSignal]} {
-        $t connect $parent
-      } elseif {[$t isOutputSignal]} {
-        $t connect $leaf_net
-      }
+    connect_buffer $buffer $leaf_net $parent
+    set pin_net $leaf_net
+    set location [list [expr {round($x)}] [expr {round($y)}]]
+    if {$best ne ""} {
+      set driver [odb::dbInst_create $block $macro_buffer macro_clock_driver_$count]
+      set pin_net [odb::dbNet_create $block macro_clock_pins_$count]
+      $pin_net setSigType CLOCK
+      connect_buffer $driver $pin_net $leaf_net
+      $driver setLocation {*}$location
+      $driver setPlacementStatus PLACED
+      set location [$best getLocation]
     }
     foreach term $pins {
-      $term connect $leaf_net
+      $term connect $pin_net
     }
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     incr count
   }

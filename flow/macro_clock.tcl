@@ -1,18 +1,19 @@
 # Macro clock insertion: the tree level that clocks each macro
 #
 # cts.tcl hangs each macro's clock buffer on the input net of the nearest leaf buffer of the
-# register tree. A macro's inputs have a library hold time of 50 ps, so where the macro's clock
-# arrives as late as the registers that drive it, hold repair pads each input with several
-# buffers. This script tries each macro's clock buffer on the nets above that one, up to the
-# clock gate or the root, and keeps for each macro the lowest level at which the hold slack of
-# its inputs at the fast corner reaches HOLD_MARGIN, or else the level with the most hold slack,
-# among the levels that keep the setup slack of its inputs at the slow corner at
-# SETUP_MARGIN + MACRO_CLOCK_SETUP_RESERVE or more, the hold slack of its outputs at
-# HOLD_MARGIN or more, and the slew at the slow corner on the loads of the net it hangs on at
+# register tree, and where the buffer stands beside that leaf, a second buffer at the macro
+# drives its clock pins. A macro's inputs have a library hold time of 50 ps, so where the
+# macro's clock arrives as late as the registers that drive it, hold repair pads each input with
+# several buffers. This script tries each macro's clock buffer on the nets above that one, up to
+# the clock gate or the root, and keeps for each macro the lowest level at which the hold slack
+# of its inputs at the fast corner reaches HOLD_MARGIN, or else the level with the most hold
+# slack, among the levels that keep the setup slack of its inputs at the slow corner at
+# SETUP_MARGIN + MACRO_CLOCK_SETUP_RESERVE or more, the hold slack of its outputs at HOLD_MARGIN
+# or more, and the slew at the slow corner on the loads of the net it hangs on at
 # MACRO_CLOCK_SLEW_LIMIT or less, since the buffer's input wire loads that net. The level where
-# the buffer hangs now is always allowed. Where the buffer hangs right after a clock gate that drives macro clock buffers alone (the template
-# RAMs), the gate's clock input moves instead, and the gate's enable counts with the macro's
-# inputs.
+# the buffer hangs now is always allowed. Where the buffer hangs right after a clock gate that
+# drives macro clock buffers alone (the template RAMs), the gate's clock input moves instead,
+# and the gate's enable counts with the macro's inputs.
 #
 # It expects the constraints read, the clocks propagated and the placement's parasitics
 # estimated, and writes its table to REPORTS_DIR/4_cts_macro_clock.txt.
@@ -125,27 +126,53 @@ proc macro_slacks {macro mover} {
     [worst_slack max slow $outputs through] [worst_slack min fast $outputs through]]
 }
 
-# The macro clock buffers, their macros and the nets they may hang on
+proc output_net {inst} {
+  return [[lindex [lmap t [$inst getITerms] { expr {[$t isOutputSignal] ? $t : [continue]} }] 0] getNet]
+}
+
+# The macro that a clock cell drives, through the buffer at the macro where there is one
+proc driven_macro {inst} {
+  foreach term [[output_net $inst] getITerms] {
+    set load [$term getInst]
+    if {[[$load getMaster] isBlock]} {
+      return [$load getName]
+    }
+    if {[$term isInputSignal] && [string match macro_clock_driver_* [$load getName]]} {
+      return [driven_macro $load]
+    }
+  }
+  return ""
+}
+
+# The macro clock buffers, their macros and the nets they may hang on. A buffer that feeds a
+# buffer at its macro goes beside the tree cell below the net it taps at each level, so that
+# the wire to the macro stays on its own net.
 set buffers {}
 foreach inst [$block getInsts] {
   if {[string match macro_clock_buffer_* [$inst getName]]} {
-    set macro ""
-    foreach term [[[lindex [lmap t [$inst getITerms] { expr {[$t isOutputSignal] ? $t : [continue]} }] 0] getNet] getITerms] {
-      if {[[[$term getInst] getMaster] isBlock]} {
-        set macro [[$term getInst] getName]
+    set cell [mover $inst]
+    set nets [nets_above $cell $levels]
+    set places {}
+    set loads [lmap term [[output_net $inst] getITerms] { [$term getInst] getName }]
+    if {$cell eq $inst && [lsearch -glob $loads macro_clock_driver_*] >= 0} {
+      set places [list [$inst getLocation]]
+      foreach net [lrange $nets 0 end-1] {
+        lappend places [[[driver_term $net] getInst] getLocation]
       }
     }
-    set cell [mover $inst]
-    dict set buffers [$inst getName] [list $cell $macro [nets_above $cell $levels]]
+    dict set buffers [$inst getName] [list $cell [driven_macro $inst] $nets $places]
   }
 }
 
 # Time every buffer at each level, all buffers moved together, since their macros' paths are apart
-proc hang {inst net} {
+proc hang {inst net place} {
   set term [clock_term $inst]
   if {[$term getNet] ne $net} {
     $term disconnect
     $term connect $net
+  }
+  if {$place ne ""} {
+    $inst setLocation {*}$place
   }
 }
 
@@ -173,9 +200,9 @@ set table {}
 for {set level 0} {$level <= $levels} {incr level} {
   set moved 0
   dict for {name entry} $buffers {
-    lassign $entry inst macro nets
+    lassign $entry inst macro nets places
     if {$level < [llength $nets]} {
-      hang $inst [lindex $nets $level]
+      hang $inst [lindex $nets $level] [lindex $places $level]
       incr moved
     }
   }
@@ -184,7 +211,7 @@ for {set level 0} {$level <= $levels} {incr level} {
   }
   estimate_parasitics -placement
   dict for {name entry} $buffers {
-    lassign $entry inst macro nets
+    lassign $entry inst macro nets places
     if {$level < [llength $nets]} {
       dict set table $name $level [concat [macro_slacks $macro $inst] [load_slew $inst]]
     }
@@ -201,7 +228,7 @@ set setup_floor [expr {$::env(SETUP_MARGIN) + $reserve}]
 set slew_limit $::env(MACRO_CLOCK_SLEW_LIMIT)
 set chosen {}
 dict for {name entry} $buffers {
-  lassign $entry inst macro nets
+  lassign $entry inst macro nets places
   set best 0
   set best_hold [lindex [dict get $table $name 0] 0]
   if {$best_hold < $hold_target} {
@@ -219,7 +246,7 @@ dict for {name entry} $buffers {
       }
     }
   }
-  hang $inst [lindex $nets $best]
+  hang $inst [lindex $nets $best] [lindex $places $best]
   dict set chosen $name $best
 }
 
@@ -229,12 +256,12 @@ while {1} {
   estimate_parasitics -placement
   set stepped 0
   dict for {name entry} $buffers {
-    lassign $entry inst macro nets
+    lassign $entry inst macro nets places
     set level [dict get $chosen $name]
     if {$level > 0 && [load_slew $inst] > $slew_limit} {
       incr level -1
       dict set chosen $name $level
-      hang $inst [lindex $nets $level]
+      hang $inst [lindex $nets $level] [lindex $places $level]
       puts $log "$name steps down to level $level: [format %.1f [load_slew $inst]] ps of slew together"
       set stepped 1
       break
@@ -245,7 +272,7 @@ while {1} {
   }
 }
 dict for {name entry} $buffers {
-  lassign $entry inst macro nets
+  lassign $entry inst macro nets places
   puts $log [format "%-24s %-40s %s level %d of %d, slew %.1f ps" $name $macro [$inst getName] \
     [dict get $chosen $name] [expr {[llength $nets] - 1}] [load_slew $inst]]
   dict for {level slacks} [dict get $table $name] {

@@ -158,7 +158,7 @@ def main():
                ('timing and design repair, buffers (rebuffer*, split*)', lambda n: n.startswith(('rebuffer', 'split'))),
                ('timing repair, gates named remap*', lambda n: n.startswith('remap')),
                ('clock tree (clkbuf*, clkload*, macro clock buffers)',
-                lambda n: n.startswith(('clkbuf', 'clkload', 'macro_clock_buffer'))),
+                lambda n: n.startswith(('clkbuf', 'clkload', 'macro_clock_'))),
                ('port buffers (input*, output*)', lambda n: re.match(r'^(input|output)\d+$', n)),
                ('electrical repair (load_slew*, max_cap*, wire*)',
                 lambda n: n.startswith(('load_slew', 'max_cap', 'max_length', 'wire', 'fanout')))]
