@@ -8,6 +8,52 @@ the same layout. This guide says what the top must provide and what it may assum
 come from the clean ``make signoff`` of release 1.0 (``runs/release.rst``) unless another run
 is named.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells for metal-only changes. The function, RTL,
+constraints, ports, pins, pin order and outline are release 1.3's, and the functional clock is
+666 ps. For the top, it changes this:
+
+* The netlist holds 1,921 spare cells in 113 groups (``spare_g000_*`` to ``spare_g112_*``),
+  each group with its own ``TIELOx1`` driving every spare input on the net
+  ``spare_gNNN_low``, and every spare output open. The implementation plan (Spare cells) gives
+  the mix and places. The top's LVS must take the block's netlist with the spares, and the
+  top's own ECOs must not use the block's spares, which belong to the block's metal-only
+  changes.
+* The spare registers are not in the scan chains and their clock pins are tied low, so the
+  chains and their order are the flow's as before, with a new order because the layout is new.
+  Take the scan chain record of release 1.4 and generate the patterns again.
+* The timing views, netlist, SPEF, hand-off constraints and GDS are new. The mean clock arrival
+  at the registers reads 249.4 ps at SS, 190.6 ps at TT and 158.6 ps at FF (sign-off of the
+  development build), against 245.3, 185.3 and 152.6 ps in release 1.3, and the skew at SS
+  fell from 42.3 to 22.0 ps. Balance the top's tree again to the new views.
+* Hold inside the block has +6.1 ps left at FF, against +6.4 ps in release 1.3. Time the
+  instances flat at FF as the Clock section says.
+* Power at the sustained workload is 92.99 mW against 91.41 mW, most of the rise in the larger
+  buffers of a better balanced clock tree, and leakage is 0.294 mW against 0.288 mW. The spares
+  leak 2 uW at TT and switch nothing. The static drop inside the block is 1.55% (10.9 mV, VDD),
+  so the top's grid may drop at most 1.45% under each instance.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A late logic fix in the block is made on release 1.4's routed database by ``make metal-eco``
+(``flow/metal_eco.tcl``). It takes a list of changes, picks the nearest free spare of each kind,
+moves their pins off the tie nets onto the nets of the change, and routes only the touched nets.
+It places, moves, resizes and removes no cell and no filler, and it stops with an error if any
+cell's master, place or orientation differs afterwards. The sign-off's frozen check then holds
+the base layers, ports, pins, pin order and outline to release 1.4's final DEF
+(``runs/spare_trial.rst`` shows a trial).
+
+The router works on M2 to M7 and reaches the cells' M1 pins through V1, so a metal-only change
+can alter M1 to M7 and V1 to V6. Every base layer (active, gate, implants, threshold-voltage
+layers and the cells' own drawing), the M8 and M9 supply straps and the cuts to them stay. The
+block's abstract does not change, because its pins, outline and obstructions stay. After such a
+change, the block delivers again the GDS, the netlist, the SPEF, the timing views and the
+hand-off constraints of both modes, and the scan chain record if the change threads a register
+into a chain.
+
 Release 1.3
 -----------
 

@@ -334,8 +334,8 @@ limit of 20 ps, because without one it skews register clocks on purpose for setu
 spread grew once the macros were hung. The register files and template RAMs hang on the register
 tree, not on a tree of their own: each macro's clock buffer taps the net above the nearest
 leaf buffer of its own clock from beside that leaf, and a second buffer at the macro drives its
-clock pins, so the wire to the macro loads neither the tree net nor the pins' edge. The buffer
-taps a net further up the tree where the macro's 50 ps input hold
+clock pins, so the wire to the macro loads neither the tree net nor the pins' edge. The
+template RAMs hang right after their own clock gates through one buffer. A buffer taps a net further up the tree where the macro's 50 ps input hold
 calls for an earlier clock and its input setup and the tapped net's clock slew allow it
 (``flow/macro_clock.tcl``). The template RAMs' own clock gates move up the tree for them. The clock gates
 (one a lane, one a template RAM and a few in the statistics units) sit higher in the tree, so

@@ -32,6 +32,9 @@ Record                      RTL       Flow      Result
 ``period_estimate.rst``     0c6efef   a5c31f2   release 1.2 at 666 ps: -16.4 ps, 296 endpoints in three units
 ``ir_drop.rst``             a4ffe8a   ce629fd   static IR drop 2.24% to 1.42%: placement, not the grid (also 0c6efef at a5c31f2)
 ``release_1_3.rst``         0c6efef   03ee9cd   release 1.3 at 666 ps: setup +14.0 ps, hold +6.4 ps, 460 hold buffers
+``clock_skew.rst``          0c6efef   08e0c78   skew at SS: macro clock wires on the tree nets; 42.3 to 22.0 ps
+``spare_trial.rst``         0c6efef   08e0c78   metal-only change on two spares: frozen base layers pass
+``release_1_4.rst``         0c6efef   08e0c78   release 1.4: 1,921 spare cells, setup +18.3 ps, hold +6.1 ps
 ==========================  ========  ========  ==============================================
 
 Release 1.1's RTL is a4ffe8a with the status state patch applied, and its layout is the ECO
@@ -56,6 +59,7 @@ Record                      Stage        Setup WNS    TNS       Hold        Over
 ``release_1_1.rst``         sign-off     +22.8 ps SS  0         +7.1 ps FF  0          0           89,232 cells, 67.7%
 ``release_1_2.rst``         sign-off     +26.6 ps SS  0         +6.7 ps FF  0          0           84,403 cells, 65.5%
 ``release_1_3.rst``         sign-off     +14.0 ps SS  0         +6.4 ps FF  0          0           86,434 cells, 66.8%
+``release_1_4.rst``         sign-off     +18.3 ps SS  0         +6.1 ps FF  0          0           88,772 cells, 67.2%
 ==========================  ===========  ===========  ========  ==========  =========  ==========  ======================
 
 Overflow is counted against the router's real track capacity: the final route of

@@ -362,3 +362,17 @@ Not run:
   share a tapped net. With E no tapped net breaks the limit, so neither would change this
   layout.
 * The tries were not repeated on a layout placed from 42dfbcf's own spare cell script.
+
+Release 1.4
+-----------
+
+Commits 859a192 (E, and the flow's side of D) and 08e0c78 (the settings hook of D, in
+``tools/``) took both changes into the flow. The development build of 08e0c78 was made from
+synthesis on, so its placement is that of the committed spare cell script. Its whole sign-off
+(``signoff run --record``, SIGNOFF PASS) reads a clock skew of 22.0 ps and a mean latency of
+249.4 ps, the largest over its sessions, with setup +18.3 ps at SS and hold +6.1 ps at FF.
+``scripts/clock_sinks.tcl`` on that run's SS parasitics reads a register spread of 20.39 ps,
+from ``u_header.window_i[15][0]`` at 241.29 ps to ``u_cumulant.sum_c[3]`` at 261.68 ps. The
+tree builder's own log reads ``Latency 256.3 - 268.2 ps, skew 11.9 ps``. The clock tree stage
+padded 917 hold paths, of which the ECO stage removed 345, and the routed block has 590 hold
+buffers in all, against 460 in release 1.3.

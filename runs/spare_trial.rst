@@ -8,10 +8,10 @@ only the nets it touched, and times the result on the extracted wires. This reco
 throwaway change that tries the stage, and the checks run on it. The change alters the logic
 on purpose and is never meant for a release.
 
-The figures below are from a development build of the working tree with spares (not the
-release build), made on top of commit 8585ebb before the spare cells were committed
-(42dfbcf), with this stage as it stands in this commit. They are to be renewed on the release
-build.
+The figures below are from the development build of 08e0c78, the layout of release 1.4 (its
+record gives the clean ``make signoff`` that rebuilt the same final DEF). The stage was first
+written and tried on an earlier development build with spares, before the clock tree change
+of 859a192, with the same spares taken and the same checks passed.
 
 Running a change
 ----------------
@@ -66,8 +66,8 @@ The trial
 The trial puts a spare XOR2 in front of the data input of one accumulator bit of lane 13. Its
 other input is a spare register clocked from the same leaf as that bit, which samples the data
 input of a nearby register. Both data nets had ample setup slack at SS (213.0 ps and 310.7
-ps). ``make spare-trial`` takes the list from the block below and runs ``make metal-eco`` on
-it, here with the development build as ``ECO_START``:
+ps on the earlier build). ``make spare-trial`` takes the list from the block below and runs
+``make metal-eco`` on it, with the flow's build as ``ECO_START``:
 
 .. code::
    :name: spare-trial-changes
@@ -85,75 +85,72 @@ The stage and the GDS merge took a minute at 4 threads. The stage took these spa
 ======  =====================  ======================  ==============  ===============
 Name    Instance               Master                  Place (um)      From NEAR (um)
 ======  =====================  ======================  ==============  ===============
-flip    ``spare_g031_sdfh_0``  ``SDFHx1_ASAP7_75t_L``  139.212 40.230  0.32
-mix     ``spare_g031_xor2_0``  ``XOR2x1_ASAP7_75t_L``  137.160 40.500  2.89
+flip    ``spare_g031_sdfh_0``  ``SDFHx1_ASAP7_75t_L``  139.212 40.230  5.02
+mix     ``spare_g031_xor2_0``  ``XOR2x1_ASAP7_75t_L``  137.160 40.500  3.05
 ======  =====================  ======================  ==============  ===============
 
 The spare register is not threaded into a scan chain, so its own faults are untested.
 
-Six nets were routed again: the clock leaf ``clknet_leaf_8_g_lane_13__u_lane__0426_``, the
+Six nets were routed again: the clock leaf ``clknet_leaf_5_g_lane_13__u_lane__0426_``, the
 two new nets ``eco_flip`` and ``eco_mix``, the two data nets ``g_lane[13].u_lane._1353_`` and
 ``g_lane[13].u_lane._1461_``, and the group's tie net ``spare_g031_low``. The router left 0
-violations, and all 162,141 instances kept their master, place and orientation.
+violations, and all 161,218 instances kept their master, place and orientation.
 
 Timing
 ------
 
-Setup is timed at SS and hold at FF on the stage's own extraction. The worst paths through
-the moved pins, and the whole block:
+Setup is timed at SS and hold at FF on the stage's own extraction (``reports/metal_eco.txt``).
+The worst paths through the moved pins after the change, and the whole block before and after:
 
-================================================  ==============  ==============  ============  ============
-Path                                              Setup before    Setup after     Hold before   Hold after
-================================================  ==============  ==============  ============  ============
-into the accumulator bit's ``D``                  +213.0 ps       +172.6 ps       +51.7 ps      +27.4 ps
-into the spare register's ``D``                   not present     +307.9 ps       not present   +39.1 ps
-from the spare register's clock                   not present     +515.0 ps       not present   +27.4 ps
-whole block                                       +10.4 ps        +10.4 ps        +6.7 ps       +7.4 ps
-================================================  ==============  ==============  ============  ============
+================================================  ==============  ============
+Path                                              Setup at SS     Hold at FF
+================================================  ==============  ============
+into the accumulator bit's ``D``                  +181.0 ps       +25.4 ps
+into the spare register's ``D``                   +337.4 ps       +59.5 ps
+from the spare register's clock                   +517.4 ps       +25.4 ps
+whole block, before (the start's final report)    +13.6 ps        +6.7 ps
+whole block, after                                +13.6 ps        +6.7 ps
+================================================  ==============  ============
 
-The hold figure of the accumulator bit is now that of the path from the spare register.
-Before the change the block's worst hold at FF was an input port path (from
-``s_axis_tdata[1]``), whose budget counts from the constraints' port reference register. With
-one more sink on the tree the stage picked another reference register at each corner (both
-within 0.01 ps of their corner's mean), that path left the worst ten, and the worst is now a
-register path in ``u_cumulant`` at +7.4 ps.
+The accumulator bit's hold is now that of the path from the spare register, whose clock hangs
+on the same leaf.
 
 Sign-off checks
 ---------------
 
-``signoff/goppingen_amc_spare_trial.toml`` judges the trial's build, with the start build's
-final DEF as the frozen start (``base_layers``, ``ports``, ``pins``, ``pin_order`` and
-``outline``). Each check ran alone at 4 threads, one run after the other, with
-``-D results``, ``-D lib`` and ``-D start`` set to the trial and its start::
+``signoff/goppingen_amc_spare_trial.toml`` judges the trial's build (``build/spare-trial``),
+with the flow's final DEF as the frozen start (``base_layers``, ``ports``, ``pins``,
+``pin_order`` and ``outline``). Each check ran alone at 8 threads, one run after the other,
+each with its own ``--out``::
 
-    signoff run signoff/goppingen_amc_spare_trial.toml -D results=... -D lib=... -D start=... \
-      --only frozen -j 4 -v
+    signoff run signoff/goppingen_amc_spare_trial.toml --only frozen --out <run> -j 8
 
-and likewise with ``--only routing`` and ``--only slack``. All three passed:
+and likewise with ``--only routing`` and ``--only slack``. All three passed, and their reports
+(``report.json``) give these items and figures:
 
 ::
 
-    PASS  frozen       5 of 5 items passed, 161 s
+    PASS  frozen       5 of 5 items passed, 142 s
             pass base_layers: 0 changes
             pass ports: 0 changes
             pass pins: 0 changes
             pass pin_order: 0 changes
             pass outline: 0 changes
-    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=6
+            figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=6
 
-    PASS  routing      6 of 6 items passed, 323 s
-            pass opens: 0 of 93110 signal nets open
+    PASS  routing      6 of 6 items passed, 337 s
+            pass opens: 0 of 92745 signal nets open
             pass rules: 0 violations
             pass shorts: 0 shorts
 
-    PASS  slack        36 of 36 items passed, 414 s
-            pass setup/func/SS: 0.017266 ns (at least 0), u_sequencer.group_template_word[113]$_DFFE_PP_/QN to g_lane[5].u_lane.g_template[6].distance[7]$_DFFE_PP_/D
-            pass hold/func/FF: 0.005416 ns (at least 0), g_lane[2].u_lane.merge_increment[15]$_DFFE_PP_/QN to g_lane[2].u_lane.u_hist.u_macro/wdata_in[63]
+    PASS  slack        36 of 36 items passed, 225 s
+            pass setup/func/SS: 0.018306 ns (at least 0), u_header.window_i[22][1]$_DFFE_PP_/QN to u_header.correlation_re[15]$_DFF_P_/D
+            pass hold/func/FF: 0.006083 ns (at least 0), u_sequencer.buffer_data[10]$_DFFE_PP_/QN to u_sequencer.g_template_ram[1].u_ram.u_macro/wd_in[10]
+            figures: period_ns=0.666 setup_slack_ns=0.018306 hold_slack_ns=0.006083
 
 The six rerouted nets that the frozen check counts are the six that the stage routed again,
-so the router moved no other net's wires. The sign-off reads setup +17.3 ps at SS and hold
-+5.4 ps at FF, on paths away from the change. A separate whole sign-off run of the start build
-read the same two figures.
+so the router moved no other net's wires. The sign-off reads setup +18.3 ps at SS and hold
++6.1 ps at FF, the figures of the unchanged layout, on paths away from the change.
 
 Notes
 -----
