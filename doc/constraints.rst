@@ -134,16 +134,18 @@ Item                       Rule
 ``scan/*``                 every flop a scan flop, ``scan_en`` reaching every scan enable,
                            32 chains from ``scan_in[i]`` to ``scan_out[i]`` of at most 500
                            flops, every scan flop on a chain, no chain ending on the first
-                           reset register
+                           reset register, and every spare register (``spare_g*``) on no
+                           chain and off ``scan_en``
 =========================  ===============================================================
 
 The 63% figure applies to the first netlist with scan flops, which sizes the core. Placement
 adds taps, buffers and the clock tree, so the placed figure is reported against a ceiling of
 75%, above which routing becomes doubtful.
 
-``scripts/test_check_floorplan.sh`` shows that the check catches bad input. It writes three
+``scripts/test_check_floorplan.sh`` shows that the check catches bad input. It writes five
 faulty copies of the placed design (a register file turned to face east, ``s_axis_tvalid``
-moved to the north edge, and a buffer beside a macro with no rail) and expects the matching
-item to fail in each. You give it the placed DEF to spoil::
+moved to the north edge, a buffer beside a macro with no rail, a die one site wider, and a
+spare register's scan enable put on ``scan_en``) and expects the matching item to fail in
+each. You give it the placed DEF to spoil::
 
     scripts/test_check_floorplan.sh build/flow/results/3_place.def

@@ -520,17 +520,20 @@ proc loads_of {net} {
 # Check the scan chains
 puts "checking the scan chains"
 set scan_flops {}
+set spare_flops {}
 set plain_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_g* [clean [$inst getName]]]} {
+    lappend spare_flops $inst
+  } elseif {[string match SDFH* $master]} {
     lappend scan_flops $inst
   } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
     lappend plain_flops [clean [$inst getName]]
   }
 }
 verdict [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] scan/flops \
-  "[llength $scan_flops] scan flops, [llength $plain_flops] others [lrange $plain_flops 0 4]"
+  "[llength $scan_flops] scan flops, [llength $plain_flops] others [lrange $plain_flops 0 4], [llength $spare_flops] spare registers"
 
 # Find the first reset stage
 set reset_first {}
@@ -624,6 +627,16 @@ if {$stray} {
 set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 verdict [expr {[llength $chain_faults] == 0}] scan/chains \
   [expr {[llength $chain_faults] ? "[llength $chain_faults] faults: [join [lrange $chain_faults 0 5] {; }]" : "$target_chains chains, longest $longest flops (at most $limit)"}]
+
+# Hold the spare registers out of the chains and off scan_en, as the plan keeps them
+set spare_faults {}
+foreach inst $spare_flops {
+  if {[dict exists $on_chain [$inst getId]] || [dict exists $enabled [$inst getId]]} {
+    lappend spare_faults [clean [$inst getName]]
+  }
+}
+verdict [expr {[llength $spare_faults] == 0}] scan/spares \
+  "[llength $spare_flops] spare registers, [llength $spare_faults] on a chain or on scan_en [lrange $spare_faults 0 4]"
 
 # Sum up
 puts "floorplan check: $passes passed, $failures failed"

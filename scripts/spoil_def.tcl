@@ -75,4 +75,14 @@ if {$fault eq "outline"} {
   puts "widened the die and the core by one site"
 }
 
+# Put a spare register's scan enable on scan_en
+if {$fault eq "spare"} {
+  set spare [$block findInst spare_g000_sdfh_0]
+  set scan_en [[$block findBTerm scan_en] getNet]
+  set pin [$spare findITerm SE]
+  $pin disconnect
+  $pin connect $scan_en
+  puts "put spare_g000_sdfh_0/SE on [$scan_en getName]"
+}
+
 write_def $::env(SPOILED_DEF)

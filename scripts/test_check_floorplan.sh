@@ -13,7 +13,8 @@ failures=0
 for case in "macro|macros/register_files .*lane 0 has its pins facing east" \
             "pin|pins/sides .*s_axis_tvalid is on the north edge" \
             "supply|supply/grid/VDD  shapes or instances left unconnected" \
-            "outline|outline/die .*217.026"; do
+            "outline|outline/die .*217.026" \
+            "spare|scan/spares .*1 on a chain or on scan_en"; do
   fault=${case%%|*}
   expected=${case#*|}
   echo "== fault $fault, expecting: FAIL  $expected"
