@@ -239,7 +239,61 @@ release signed off at 1.41 GHz.
 Runs of the release commit
 --------------------------
 
-The runs of the release commit, each in a fresh clone, are recorded in the commit that follows it.
+Each ran on the release commit 1899240:
+
+* ``make signoff`` in a fresh clone with ``build/`` linked to an empty folder, in 18 min 5 s on
+  8 threads. Its final DEF has the development build's SHA-256 (c7dfc4bdbf0a2bb2...), so every
+  figure above stands:
+
+  .. code-block:: text
+
+     PASS  frozen       4 of 4 items passed, 232 s
+     PASS  slack        36 of 36 items passed, 232 s
+     PASS  sdc          20 of 20 items passed, 490 s
+     PASS  mutants      2 of 2 items passed, 555 s
+     PASS  power        3 of 3 items passed, 587 s
+     PASS  gatesim      24 of 24 items passed, 591 s
+     PASS  ir           2 of 2 items passed, 675 s
+     PASS  rtl          7 of 7 items passed, 869 s
+     PASS  goals        7 of 7 items passed, 0 s
+     PASS  record       16 of 16 items passed, 0 s
+     SIGNOFF PASS goppingen_amc: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+     scan shift: PASS, 32 chains, 15802 flops, longest 494 (limit 500)
+     xcheck: PASS, 9 runs, outputs defined from reset edge + 3 and reset registers the same after every start
+     targets: PASS, 73 items
+     shift hold buffers: PASS, 91 in the scan shift, scan enable and scan out classes, limit 300
+     OWN CHECKS PASS
+     SIGNOFF TARGET PASS
+
+  That clone stood away from the project's own checkout, so the lock check found no locked
+  files to compare and read not applicable. The release run below compared them.
+* ``signoff run --release`` on that build's layout, from a fresh clone beside the project's own
+  checkout and with its own ``--out``: SIGNOFF PASS with 30 checks, the lock (3 of 3 items, the
+  RTL among the locked files) and the record (16 of 16) among them, in 18 min 16 s. Counting
+  the design's own bench alone, as the release bar does, mutant 93 survives as in releases 1.2
+  and 1.3, with 29 and 112.
+* ``make release-views`` in the clean run's clone, on its build: no failure in 22 min 17 s, and
+  every read-back check passed (the abstract, the hand-off constraints of both modes at SS, TT
+  and FF, and the timing views, whose port figures lie 0.1 to 2.9 ps from flat timing). The
+  hand-off netlist holds all 1,921 spares, and the constraints are written at 666 ps with
+  reference registers at the mean arrivals of 249.4, 190.6 and 158.6 ps.
+* ``scripts/test_views.sh`` on those views: 0 missed, each of its 10 faulty views failed its
+  read-back check.
+* ``make own-checks-bad`` on the development build of the same layout: 0 of its 11 bad inputs
+  missed, the five spare faults among them (a spare moved by four sites, a spare output wired
+  to a functional net, a spare input taken off its tie net, a spare distance limit of 8 um, a
+  record naming a spare that the design lacks).
+* ``.ci/run`` in another fresh clone with an empty ``HOME``: CI FAILED in 10 min 58 s, on the
+  floorplan check of the placed and the routed design alone. Its ``scan/enable`` and
+  ``scan/chains`` items counted the 113 spare registers as scan flops that ``scan_en`` does not
+  reach and that lie on no chain. Every other step passed, the targets check with its spare
+  rows, its moved-spare bad input and the equivalence proof among them.
+
+The next commit, f47d0f9, counts the spare registers apart in the floorplan check and holds
+them out of the chains and off ``scan_en`` (``scan/spares``), and its test of bad inputs puts a
+spare register's scan enable on ``scan_en`` and sees that item fail. It changes no input of the
+layout or of the sign-off. CI on f47d0f9, in a fresh clone with an empty ``HOME``: CI PASSED in
+9 min 38 s.
 
 Not run or open
 ---------------
