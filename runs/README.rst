@@ -35,6 +35,7 @@ Record                      RTL       Flow      Result
 ``clock_skew.rst``          0c6efef   08e0c78   skew at SS: macro clock wires on the tree nets; 42.3 to 22.0 ps
 ``spare_trial.rst``         0c6efef   08e0c78   metal-only change on two spares: frozen base layers pass
 ``release_1_4.rst``         0c6efef   08e0c78   release 1.4: 1,921 spare cells, setup +18.3 ps, hold +6.1 ps
+``hold_buffers.rst``        0c6efef   08e0c78   1.3 to 1.4: 460 to 590, snapshot paths on the bounded tree
 ==========================  ========  ========  ==============================================
 
 Release 1.1's RTL is a4ffe8a with the status state patch applied, and its layout is the ECO
