@@ -305,3 +305,6 @@ scan-links:
 ci:
 	.ci/run
 include flow/handoff.mk
+
+# Release 1.5: the patched sources, their bench and mutants
+include release_1_5/function.mk

@@ -137,7 +137,8 @@ For a well-formed packet of opcodes 1 to 4, each payload word is written as it a
 the cycle order of the packet. A packet that ends before *N* payload words have arrived is
 *short*: the words that arrived stay written. Words after the first *N* make the packet
 *long*: they are ignored. Each malformed, short and long packet is counted once in status
-word 8. Only a well-formed packet can be short or long.
+word 8, in a counter of its kind that stops at 255 (release 1.5 on). Only a well-formed
+packet can be short or long.
 
 Registers (opcode 1):
 
@@ -208,9 +209,9 @@ Word     Bits       Content
 5        23:0       C41, real part
 6        23:0       C41, imaginary part
 7        23:0       C42
-8        23:16      long packets since reset, modulo 256
-8        15:8       short packets since reset, modulo 256
-8        7:0        malformed packets since reset, modulo 256
+8        23:16      long packets since reset, up to 255 (release 1.5 on)
+8        15:8       short packets since reset, up to 255 (release 1.5 on)
+8        7:0        malformed packets since reset, up to 255 (release 1.5 on)
 9 + l    31         lane *l* tested a candidate in the last published dwell
 9 + l    30:25      candidate index tested by lane *l*
 9 + l    24:22      lane *l*'s best template
@@ -219,7 +220,11 @@ Word     Bits       Content
 
 Words 3 to 7 are 24-bit two's complement values, sign-extended to 32 bits. Every bit not
 listed is 0. Before the first published dwell, words 1 to 7 and the lane words are 0. A lane
-word whose slot held no candidate (index 48 or more) is 0. The counters wrap.
+word whose slot held no candidate (index 48 or more) is 0. The counters of word 0 wrap.
+
+From release 1.5 on, each packet error counter of word 8 stops at 255 and holds that value
+until reset. A packet that would take its counter past 255 is not counted, and the other two
+counters go on counting. Up to release 1.4 these counters wrap modulo 256.
 
 Sweep state
 ~~~~~~~~~~~
