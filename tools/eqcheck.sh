@@ -60,6 +60,16 @@ python3 "$root/tools/eqcheck_netlist.py" "$netlist" "$work/inputs/netlist.v" \
   $(for port in $EQCHECK_REMOVED_PORTS; do printf ' --remove-port %s' "$port"; done) \
   ${fault:+--fault "$fault"}
 
+# Cut registers out of both designs: those of EQCHECK_OBSERVE get their state as an input and
+# their next state as an output, and those of EQCHECK_HOLD keep their power-up value
+if [ -n "${EQCHECK_OBSERVE:-}${EQCHECK_HOLD:-}" ]; then
+  for design in reference:ref.v netlist:netlist.v; do
+    # shellcheck disable=SC2086
+    python3 "$root/tools/eqcheck_cut.py" "${design%%:*}" "$work/inputs/${design#*:}" \
+      ${EQCHECK_OBSERVE:+--observe $EQCHECK_OBSERVE} ${EQCHECK_HOLD:+--hold $EQCHECK_HOLD} || exit 5
+  done
+fi
+
 # Take the synthesis stages as hints, linked where the file system allows
 cp -al "$stages" "$work/inputs/stages" 2> /dev/null || cp -a "$stages" "$work/inputs/stages"
 
