@@ -139,7 +139,7 @@ $(error ECO_BUILD must be a folder of its own, apart from ECO_START and BUILD)
 endif
 endif
 .PHONY: metal-eco spare-trial
-metal-eco: $(ECO_DIR)/results/final.gds
+metal-eco: $(ECO_DIR)/results/final.gds $(ECO_DIR)/reports/scan_chains.txt
 
 $(ECO_DIR)/results/6_start.odb: $(ECO_START)/results/6_final.odb
 	@mkdir -p $(@D)
@@ -151,15 +151,25 @@ $(ECO_LIBS): $(ECO_DIR)/lib/%: $(ECO_START)/lib/%
 	@mkdir -p $(@D)
 	cp -p $< $@
 
-$(ECO_DIR)/results/6_final.odb: $(ECO_CHANGES) flow/metal_eco.tcl $(COMMON_SCRIPTS) flow/report_timing.tcl \
-  $(ECO_DIR)/results/6_start.odb $(ECO_DIR)/results/1_synth.v $(ECO_DIR)/results/spare_cells.txt $(ECO_LIBS)
+# The change is made again when the content of its inputs changes, as for the flow's stages
+$(ECO_DIR)/stamps/metal_eco.stamp: FORCE $(ECO_DIR)/results/6_start.odb $(ECO_DIR)/results/1_synth.v \
+  $(ECO_DIR)/results/spare_cells.txt $(ECO_LIBS)
 	@test -n "$(ECO_CHANGES)" || (echo "metal-eco: give the change list as ECO_CHANGES"; exit 1)
+	@$(STAMP) $@ $(ECO_CHANGES) flow/metal_eco.tcl $(COMMON_SCRIPTS) flow/report_timing.tcl $(PNR_HOOK_FILES) \
+	  $(ECO_DIR)/results/6_start.odb $(ECO_DIR)/results/1_synth.v $(ECO_DIR)/results/spare_cells.txt $(ECO_LIBS) \
+	  -- $(PNR_TOOL) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+$(ECO_DIR)/results/6_final.odb: $(ECO_DIR)/stamps/metal_eco.stamp
 	@mkdir -p $(ECO_DIR)/logs
 	ECO_CHANGES=$(abspath $(ECO_CHANGES)) RESULTS_DIR=$(ECO_DIR)/results REPORTS_DIR=$(ECO_DIR)/reports \
 	  SLOW_LIB_FILES="$(CELL_LIBS) $(DRIVER_LIBS) $(ECO_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(ECO_LIBS)" \
 	  $(AFTER_TREE) $(PNR_RUN) -log $(ECO_DIR)/logs/metal_eco.log flow/metal_eco.tcl > /dev/null 2>&1 \
 	  || (tail -30 $(ECO_DIR)/logs/metal_eco.log; exit 1)
 	@cat $(ECO_DIR)/reports/metal_eco.txt
+
+# The change keeps the start's scan chains
+$(ECO_DIR)/reports/scan_chains.txt: $(ECO_START)/reports/scan_chains.txt
+	@mkdir -p $(@D)
+	cp -p $< $@
 
 $(ECO_DIR)/results/final.gds: $(ECO_DIR)/results/6_final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/results/final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
@@ -184,20 +194,6 @@ spare-trial:
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/goppingen_amc.toml --early $(RESULTS)/3_place.def
 
-# Whole sign-off of a fresh build: synthesis to GDS, every sign-off check and the own checks.
-# It refuses to start beside another sign-off run, because one takes about 40 minutes and 36 GB.
-signoff:
-	@if pgrep -f '[/]opt/signoff run' > /dev/null; then \
-	  echo "signoff: another sign-off run is going, start this one when it has ended"; exit 1; fi
-	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory checks-copy
-	@failed=""; \
-	signoff run signoff/goppingen_amc.toml -D results=$(RESULTS) -D lib=$(BUILD)/lib || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
-	echo "SIGNOFF TARGET PASS"
-
 # Equivalence of the routed netlist with the RTL (make equivalence, and equivalence-bad on a changed gate)
 include tools/equivalence.mk
 
@@ -214,7 +210,10 @@ include tools/sim.mk
 CHECKS = build/checks
 CHECK_FLOW = $(CHECKS)/flow
 CHECK_THREADS ?= 3
-CHECK_COPIES = $(addprefix $(CHECK_FLOW)/,6_final.v 6_final.odb 6_final.spef final.def scan_chains.txt spare_cells.txt) \
+# SPARES_USED names the record of the spares that a metal-only change took, copied with the rest
+SPARES_USED ?=
+CHECK_COPIES = $(addprefix $(CHECK_FLOW)/,6_final.v 6_final.odb 6_final.spef final.def scan_chains.txt spare_cells.txt \
+  $(if $(SPARES_USED),spares_used.txt)) \
   $(addprefix $(CHECK_FLOW)/lib/,$(addsuffix .lib,$(MACROS)))
 CHECK_MACRO_LIBS = $(filter $(CHECK_FLOW)/lib/%,$(CHECK_COPIES))
 CHECK_CELL_LIBS = $(CELL_LIBS) $(DRIVER_LIBS)
@@ -254,7 +253,7 @@ xcheck: $(CHECK_FLOW)/6_final.v
 targets: THREADS = $(CHECK_THREADS)
 targets: $(TARGETS_DESIGN) $(CHECK_FLOW)/6_final.spef $(SPARE_RECORD) $(CHECK_MACRO_LIBS)
 	CHECK_DESIGN=$(TARGETS_DESIGN) CHECK_SPEF=$(CHECK_FLOW)/6_final.spef TARGET_LIMITS='$(TARGET_LIMITS)' \
-	  SPARE_RECORD=$(SPARE_RECORD) \
+	  SPARE_RECORD=$(SPARE_RECORD) SPARES_USED=$(SPARES_USED) \
 	  SS_LIB_FILES='$(CHECK_CELL_LIBS) $(CHECK_MACRO_LIBS)' \
 	  TT_LIB_FILES='$(subst _SS_,_TT_,$(CHECK_CELL_LIBS)) $(CHECK_MACRO_LIBS)' \
 	  $(PNR_RUN) scripts/report_targets.tcl
@@ -305,6 +304,9 @@ scan-links:
 ci:
 	.ci/run
 include flow/handoff.mk
+
+# Release 1.5: the change on release 1.4's layout
+include release_1_5/release.mk
 
 # Release 1.5: the patched sources, their bench and mutants
 include release_1_5/function.mk

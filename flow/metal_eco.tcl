@@ -400,6 +400,15 @@ puts $summary [format "\nworst setup slack at slow %.1f ps, worst hold slack at 
 close $summary
 puts [exec cat $reports/metal_eco.txt]
 
+# Record the spares that the change took, for the targets check
+set record [open $results/spares_used.txt w]
+puts $record "name\tinstance\tmaster\tx_um\ty_um"
+foreach entry $used {
+  lassign $entry name instance master place away
+  puts $record [join [list $name $instance $master {*}$place] \t]
+}
+close $record
+
 # Give M8 and M9 the resistance of the extraction rules, which setRC leaves out
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

@@ -301,6 +301,55 @@ set groups [dict size $group_cells]
 row "spare groups complete" [format "%d of %d, %d cells missing" [llength $complete] $groups $missing] \
   "all" [expr {$groups > 0 && $broken == 0}]
 
+# Read the spares that a metal-only change took, where SPARES_USED names its record
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set used_file $::env(SPARES_USED)
+  set used_unread 0
+  if {[file readable $used_file]} {
+    set handle [open $used_file]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    if {[lindex $lines 0] ne "name\tinstance\tmaster\tx_um\ty_um"} {
+      incr used_unread
+      puts "  header not understood: [lindex $lines 0]"
+    }
+    foreach line [lrange $lines 1 end] {
+      set fields [split $line \t]
+      lassign $fields change name master
+      if {[llength $fields] != 5 || ![dict exists $recorded $name] || [dict exists $used $name] ||
+          [lindex [dict get $recorded $name] 1] ne $master} {
+        incr used_unread
+        puts "  used spare not understood or not recorded: $line"
+        continue
+      }
+      dict set used $name $change
+    }
+  } else {
+    incr used_unread
+    puts "  no record of used spares at $used_file"
+  }
+  row "spares used record" [format "%d spares, %d lines unread" [dict size $used] $used_unread] "all read" \
+    [expr {$used_unread == 0 && [dict size $used] > 0}]
+}
+
+# Split the whole groups into those still free and those that a change drew on
+set free_complete {}
+foreach entry $complete {
+  set whole 1
+  foreach name [dict get $group_cells [lindex $entry 0]] {
+    if {[dict exists $used $name]} {
+      set whole 0
+    }
+  }
+  if {$whole} {
+    lappend free_complete $entry
+  }
+}
+if {[dict size $used]} {
+  row "spare groups free" [format "%d of %d whole and unused" [llength $free_complete] $groups] "reported"
+}
+
 # Count the spares in the design by master
 set placed [dict create]
 set listed [dict create]
@@ -378,7 +427,7 @@ foreach half {north south} {
     dict set tile_registers "$half $column" 0
   }
 }
-foreach entry $complete {
+foreach entry $free_complete {
   lassign $entry group x y
   dict incr tile_groups [tile $x $y]
 }
@@ -391,7 +440,12 @@ dict for {name entry} $recorded {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[dict exists $used $name]} {
+    continue
+  }
   dict incr tile_cells [tile $x $y]
+  regexp {^([A-Z]+[0-9]*)} [[$inst getMaster] getName] -> kind
+  dict incr tile_kinds([tile $x $y]) [string tolower $kind]
   if {[[$inst getMaster] isSequential]} {
     dict incr tile_registers [tile $x $y]
     lappend registers [list $name $x $y]
@@ -404,11 +458,22 @@ dict for {key groups} $tile_groups {
     [dict get $tile_cells $key] [dict get $tile_registers $key]] "reported"
 }
 
+# Give the free supply of each kind by tile where a change has drawn on the spares
+if {[dict size $used]} {
+  foreach key [lsort -dictionary [array names tile_kinds]] {
+    set counts {}
+    foreach kind [lsort [dict keys $tile_kinds($key)]] {
+      lappend counts "$kind [dict get $tile_kinds($key) $kind]"
+    }
+    row "free spares in tile $key" [join $counts ", "] "reported"
+  }
+}
+
 # Find the nearest whole group of every logic cell, the groups binned by 10 um
 set limit [dict get $limits spare_distance]
 set bin 10.0
 set bins [dict create]
-foreach entry $complete {
+foreach entry $free_complete {
   lassign $entry group x y
   dict lappend bins [expr {int(floor(($x - $core_x0) / $bin))}],[expr {int(floor(($y - $core_y0) / $bin))}] $entry
 }
@@ -443,7 +508,7 @@ proc nearest_group {x y} {
 set worst 0.0
 set worst_line ""
 set over 0
-if {[llength $complete]} {
+if {[llength $free_complete]} {
   foreach cell $logic {
     lassign $cell name x y
     lassign [nearest_group $x $y] distance group gx gy
@@ -462,9 +527,47 @@ if {[llength $complete]} {
   puts "  no whole spare group in the design"
 }
 row "spare distance (worst cell)" [format "%.1f um, %d of %d cells over" $worst $over [llength $logic]] \
-  "<= $limit um" [expr {[llength $complete] > 0 && [llength $logic] > 0 && $over == 0}]
+  "<= $limit um" [expr {[llength $free_complete] > 0 && [llength $logic] > 0 && $over == 0}]
 if {$worst_line ne ""} {
   puts "  worst at $worst_line"
+}
+
+# Where a change took spares, give the worst distance to a group that still has a free cell
+# of each kind it took
+set used_kinds {}
+dict for {name change} $used {
+  regexp {^([A-Z]+[0-9]*)} [lindex [dict get $recorded $name] 1] -> kind
+  dict set used_kinds $kind 1
+}
+foreach kind [lsort [dict keys $used_kinds]] {
+  set bins [dict create]
+  set holders 0
+  foreach entry $complete {
+    foreach name [dict get $group_cells [lindex $entry 0]] {
+      if {![dict exists $used $name] && [string match "${kind}*" [lindex [dict get $recorded $name] 1]]} {
+        lassign $entry group x y
+        dict lappend bins [expr {int(floor(($x - $core_x0) / $bin))}],[expr {int(floor(($y - $core_y0) / $bin))}] $entry
+        incr holders
+        break
+      }
+    }
+  }
+  set kind_worst 0.0
+  set kind_line ""
+  if {$holders} {
+    foreach cell $logic {
+      lassign $cell name x y
+      lassign [nearest_group $x $y] distance group gx gy
+      if {$distance > $kind_worst} {
+        set kind_worst $distance
+        set kind_line [format "%s (%.2f, %.2f), group %d" $name $x $y $group]
+      }
+    }
+  }
+  row "spare distance, free [string tolower $kind]" [format "%.1f um, %d groups hold one" $kind_worst $holders] "reported"
+  if {$kind_line ne ""} {
+    puts "  worst at $kind_line"
+  }
 }
 
 # Count the spare registers near each unit's cell box
@@ -508,7 +611,8 @@ proc spare_row {kind item figure limit checked} {
   }
   row $item [format $figure [llength $found]] $limit [expr {$checked > 0 && [llength $found] == 0}]
 }
-set notes [dict create moved {} loose {} inputs {} outputs {} ties {}]
+set notes [dict create moved {} loose {} inputs {} outputs {} ties {} used {}]
+set in_use [dict create]
 set present 0
 set input_pins 0
 dict for {name entry} $recorded {
@@ -530,6 +634,20 @@ dict for {name entry} $recorded {
   }
   set tie [dict get $tie_nets $group]
   set tielo [expr {[[$inst getMaster] getType] eq "CORE_TIELOW"}]
+  set taken 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {([$term isInputSignal] && ($tie eq "NULL" || $net ne $tie)) ||
+        ([$term isOutputSignal] && !$tielo && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
+      set taken 1
+    }
+  }
+  if {$taken} {
+    dict set in_use $name 1
+  }
+  if {[dict exists $used $name]} {
+    continue
+  }
   foreach term [$inst getITerms] {
     set pin [[$term getMTerm] getName]
     set net [$term getNet]
@@ -565,11 +683,30 @@ dict for {group tie} $tie_nets {
   }
 }
 set tie_count [dict size $tie_nets]
+
+# Check that the spares in use are exactly those that the change took
+dict for {name change} $used {
+  if {![dict exists $in_use $name]} {
+    note used "$name was taken as $change but is still free"
+  }
+}
+dict for {name flag} $in_use {
+  if {![dict exists $used $name]} {
+    note used "$name is in use but no change took it"
+  }
+}
 spare_row moved "spare places" "%d of $present moved" "within 1 nm" $present
 spare_row loose "spare placement status" "%d of $present not fixed" "FIXED" $present
 spare_row inputs "spare inputs" "%d of $input_pins pins off their tie net" "none" $input_pins
 spare_row outputs "spare outputs" "%d of $present driving a net" "none" $present
 spare_row ties "spare tie nets" "%d faults in $tie_count nets" "none" $tie_count
+if {[dict size $used]} {
+  spare_row used "spares used" "%d differ from the [dict size $used] taken" "the change's" [dict size $used]
+  dict for {name change} $used {
+    lassign [dict get $recorded $name] group master x y
+    row "spare used by $change" [format "%s %s at (%.3f, %.3f)" $name $master $x $y] "reported"
+  }
+}
 
 if {$failures} {
   puts "targets: FAIL, $failures of [llength $rows] items missed"
