@@ -13,3 +13,17 @@ goppingen_amc,setup_slack_ns,0.018306
 goppingen_amc,synth_cells,79892
 goppingen_amc,timed_endpoints,84332
 goppingen_amc,wire_length_um,693993
+goppingen_amc_1_5,bench_latency_cycles,13
+goppingen_amc_1_5,bench_symbols_per_cycle,1
+goppingen_amc_1_5,cell_area_um2,13504.1
+goppingen_amc_1_5,core_area_um2,28883.6
+goppingen_amc_1_5,die_area_um2,29642.7
+goppingen_amc_1_5,excepted_endpoints,0
+goppingen_amc_1_5,exceptions,1
+goppingen_amc_1_5,hold_slack_ns,0.006109
+goppingen_amc_1_5,period_ns,0.666
+goppingen_amc_1_5,power_mw,92.9882
+goppingen_amc_1_5,setup_slack_ns,0.018306
+goppingen_amc_1_5,synth_cells,80088
+goppingen_amc_1_5,timed_endpoints,84332
+goppingen_amc_1_5,wire_length_um,694113
