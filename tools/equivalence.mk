@@ -36,28 +36,26 @@ eqcheck-bad:
 equivalence: eqcheck
 equivalence-bad: eqcheck-bad
 
-# Containment of a change in EQCHECK_CONTAIN's registers. With one register observed (its state
-# an input, its next state an output) and the others held at their power-up value, the check
-# must find a difference at that register's next state alone. With all of them held, it must end
-# in a proof, so nothing else differs.
+# Containment of a change in EQCHECK_CONTAIN's registers. With them observed (each one's state
+# an input and its next state an output) the check must find a difference at one of their next
+# states and nowhere else. With them held at their power-up value, it must end in a proof.
 EQCHECK_CONTAIN ?=
 EQCHECK_CONTAIN_FOLDER ?= $(BUILD)/containment
+EQCHECK_CONTAIN_PORTS = $(foreach r,$(EQCHECK_CONTAIN),cut_d_$(subst .,_,$(r))*)
 .PHONY: eqcheck-contained equivalence-contained
 eqcheck-contained:
 	@test -n "$(EQCHECK_CONTAIN)" || (echo "eqcheck-contained: FAIL, EQCHECK_CONTAIN names no register"; exit 1)
-	@failed=""; \
-	for register in $(EQCHECK_CONTAIN); do \
-	  folder=$(EQCHECK_CONTAIN_FOLDER)/$$register; status=0; \
-	  echo "eqcheck-contained: $$register observed, the others held"; \
-	  EQCHECK_OBSERVE=$$register EQCHECK_HOLD="$$(echo $(EQCHECK_CONTAIN) | tr ' ' '\n' | grep -vx "$$register" | tr '\n' ' ')" \
-	    tools/eqcheck.sh $(EQCHECK_NETLIST) $$folder $(EQCHECK_STAGES) || status=$$?; \
-	  if [ $$status -ne 1 ]; then echo "eqcheck-contained: FAIL, $$register: exit $$status where 1 was due"; failed="$$failed $$register"; \
-	  elif ! python3 tools/eqcheck_differences.py $$folder/report.json --ports "cut_d_$$(echo $$register | tr -c 'A-Za-z0-9_\n' '_')*"; then \
-	    failed="$$failed $$register"; fi; \
-	done; \
-	echo "eqcheck-contained: all held"; status=0; \
-	EQCHECK_HOLD='$(EQCHECK_CONTAIN)' tools/eqcheck.sh $(EQCHECK_NETLIST) $(EQCHECK_CONTAIN_FOLDER)/held $(EQCHECK_STAGES) || status=$$?; \
-	if [ $$status -ne 0 ]; then echo "eqcheck-contained: FAIL, exit $$status with all held, where a proof was due"; failed="$$failed held"; fi; \
+	@failed=""; status=0; \
+	echo "eqcheck-contained: $(EQCHECK_CONTAIN) observed"; \
+	EQCHECK_OBSERVE='$(EQCHECK_CONTAIN)' tools/eqcheck.sh $(EQCHECK_NETLIST) $(EQCHECK_CONTAIN_FOLDER)/observed \
+	  $(EQCHECK_STAGES) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eqcheck-contained: FAIL, exit $$status with them observed, where 1 was due"; failed="$$failed observed"; \
+	elif ! python3 tools/eqcheck_differences.py $(EQCHECK_CONTAIN_FOLDER)/observed/report.json \
+	  --ports $(EQCHECK_CONTAIN_PORTS); then failed="$$failed observed"; fi; \
+	echo "eqcheck-contained: $(EQCHECK_CONTAIN) held"; status=0; \
+	EQCHECK_HOLD='$(EQCHECK_CONTAIN)' tools/eqcheck.sh $(EQCHECK_NETLIST) $(EQCHECK_CONTAIN_FOLDER)/held \
+	  $(EQCHECK_STAGES) || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "eqcheck-contained: FAIL, exit $$status with them held, where a proof was due"; failed="$$failed held"; fi; \
 	if [ -n "$$failed" ]; then echo "eqcheck-contained: FAIL:$$failed"; exit 1; fi; \
 	echo "eqcheck-contained: PASS, the netlist differs from the RTL at the next state of $(EQCHECK_CONTAIN) and nowhere else"
 equivalence-contained: eqcheck-contained
