@@ -42,19 +42,21 @@ equivalence-bad: eqcheck-bad
 EQCHECK_CONTAIN ?=
 EQCHECK_CONTAIN_FOLDER ?= $(BUILD)/containment
 EQCHECK_CONTAIN_PORTS = $(foreach r,$(EQCHECK_CONTAIN),cut_d_$(subst .,_,$(r))*)
+# The bad-input test plants EQCHECK_FAULT in both runs (EQCHECK_CONTAIN_FAULT=1)
+EQCHECK_CONTAIN_FAULT ?=
 .PHONY: eqcheck-contained equivalence-contained
 eqcheck-contained:
 	@test -n "$(EQCHECK_CONTAIN)" || (echo "eqcheck-contained: FAIL, EQCHECK_CONTAIN names no register"; exit 1)
 	@failed=""; status=0; \
 	echo "eqcheck-contained: $(EQCHECK_CONTAIN) observed"; \
 	EQCHECK_OBSERVE='$(EQCHECK_CONTAIN)' tools/eqcheck.sh $(EQCHECK_NETLIST) $(EQCHECK_CONTAIN_FOLDER)/observed \
-	  $(EQCHECK_STAGES) || status=$$?; \
+	  $(EQCHECK_STAGES) $(if $(EQCHECK_CONTAIN_FAULT),$(EQCHECK_FAULT)) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "eqcheck-contained: FAIL, exit $$status with them observed, where 1 was due"; failed="$$failed observed"; \
 	elif ! python3 tools/eqcheck_differences.py $(EQCHECK_CONTAIN_FOLDER)/observed/report.json \
 	  --ports $(EQCHECK_CONTAIN_PORTS); then failed="$$failed observed"; fi; \
 	echo "eqcheck-contained: $(EQCHECK_CONTAIN) held"; status=0; \
 	EQCHECK_HOLD='$(EQCHECK_CONTAIN)' tools/eqcheck.sh $(EQCHECK_NETLIST) $(EQCHECK_CONTAIN_FOLDER)/held \
-	  $(EQCHECK_STAGES) || status=$$?; \
+	  $(EQCHECK_STAGES) $(if $(EQCHECK_CONTAIN_FAULT),$(EQCHECK_FAULT)) || status=$$?; \
 	if [ $$status -ne 0 ]; then echo "eqcheck-contained: FAIL, exit $$status with them held, where a proof was due"; failed="$$failed held"; fi; \
 	if [ -n "$$failed" ]; then echo "eqcheck-contained: FAIL:$$failed"; exit 1; fi; \
 	echo "eqcheck-contained: PASS, the netlist differs from the RTL at the next state of $(EQCHECK_CONTAIN) and nowhere else"
