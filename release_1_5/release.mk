@@ -50,7 +50,7 @@ r15-equivalence: r15-ref
 R15_COUNTERS = u_west_port.malformed_count u_west_port.short_count u_west_port.long_count
 r15-containment:
 	$(MAKE) --no-print-directory equivalence-contained BUILD=$(R15_FLOW) EQCHECK_STAGES=$(CURDIR)/$(BUILD)/synth/stages \
-	  EQCHECK_CONTAIN="$(R15_COUNTERS)" EQCHECK_CONTAIN_FOLDER=$(R15_FLOW)/containment
+	  EQCHECK_CONTAIN="$(R15_COUNTERS)" EQCHECK_CONTAIN_FOLDER=$(R15_FLOW)/containment$(if $(EQCHECK_CONTAIN_FAULT),-bad)
 
 # Whole sign-off of release 1.5 from a fresh build: release 1.4 to GDS, the change, its whole
 # sign-off and the own checks of its layout. It refuses to start beside another sign-off run,
