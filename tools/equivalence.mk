@@ -12,7 +12,8 @@ export EQCHECK_RESET_CYCLES = 4
 export EQCHECK_BUDGET ?= 3600
 export EQCHECK_THREADS ?= $(THREADS)
 EQCHECK_NETLIST = $(RESULTS)/6_final.v
-EQCHECK_STAGES = $(SYNTH_DIR)/stages
+# EQUIVALENCE_HINTS names another synthesis's stages as hints
+EQCHECK_STAGES = $(or $(EQUIVALENCE_HINTS),$(SYNTH_DIR)/stages)
 
 # One gate of the bad-input copy changes its function
 EQCHECK_FAULT = AND2x2_ASAP7_75t_L=OR2x2_ASAP7_75t_L
@@ -31,7 +32,8 @@ eqcheck-bad:
 	if [ $$status -eq 1 ]; then echo "eqcheck-bad: PASS, the changed gate is found"; \
 	else echo "eqcheck-bad: FAIL, exit $$status where 1 was due"; exit 1; fi
 
-# Tool-neutral names of the two targets
+# Tool-neutral names of the targets, whose settings go by EQUIVALENCE_HINTS, _REGISTERS, _FOLDER
+# and _FAULT outside this folder
 .PHONY: equivalence equivalence-bad
 equivalence: eqcheck
 equivalence-bad: eqcheck-bad
@@ -39,11 +41,11 @@ equivalence-bad: eqcheck-bad
 # Containment of a change in EQCHECK_CONTAIN's registers. With them observed (each one's state
 # an input and its next state an output) the check must find a difference at one of their next
 # states and nowhere else. With them held at their power-up value, it must end in a proof.
-EQCHECK_CONTAIN ?=
-EQCHECK_CONTAIN_FOLDER ?= $(BUILD)/containment
+EQCHECK_CONTAIN ?= $(EQUIVALENCE_REGISTERS)
+EQCHECK_CONTAIN_FOLDER ?= $(or $(EQUIVALENCE_FOLDER),$(BUILD)/containment)
 EQCHECK_CONTAIN_PORTS = $(foreach r,$(EQCHECK_CONTAIN),cut_d_$(subst .,_,$(r))*)
-# The bad-input test plants EQCHECK_FAULT in both runs (EQCHECK_CONTAIN_FAULT=1)
-EQCHECK_CONTAIN_FAULT ?=
+# The bad-input test plants EQCHECK_FAULT in both runs (EQUIVALENCE_FAULT=1)
+EQCHECK_CONTAIN_FAULT ?= $(EQUIVALENCE_FAULT)
 .PHONY: eqcheck-contained equivalence-contained
 eqcheck-contained:
 	@test -n "$(EQCHECK_CONTAIN)" || (echo "eqcheck-contained: FAIL, EQCHECK_CONTAIN names no register"; exit 1)
