@@ -41,7 +41,7 @@ r15-own-checks:
 # Prove the change's routed netlist equal to the patched RTL. The patched RTL's own synthesis
 # gives the hints: with release 1.4's, the proof had not ended after 11 minutes, and with these
 # it ends in under one.
-R15_EQUIVALENCE_VARS = BUILD=$(R15_FLOW) DESIGN_JSON=$(R15_DESIGN) EQCHECK_STAGES=$(CURDIR)/$(R15_REF)/synth/stages
+R15_EQUIVALENCE_VARS = BUILD=$(R15_FLOW) DESIGN_JSON=$(R15_DESIGN) EQUIVALENCE_HINTS=$(CURDIR)/$(R15_REF)/synth/stages
 r15-equivalence: r15-ref
 	$(MAKE) --no-print-directory equivalence $(R15_EQUIVALENCE_VARS)
 
@@ -49,8 +49,8 @@ r15-equivalence: r15-ref
 # the next state of each counter and, with those left out, end in a proof
 R15_COUNTERS = u_west_port.malformed_count u_west_port.short_count u_west_port.long_count
 r15-containment:
-	$(MAKE) --no-print-directory equivalence-contained BUILD=$(R15_FLOW) EQCHECK_STAGES=$(CURDIR)/$(BUILD)/synth/stages \
-	  EQCHECK_CONTAIN="$(R15_COUNTERS)" EQCHECK_CONTAIN_FOLDER=$(R15_FLOW)/containment$(if $(EQCHECK_CONTAIN_FAULT),-bad)
+	$(MAKE) --no-print-directory equivalence-contained BUILD=$(R15_FLOW) EQUIVALENCE_HINTS=$(CURDIR)/$(BUILD)/synth/stages \
+	  EQUIVALENCE_REGISTERS="$(R15_COUNTERS)" EQUIVALENCE_FOLDER=$(R15_FLOW)/containment$(if $(EQUIVALENCE_FAULT),-bad)
 
 # Whole sign-off of release 1.5 from a fresh build: release 1.4 to GDS, the change, its whole
 # sign-off and the own checks of its layout. It refuses to start beside another sign-off run,
