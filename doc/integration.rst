@@ -8,6 +8,36 @@ the same layout. This guide says what the top must provide and what it may assum
 come from the clean ``make signoff`` of release 1.0 (``runs/release.rst``) unless another run
 is named.
 
+Release 1.5
+-----------
+
+Release 1.5 stops the three packet error counters of status word 8 at 255 until reset
+(Goppingen-AMC interface, Status report). It is a metal-only change on release 1.4's routed
+layout: seven spare cells beside the counters are wired in, and 24 nets are routed again. No
+cell was added, removed, resized or moved, so the base layers, the fill, the pins, the outline
+and the power grid are release 1.4's, which the sign-off's frozen check holds.
+
+The top keeps these from release 1.4:
+
+* the abstract (LEF), which is byte for byte release 1.4's, and with it the pins, their order,
+  the outline, the obstructions and the floorplan of the instances;
+* the power grid and its connections, and the IR drop budget (1.55% inside the block);
+* the scan chain record and the patterns, since the chains and their order did not change.
+
+The top takes these again, since the metal layers changed:
+
+* the GDS, whose M2 to M7 and V1 to V6 differ from release 1.4's, and no other layer; for a
+  chip already taped out these are the twelve masks to cut again;
+* the netlist, for the top's LVS, in which the seven spares now drive and read functional nets;
+* the SPEF and the timing views at SS, TT and FF, to time the instances again;
+* the hand-off constraints of both modes. Their port budgets are release 1.4's, but the new
+  wires move the mean clock arrival by less than 0.1 ps, so the register that the budgets count
+  from is another one at each corner.
+
+Setup (+18.3 ps at SS), hold (+6.1 ps at FF), power (92.99 mW) and the clock arrivals are
+release 1.4's to the figures given there, so a top that closed with release 1.4 should close
+with release 1.5 as it is. ``runs/release_1_5.rst`` gives the runs.
+
 Release 1.4
 -----------
 

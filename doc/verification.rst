@@ -282,12 +282,40 @@ The two differ only for a settle time over 1,022 cycles written in exactly that 
 no run of release 1.0 tests. Release 1.1's model takes it as the RTL does, and the interface
 document says so.
 
+Release 1.5: error counters that stop at 255
+---------------------------------------------
+
+Release 1.5's bench is a patched copy of the sources (``release_1_5/counters.patch``, applied
+by ``make r15-src`` under ``build/r15/src``). The model's three packet error counters stop at
+255 as the interface document says for release 1.5 on, and the vectors of every run are
+generated again from it. The testbench itself is unchanged, and the bench keeps its twelve
+runs. Only two runs' expected outputs change:
+
+==============  ========  ===============================================================
+Run             Cycles    Content in release 1.5
+==============  ========  ===============================================================
+``packets``     28,071    release 1.4's content, then a reset and mixed rounds of error
+                          packets that take each counter past 300 events, one stopping
+                          while the others go on in every order, reads of word 8 at 253
+                          to 257, at 300 and every 50 events, short and long packets at
+                          254 and 256 that also write, and a reset from 255 with counting
+                          after it
+``gaps``        12,724    unchanged traffic, whose 907 malformed and 507 long packets now
+                          leave word 8 at 255
+==============  ========  ===============================================================
+
+The generator checks each of the 97 reads of the ``packets`` run against the interface text
+(the smaller of the count and 255) before it writes the vectors. You run the twelve runs at
+RTL with ``make r15-bench`` and the hand-made mutants of the counters with ``make
+r15-mutants``, which the ``packets`` run must all catch. ``R15_MUTANTS_INERT=--inert`` adds
+one that changes only a comment, which survives, so the check fails.
+
 Known weaknesses
 ----------------
 
 * Counters are taken through few wraps. The dwell count reaches 520, so bits 10 to 15 are
   never set, and the command count reaches 173 and never wraps. The sequence number wraps
-  once, and the packet error counters once.
+  once, and up to release 1.4 the packet error counters wrap once.
 * A write of the settle time in mid-traffic, while the countdown after a transfer is running,
   is not tested, and neither is a configuration write in the same cycle as a transfer.
 * The traffic of each run comes from one fixed seed, so it is the same at every regeneration.

@@ -36,10 +36,13 @@ Record                      RTL       Flow      Result
 ``spare_trial.rst``         0c6efef   08e0c78   metal-only change on two spares: frozen base layers pass
 ``release_1_4.rst``         0c6efef   08e0c78   release 1.4: 1,921 spare cells, setup +18.3 ps, hold +6.1 ps
 ``hold_buffers.rst``        0c6efef   08e0c78   1.3 to 1.4: 460 to 590, snapshot paths on the bounded tree
+``release_1_5.rst``         patched   703e2f5   release 1.5: counters stop at 255 on seven spares, 24 nets
 ==========================  ========  ========  ==============================================
 
 Release 1.1's RTL is a4ffe8a with the status state patch applied, and its layout is the ECO
-on the release 1.0 database, both at commit 654a245.
+on the release 1.0 database, both at commit 654a245. Release 1.5's RTL is 0c6efef with the
+counters patch of ``release_1_5/`` applied, and its layout is the metal-only change on release
+1.4's database.
 
 The figures of each run, setup and hold as the run measured them (the flow's own timing
 before sign-off, sign-off's after), with overflow and router violations from the route and
@@ -61,6 +64,7 @@ Record                      Stage        Setup WNS    TNS       Hold        Over
 ``release_1_2.rst``         sign-off     +26.6 ps SS  0         +6.7 ps FF  0          0           84,403 cells, 65.5%
 ``release_1_3.rst``         sign-off     +14.0 ps SS  0         +6.4 ps FF  0          0           86,434 cells, 66.8%
 ``release_1_4.rst``         sign-off     +18.3 ps SS  0         +6.1 ps FF  0          0           88,772 cells, 67.2%
+``release_1_5.rst``         sign-off     +18.3 ps SS  0         +6.1 ps FF  0          0           88,772 cells, 67.2%
 ==========================  ===========  ===========  ========  ==========  =========  ==========  ======================
 
 Overflow is counted against the router's real track capacity: the final route of

@@ -299,7 +299,8 @@ Not run or open
 ---------------
 
 * Why ``u_sequencer`` takes 116 more functional hold buffers than in release 1.3 was not looked
-  into, and the wire length's fall was not broken down.
+  into for this release. ``hold_buffers.rst`` (Releases 1.3 and 1.4) gives the cause, found
+  later. The wire length's fall was not broken down.
 * A spare register that a change reuses is outside the scan chains unless the change threads it
   into one, and the trial did not.
 * The spares were tried by one metal-only change only (``spare_trial.rst``).
