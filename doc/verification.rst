@@ -289,7 +289,7 @@ Release 1.5's bench is a patched copy of the sources (``release_1_5/counters.pat
 by ``make r15-src`` under ``build/r15/src``). The model's three packet error counters stop at
 255 as the interface document says for release 1.5 on, and the vectors of every run are
 generated again from it. The testbench itself is unchanged, and the bench keeps its twelve
-runs. Only two runs' expected outputs change:
+runs. Only two runs change, ``packets`` in both files and ``gaps`` in its expected outputs:
 
 ==============  ========  ===============================================================
 Run             Cycles    Content in release 1.5

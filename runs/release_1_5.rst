@@ -19,9 +19,10 @@ counts only while it is not ``8'hff``. The model takes the same change, and the 
 packets that take each counter past 300 events, stop one while the others go on, reset from
 255 and count again. The run reads word 8 97 times, at 253 to 257, at 300 and every 50 events,
 and the generator checks each read against the interface text before it writes the vectors.
-The bench keeps its 12 runs, the sign-off's limit. Regenerated from the patched model, only
-``packets.exp.hex`` and ``gaps.exp.hex`` differ from release 1.4's vectors, because ``gaps``
-sends 907 malformed and 507 long packets, so its word 8 reads ``ff`` where release 1.4 wrapped.
+The bench keeps its 12 runs, the sign-off's limit. Regenerated from the patched model, 3 of
+the 26 vector files differ from release 1.4's: both files of ``packets``, and the expected
+outputs of ``gaps``, which sends 907 malformed and 507 long packets, so its word 8 reads ``ff``
+where release 1.4 wrapped.
 
 ``make r15-bench`` passed the 12 runs at RTL on the patched design, and ``make r15-mutants``
 caught 18 of 18 hand-made mutants of the new logic, all by the ``packets`` run: each counter
@@ -293,7 +294,38 @@ nets are red and the other nets routed again blue.
 Release run
 -----------
 
-The runs of the release commit are recorded in the commit after it.
+The release commit is 525e9e3. Its runs, each in a fresh clone:
+
+* ``make signoff`` took 22 min 16 s. It rebuilt release 1.4 to GDS, whose final DEF had
+  release 1.4's SHA-256 (``r15-base: PASS``, c7dfc4bdbf0a2bb2...), made the change (router DRC
+  0, no cell placed, moved, resized or removed, the same final DEF 52b60126625d37c8... as the
+  development build) and ran the change's whole sign-off and own checks:
+
+  .. code-block:: text
+
+     PASS  frozen       5 of 5 items passed, 382 s
+     PASS  goals        11 of 11 items passed, 0 s
+     PASS  record       16 of 16 items passed, 0 s
+     SIGNOFF PASS goppingen_amc_1_5: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     scan shift: PASS, 32 chains, 15802 flops, longest 494 (limit 500)
+     xcheck: PASS, 9 runs, outputs defined from reset edge + 3 and reset registers the same after every start
+     targets: PASS, 101 items
+     shift hold buffers: PASS, 91 in the scan shift, scan enable and scan out classes, limit 300
+     OWN CHECKS PASS
+     SIGNOFF TARGET PASS
+
+  The lock check passed (0 of 43 locked files missing or changed), and the figures equal the
+  development build's: setup +18.3 ps, hold +6.1 ps, 92.99 mW, 694,113 um, 24 nets routed again.
+* CI passed in 18 min 15 s, run at 4 and 3 threads beside the sign-off. CI had also passed on
+  c5c2e65, before the release commit's documents, in 14 min 22 s.
+* ``signoff run signoff/goppingen_amc_1_5.toml --release`` on the same build passed in 17 min
+  27 s: ``SIGNOFF PASS goppingen_amc_1_5: 30 passed``, with the lock, frozen, goals and record
+  checks among them. Mutants 29, 93 and 112 survived, as in release 1.4.
+* ``make release-views`` took 53 min 43 s and wrote both releases' views. Every read-back check
+  passed (the abstract, the timing views and the 12 hand-off constraint files of both
+  releases), release 1.5's LEF and scan chain record equal release 1.4's, and the GDS
+  comparison passed with exactly M2 to M7 and V1 to V6 different (75.3 s).
+* ``scripts/test_views.sh`` on release 1.5's views missed none of its 10 faults.
 
 Not run or left open
 --------------------
