@@ -197,6 +197,22 @@ early: $(RESULTS)/3_place.odb
 # Equivalence of the routed netlist with the RTL (make equivalence, and equivalence-bad on a changed gate)
 include tools/equivalence.mk
 
+# Whole sign-off from a fresh build: the layout to GDS, its whole sign-off and the own checks
+# of its layout. It refuses to start beside another sign-off run, because one takes about 20
+# minutes and 14 GB.
+.PHONY: signoff
+signoff:
+	@if pgrep -f '[/]opt/signoff run' > /dev/null; then \
+	  echo "signoff: another sign-off run is going, start this one when it has ended"; exit 1; fi
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory checks-copy
+	@failed=""; \
+	signoff run signoff/goppingen_amc.toml -D results=$(RESULTS) -D lib=$(BUILD)/lib || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF TARGET PASS"
+
 # Run any layout script in the flow's settings, such as an ECO (make run SCRIPT=...)
 run:
 	$(PNR_RUN) $(SCRIPT)
@@ -287,6 +303,19 @@ state-mutants:
 	  --models $(MACRO_MODELS) sim/asap7_icg.v --cases tests/cases --out build/state-mutants \
 	  $(STATE_MUTANTS_INERT)
 
+# Hand-made mutants of the packet error counters, each of which the testbench's packets run
+# must catch (COUNTER_MUTANTS_INERT=--inert adds one that changes no logic, to see the check
+# fail). One simulator thread for each of four jobs keeps the mutants to four threads.
+COUNTER_MUTANTS_INERT ?=
+COUNTER_MUTANT_TESTS ?= packets
+COUNTER_MUTANT_JOBS ?= 4
+.PHONY: counter-mutants
+counter-mutants: SIM_THREADS = 1
+counter-mutants:
+	SIM_RTL='$(SIM_RTL)' python3 scripts/counter_mutants.py --source . --design $(DESIGN_FILES) \
+	  --models $(MACRO_MODELS) sim/asap7_icg.v --cases tests/cases --out build/counter-mutants \
+	  --tests $(COUNTER_MUTANT_TESTS) --jobs $(COUNTER_MUTANT_JOBS) $(COUNTER_MUTANTS_INERT)
+
 # Scan links of a routed layout at the fast corner, with each flop's clock leaf and arrival
 # (make scan-links LINKS_DESIGN=... LINKS_SPEF=... LINKS_OUT=...)
 LINKS_DESIGN ?= $(RESULTS)/6_final.odb
@@ -305,8 +334,3 @@ ci:
 	.ci/run
 include flow/handoff.mk
 
-# Release 1.5: the change on release 1.4's layout
-include release_1_5/release.mk
-
-# Release 1.5: the patched sources, their bench and mutants
-include release_1_5/function.mk

@@ -285,10 +285,11 @@ document says so.
 Release 1.5: error counters that stop at 255
 ---------------------------------------------
 
-Release 1.5's bench is a patched copy of the sources (``release_1_5/counters.patch``, applied
-by ``make r15-src`` under ``build/r15/src``). The model's three packet error counters stop at
-255 as the interface document says for release 1.5 on, and the vectors of every run are
-generated again from it. The testbench itself is unchanged, and the bench keeps its twelve
+Release 1.5 made the change in the metal layers, with its bench as a patched copy of the
+sources (``release_1_5/counters.patch``). From release 1.6 on, the repository's RTL, model and
+test case generator hold the patch applied, and the vectors of every run were generated again
+from that model. The model's three packet error counters stop at 255 as the interface document
+says for release 1.5 on. The testbench itself is unchanged, and the bench keeps its twelve
 runs. Only two runs change, ``packets`` in both files and ``gaps`` in its expected outputs:
 
 ==============  ========  ===============================================================
@@ -305,10 +306,11 @@ Run             Cycles    Content in release 1.5
 ==============  ========  ===============================================================
 
 The generator checks each of the 97 reads of the ``packets`` run against the interface text
-(the smaller of the count and 255) before it writes the vectors. You run the twelve runs at
-RTL with ``make r15-bench`` and the hand-made mutants of the counters with ``make
-r15-mutants``, which the ``packets`` run must all catch. ``R15_MUTANTS_INERT=--inert`` adds
-one that changes only a comment, which survives, so the check fails.
+(the smaller of the count and 255) before it writes the vectors. The sign-off's bench check
+runs the twelve runs, and ``make counter-mutants`` runs the hand-made mutants of the counters
+against the repository's own sources, which the ``packets`` run must all catch.
+``COUNTER_MUTANTS_INERT=--inert`` adds one that changes only a comment, which survives, so the
+check fails.
 
 Known weaknesses
 ----------------

@@ -588,7 +588,7 @@ class AmcModel:
         bad = (word >> 24) & 15 or opcode > 4 or (opcode > 0 and reach > limit[opcode])
         packet.update(opcode=opcode, index=index, count=count, bad=bool(bad), long=False)
         if bad:
-            self.malformed += 1
+            self.malformed = min(self.malformed + 1, 255)
 
     def payload(self, n, packet, word):
         if packet["bad"] or packet["opcode"] == 0:
@@ -597,7 +597,7 @@ class AmcModel:
         if j >= packet["count"]:
             if not packet["long"]:
                 packet["long"] = True
-                self.long += 1
+                self.long = min(self.long + 1, 255)
             return
         opcode = packet["opcode"]
         target = packet["index"] + j
@@ -628,4 +628,4 @@ class AmcModel:
         if packet["discard"] or packet["bad"] or packet["opcode"] == 0:
             return
         if packet["position"] < packet["count"]:
-            self.short += 1
+            self.short = min(self.short + 1, 255)

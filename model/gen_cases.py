@@ -981,7 +981,7 @@ def packets(lanes):
     stim.status()
     stim.data(1)
 
-    # counters wrap modulo 256
+    # each counter stops at 255
     for n in range(260):
         stim.send(5 + n % 11, n, [])
         stim.idle(1)
@@ -1006,7 +1006,13 @@ def packets(lanes):
     stim.send(0, 7, [0] * 3, count=100)
     stim.idle(1)
     stim.status()
-    return finish(stim)
+    stim.data(2)
+
+    # each counter past 255, mixed and across resets
+    check = error_counters(stim)
+    finish(stim)
+    check()
+    return stim
 
 
 def hold(lanes):
@@ -1658,6 +1664,140 @@ def state(lanes):
     print("%-10s %d probes of the sweep state agree with the interface document"
           % (stim.name, len(probes)), flush=True)
     return stim
+
+
+def error_counters(stim):
+    rng = stim.rng
+    report = stim.model.report_words
+    limits = {1: 4, 2: 48, 3: 15, 4: 1024}
+    counts = {"long": 0, "short": 0, "malformed": 0}
+    probes = []
+
+    def separate():
+        # a packet ends at the next cycle without a configuration word
+        if rng.integers(2):
+            stim.idle(int(rng.integers(1, 3)))
+        else:
+            stim.data(int(rng.integers(1, 3)))
+
+    def malformed():
+        opcode = int(rng.integers(5))
+        choice = int(rng.integers(3))
+        payload = [int(w) for w in rng.integers(1 << 32, size=int(rng.integers(4)))]
+        if choice == 0:
+            index = int(rng.integers(limits.get(opcode, 4)))
+            stim.send(opcode, index, payload, count=len(payload), spare=int(rng.integers(1, 16)))
+        elif choice == 1:
+            stim.send(int(rng.integers(5, 16)), int(rng.integers(4096)), payload,
+                      count=int(rng.integers(4096)))
+        else:
+            # writes that would run past the table
+            opcode = max(opcode, 1)
+            limit = limits[opcode]
+            index = int(rng.integers(limit // 2 if opcode == 4 else limit + 2))
+            reach = 2 * index if opcode == 4 else index
+            count = max(limit - reach + 1 + int(rng.integers(3)), 0)
+            stim.send(opcode, index, payload, count=count)
+
+    def short(write=False):
+        if write:
+            # the words that arrive are written, with the values they had
+            index = int(rng.integers(12))
+            stim.send(3, index, RING_THRESHOLDS[index:index + 2], count=3)
+            return
+        opcode = int(rng.integers(1, 5))
+        limit = limits[opcode]
+        index = int(rng.integers(limit // 2 if opcode == 4 else limit))
+        reach = 2 * index if opcode == 4 else index
+        stim.send(opcode, index, [], count=int(rng.integers(1, limit - reach + 1)))
+
+    def long(write=False):
+        if write:
+            index = int(rng.integers(14))
+            stim.send(3, index, RING_THRESHOLDS[index:index + 1] + [0xFFFF, 0], count=1)
+            return
+        opcode = int(rng.integers(1, 5))
+        stim.send(opcode, 0, [int(w) for w in rng.integers(1 << 32, size=int(rng.integers(1, 4)))],
+                  count=0)
+
+    def probe(label):
+        # status read of word 8 at least, header in this cycle
+        probes.append((stim.cycle, dict(counts), label))
+        stim.status(9 if rng.integers(2) else report)
+        separate()
+
+    def event(kind):
+        # the short and long packets at 254 and 256 also write words
+        count = counts[kind] + 1
+        if kind == "malformed":
+            malformed()
+        elif kind == "short":
+            short(count in (254, 256))
+        else:
+            long(count in (254, 256))
+        counts[kind] = count
+        separate()
+        if count in (1, 253, 254, 255, 256, 257, 300) or sum(counts.values()) % 50 == 0:
+            probe("%s packet %d" % (kind, count))
+
+    def rounds(pattern, kind, target):
+        # mixed rounds until the given counter has seen the target number of packets
+        while counts[kind] < target:
+            for n in rng.permutation(len(pattern)):
+                event(pattern[n])
+        probe("%s at %d" % (kind, target))
+
+    def reset_block():
+        # configuration words right after reset are discarded and not counted
+        stim.data(20)
+        stim.reset(2, "data")
+        for kind in counts:
+            counts[kind] = 0
+        stim.send(9, 0, [0] * 5)
+        stim.data(1)
+        probe("first report after a reset")
+        program(stim, offsets=grid(4096), thresholds=RING_THRESHOLDS)
+
+    # a reset clears what the run before left, then one sweep, so the report's other words
+    # hold results
+    reset_block()
+    stim.wait_for("issue")
+    stim.data(20)
+    probe("before any error")
+
+    # malformed stops first, then short, then long
+    rounds(["malformed"] * 3 + ["short"] * 2 + ["long"], "malformed", 300)
+    rounds(["short"] * 2 + ["long", "malformed"], "short", 300)
+    rounds(["long"] * 2 + ["short", "malformed"], "long", 300)
+    for kind in ("malformed", "short", "long"):
+        event(kind)
+    probe("all three stopped")
+
+    # a reset clears the stopped counters, then long stops first, then short, then malformed
+    reset_block()
+    rounds(["long"] * 3 + ["short"] * 2 + ["malformed"], "long", 300)
+    rounds(["short"] * 2 + ["malformed", "long"], "short", 300)
+    rounds(["malformed"] * 2 + ["short", "long"], "malformed", 300)
+
+    # counting after a reset from 255
+    reset_block()
+    for kind in ("short", "long", "malformed", "malformed"):
+        event(kind)
+    probe("after the last reset")
+
+    # every probe must read what the interface document gives, once the run has finished
+    def check():
+        for cycle, seen, label in probes:
+            valid, word, user = stim.outputs[cycle + 8 + LATENCY][:3]
+            want = ((min(seen["long"], 255) << 16) | (min(seen["short"], 255) << 8)
+                    | min(seen["malformed"], 255))
+            if not (valid and user & 1) or word != want:
+                raise RuntimeError("%s: %s, header in cycle %d reads word 8 = %08x, expected %08x"
+                                   % (stim.name, label, cycle, word, want))
+        print("%-10s %d probes of the packet error counters agree with the interface document"
+              % (stim.name, len(probes)), flush=True)
+
+    return check
 
 
 def exact_power_points(target):

@@ -150,20 +150,20 @@ module amc_west_port (
     end
   end
 
-  // Count packet errors when a packet ends
+  // Count packet errors when a packet ends, each stopping at 255
   always_ff @(posedge clk) begin
     if (!reset_local_n) begin
       malformed_count <= '0;
       short_count <= '0;
       long_count <= '0;
     end else if (packet_end) begin
-      if (mode == MODE_BAD) begin
+      if (mode == MODE_BAD && malformed_count != 8'hff) begin
         malformed_count <= malformed_count + 8'd1;
       end
-      if (mode == MODE_WRITE && remaining != 11'd0) begin
+      if (mode == MODE_WRITE && remaining != 11'd0 && short_count != 8'hff) begin
         short_count <= short_count + 8'd1;
       end
-      if (mode == MODE_WRITE && long_seen) begin
+      if (mode == MODE_WRITE && long_seen && long_count != 8'hff) begin
         long_count <= long_count + 8'd1;
       end
     end

@@ -22,7 +22,7 @@ def blocks(stopped, counter):
     return (f"stopped {stopped} counter blocks {counter}", [(guard, f"{guard} && {FULL[stopped]}")])
 
 
-# Each mutant replaces texts of the patched west port, each of which must occur exactly once
+# Each mutant replaces texts of the west port, each of which must occur exactly once
 MUTANTS = [
     ("malformed stops at 254", [(MALFORMED, "mode == MODE_BAD && malformed_count != 8'hfe")]),
     ("short stops at 254", [(SHORT, "remaining != 11'd0 && short_count != 8'hfe")]),
@@ -69,7 +69,7 @@ def run_one(index, name, changes, options):
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
 
-    # Copy the patched RTL and change the west port
+    # Copy the RTL and change the west port
     rtl = os.path.join(folder, "rtl")
     shutil.copytree(os.path.join(options.source, "rtl"), rtl)
     path = os.path.join(rtl, "amc_west_port.sv")
@@ -99,8 +99,8 @@ def run_one(index, name, changes, options):
 
 def main():
     parser = argparse.ArgumentParser(description="Run hand-made mutants of the saturating packet error "
-                                     "counters against the patched testbench; every one must be caught.")
-    parser.add_argument("--source", required=True, help="the patched sources (build/r15/src)")
+                                     "counters against the testbench; every one must be caught.")
+    parser.add_argument("--source", required=True, help="the sources, whose rtl folder is copied for each mutant")
     parser.add_argument("--design", nargs="+", required=True, help="the design's RTL files, in order")
     parser.add_argument("--models", nargs="+", required=True, help="macro and cell models")
     parser.add_argument("--cases", required=True)
@@ -111,27 +111,27 @@ def main():
     options = parser.parse_args()
     options.command = os.environ.get("SIM_RTL", "")
     if not options.command:
-        sys.exit("r15 mutants: FAIL, no simulator command in SIM_RTL")
+        sys.exit("counter mutants: FAIL, no simulator command in SIM_RTL")
 
     # Run the unchanged design first, then the mutants
     mutants = list(MUTANTS) + ([INERT] if options.inert else [])
-    print(f"r15 mutants: {len(mutants)} mutants, tests {' '.join(options.tests)}", flush=True)
+    print(f"counter mutants: {len(mutants)} mutants, tests {' '.join(options.tests)}", flush=True)
     _, _, baseline, _ = run_one(0, "unchanged", [], options)
-    print(f"r15 mutants: unchanged design {baseline}", flush=True)
+    print(f"counter mutants: unchanged design {baseline}", flush=True)
     if baseline != "pass":
-        sys.exit("r15 mutants: FAIL, the unchanged design does not pass")
+        sys.exit("counter mutants: FAIL, the unchanged design does not pass")
     with ThreadPoolExecutor(options.jobs) as pool:
         futures = [pool.submit(run_one, k + 1, *mutant, options) for k, mutant in enumerate(mutants)]
         results = []
         for future in futures:
             result = future.result()
-            print("r15 mutants: %2d %-42s %-9s %s" % result, flush=True)
+            print("counter mutants: %2d %-42s %-9s %s" % result, flush=True)
             results.append(result)
     missed = [r for r in results if r[2] != "caught"]
     if missed:
-        print(f"r15 mutants: FAIL, {len(missed)} of {len(results)} not caught")
+        print(f"counter mutants: FAIL, {len(missed)} of {len(results)} not caught")
         sys.exit(1)
-    print(f"r15 mutants: PASS, {len(results)} of {len(results)} caught")
+    print(f"counter mutants: PASS, {len(results)} of {len(results)} caught")
 
 
 if __name__ == "__main__":
