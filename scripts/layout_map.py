@@ -35,26 +35,60 @@ def progress(text):
     print(f'layout map: {text}', flush=True)
 
 
-def read_def(path, sourced=False):
-    """Return the DEF's units, die box and placed components (name, master, x, y, orientation).
-
-    Components with a SOURCE attribute (fillers, taps and the timing repair's cells) are read
-    only when sourced is set, which the close-up does and the two older pictures do not.
-    """
+def read_def(path):
+    """Return the DEF's units, die box and placed components (name, master, x, y, orientation)."""
     with open(path) as handle:
         text = handle.read()
     units = int(re.search(r'^UNITS DISTANCE MICRONS (\d+) ;', text, re.M).group(1))
     die = [int(v) for v in re.search(r'^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;', text, re.M).groups()]
-    section = text[text.index('\nCOMPONENTS'):text.index('END COMPONENTS')]
+    components, unplaced = read_components(text, path)
+    progress(f'{path}: {len(components)} placed components, {unplaced} unplaced')
+    return units, die, components
+
+
+def read_components(text, path):
+    """Return the placed components of a DEF's COMPONENTS section and the count of unplaced ones.
+
+    A component statement runs from its dash to its semicolon over any number of lines, and its
+    placement may stand before or after any other attribute (SOURCE, WEIGHT, HALO and so on).
+    """
+    start = re.search(r'^COMPONENTS (\d+) ;', text, re.M)
+    end = re.search(r'^END COMPONENTS', text, re.M)
+    if not start or not end:
+        sys.exit(f'layout map: FAIL, no COMPONENTS section in {path}')
+    declared = int(start.group(1))
+
+    # Split into tokens, dropping comments and keeping quoted property values whole
+    section = re.sub(r'(^|\s)#.*$', ' ', text[start.end():end.start()], flags=re.M)
+    tokens = re.findall(r'"(?:[^"\\]|\\.)*"|\S+', section)
     components = []
-    source = r'(?:\+ SOURCE \w+\s+)?' if sourced else ''
-    pattern = r'^\s*- (\S+) (\S+)\s+' + source + r'\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)'
-    for match in re.finditer(pattern, section, re.M):
-        name, master, x, y, orient = match.groups()
-        components.append((name, master, int(x), int(y), orient))
+    unplaced = 0
+    position = 0
+    while position < len(tokens):
+        try:
+            close = tokens.index(';', position)
+        except ValueError:
+            close = -1
+        statement = tokens[position + 1:close]
+        if tokens[position] != '-' or close < 0 or len(statement) < 2:
+            sys.exit(f'layout map: FAIL, unparsed component in {path} at {" ".join(tokens[position:position + 8])!r}')
+        position = close + 1
+        name, master = statement[:2]
+        places = [index for index in range(2, len(statement) - 1)
+                  if statement[index] == '+' and statement[index + 1] in ('PLACED', 'FIXED', 'FIRM', 'COVER')]
+        if not places:
+            unplaced += 1
+            continue
+        placement = statement[places[0] + 2:places[0] + 7]
+        if len(placement) != 5 or placement[0] != '(' or placement[3] != ')' or \
+                not all(re.fullmatch(r'-?\d+', value) for value in placement[1:3]):
+            sys.exit(f'layout map: FAIL, unparsed placement of {name} in {path}: {" ".join(statement)!r}')
+        components.append((name, master, int(placement[1]), int(placement[2]), placement[4]))
+    if len(components) + unplaced != declared:
+        sys.exit(f'layout map: FAIL, {path} declares {declared} components but holds {len(components) + unplaced}')
     if not components:
         sys.exit(f'layout map: FAIL, no placed components in {path}')
-    return units, die, components
+    return components, unplaced
 
 
 def read_sizes(lefs):
@@ -148,6 +182,7 @@ def draw_map(args, units, die, components, sizes):
     top.shapes(outline).insert(db.DBox(die[0] / units, die[1] / units, die[2] / units, die[3] / units))
     placed = {}
     skipped = ('FILLER', 'DECAP', 'TAPCELL')
+    drawn = 0
     for name, master, x, y, orient in components:
         if master.startswith('fake'):
             continue
@@ -160,6 +195,7 @@ def draw_map(args, units, die, components, sizes):
             top.shapes(spares).insert(box)
         elif not master.startswith(skipped):
             top.shapes(cells).insert(box)
+            drawn += 1
     for box in macro_boxes(components, sizes, units):
         top.shapes(macros).insert(box)
     missing = sorted(spare_names - placed.keys())
@@ -187,7 +223,7 @@ def draw_map(args, units, die, components, sizes):
     view.zoom_fit()
     view.save_image(args.map, WIDTH, HEIGHT)
     progress(f'wrote {args.map}: {len(groups)} spare groups, {len(spare_names)} spare cells, '
-             f'{sum(1 for n in placed if n not in spare_names)} other placed cells')
+             f'{drawn} other cells, {len(placed) - len(spare_names) - drawn} fillers, taps and decaps left out')
 
 
 def read_eco_report(path):
@@ -590,8 +626,8 @@ def main():
         draw_layout(args, units, components, sizes)
         draw_map(args, units, die, components, sizes)
     if args.closeup:
-        progress(f'reading {args.def_file} with the fillers and the timing repair\'s cells')
-        units, die, components = read_def(args.def_file, sourced=True)
+        progress(f'reading {args.def_file}')
+        units, die, components = read_def(args.def_file)
         draw_closeup(args, units, components, sizes)
 
 

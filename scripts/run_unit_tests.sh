@@ -24,6 +24,9 @@ run() {
 run model python3 -m model.tests.test_model
 run model-phase python3 -m model.tests.test_phase
 
+# Check the layout pictures' DEF reader
+run layout-map python3 scripts/test_layout_map.py
+
 # Compare each unit with its reference
 run phase make -C tests/unit/phase test BUILD="$PWD/$build/phase"
 run phase-bad make -C tests/unit/phase fail-check BUILD="$PWD/$build/phase"
