@@ -227,4 +227,6 @@ Not run or open
   template RAMs' write data keeps 248; both are open (``functional_hold.rst``).
 * The static drop fell from 2.24% to 1.42% between releases 1.1 and 1.2. Its cause was not
   looked into.
+* 651 of the 50,000 compare points of the sign-off's equivalence check rest on 20,000 random
+  cycles rather than a proof.
 * Only ``LANES`` = 16 was built and simulated. No chip top was built with the views.

@@ -5,10 +5,10 @@ Release 1.5 stops the three packet error counters of status word 8 (long, short 
 packets) at 255 until reset, where release 1.4 let them wrap (Goppingen-AMC interface, Status
 report). The change is made in the metal layers alone, on spare cells of release 1.4's routed
 layout. No cell is added, removed, resized or moved, and the constraints (666 ps functional,
-5 ns shift), ports, pins, pin order, outline, scan chains and clock tree are release 1.4's. The
-repository's RTL, testbench, model and vectors stay release 1.4's (RTL 0c6efef), and release
-1.5's are a patch of them in ``release_1_5/``, whose README gives the files and the make
-targets.
+5 ns shift), ports, pins, pin order, outline, scan chains and clock tree are release 1.4's. At
+525e9e3 the repository's RTL, testbench, model and vectors stayed release 1.4's (RTL 0c6efef),
+and release 1.5's were a patch of them in ``release_1_5/``. Release 1.6 took the patch into the
+repository's own sources, so the make targets named below run only in a checkout of 525e9e3.
 
 Function
 --------
@@ -139,29 +139,20 @@ Equivalence and containment
 
 The project's own proofs ran on the change's routed netlist with ``scan_en`` at 0:
 
-* ``make r15-equivalence``: against the patched RTL, EQUIVALENT in 48 s, with the stages of the
-  patched RTL's own synthesis as hints. With release 1.4's stages the proof had not ended after
-  11 minutes.
+* ``make r15-equivalence``: against the patched RTL, a proof in 48 s, with the intermediate
+  netlists of the patched RTL's own synthesis as hints. With release 1.4's as hints, the proof
+  had not ended after 11 minutes.
 * ``make r15-containment``: against release 1.4's RTL. The uncut check cannot show the
   difference soon, since a counter must first count 255 packets after reset, and it had found
   none when it was stopped after 27 minutes. The counters are therefore cut out of both designs
   (``tools/README.rst`` gives how). With the three counters observed, each one's state an input
-  and its next state an output, the check ended NOT-EQUIVALENT at a counter's next state, with a
-  witness in which the malformed counter stands at 255. With the three held at their power-up
-  value, it ended EQUIVALENT, so the netlist differs from release 1.4's RTL in the next state of
-  the 24 counter registers alone.
+  and its next state an output, the check found a difference at a counter's next state after
+  63 s, with a witness in which the malformed counter stands at 255. With the three held at
+  their power-up value, it ended in a proof after 30 s, so the netlist differs from release
+  1.4's RTL in the next state of the 24 counter registers alone.
 
-.. code-block:: text
-
-   eqcheck: exit 1 after 63 s
-   eqcheck differences: at cut_d_u_west_port_malformed_count[0] after 21 frames, with
-     cut_q_u_west_port_long_count = 155, cut_q_u_west_port_malformed_count = 255,
-     cut_q_u_west_port_short_count = 172
-   eqcheck differences: PASS, 1 difference (the check stopped at the first), all at
-     cut_d_u_west_port_malformed_count* cut_d_u_west_port_short_count* cut_d_u_west_port_long_count*
-   eqcheck: exit 0 after 30 s
-   eqcheck-contained: PASS, the netlist differs from the RTL at the next state of
-     u_west_port.malformed_count u_west_port.short_count u_west_port.long_count and nowhere else
+The equivalence check's own messages from both runs, and from the run on a bad input below, are
+kept with the tools in ``tools/logs/equivalence.txt``.
 
 The check stops at its first difference, so it shows one counter's next state differing, not
 each of the three. Runs that observed one counter at a time were tried: the malformed counter's
@@ -172,8 +163,8 @@ at gate level on the change's netlist.
 The target was seen to fail on a bad input (``make r15-containment EQUIVALENCE_FAULT=1``,
 the netlist's first AND2x2 turned into an OR2x2 in both runs). The observed run still stopped
 at its first difference, at the malformed counter, and passed. The held run found no relation
-and ended without an answer after 2,360 s (exit 2), so the target failed. It failed because
-no proof was reached, and it did not name the changed gate.
+between the registers and ended without an answer after 2,360 s, so the target failed. It
+failed because no proof was reached, and it did not name the changed gate.
 
 Sign-off of the change
 ----------------------
@@ -334,6 +325,15 @@ Not run or left open
   sign-off's timing of the whole block, not a timing of each new path on the sign-off's SPEF.
 * The uncut check against release 1.4's RTL was stopped without an answer, as said above.
 * Power, IR drop and the rest of the sign-off were not run at 709 ps.
+* The power of 92.99 mW counts the macros at release 1.2's 26.1 mW, the specification's fixed
+  figures, although they run 6.5% faster since release 1.3. It comes from a simulation without
+  cell delays, so glitch power is left out.
+* The seven spares are combinational. A spare register that a change reuses stays outside the
+  scan chains unless the change threads it in, which no change has done.
+* No chip top has been built with the hand-off views, so the timing of the four instances with
+  the top, the top's IR drop and orientations other than ``R0`` were not run. The block is
+  flat, so the sign-off times every path and there is no hierarchical timing to compare.
 * Carried over from release 1.4: mutants 29 and 112 survive the whole sign-off, and 93 the
-  ``--release`` bar; 647 of 50,000 rtl points rest on random cycles; DRC ran on 62 of 308
-  windows; macro timing and power are estimates; only ``LANES`` = 16 was built; no chip top.
+  ``--release`` bar; 647 of 50,000 rtl points rest on 20,000 random cycles rather than a proof;
+  DRC ran on 62 of 308 windows; macro timing and power are estimates; only ``LANES`` = 16 was
+  built.
