@@ -51,14 +51,14 @@ make --no-print-directory build/checks/flow/spare_cells.txt > /dev/null
 sed 's/\tspare_g040_inv_1\t/\tspare_g040_inv_7\t/' build/checks/flow/spare_cells.txt > "$work/spare_record.txt"
 expect_failure targets-spare-record "^spare groups complete .* FAIL$" targets SPARE_RECORD="$work/spare_record.txt"
 
-# On the spare trial's layout (make spare-trial), leave one spare that the trial took off its
-# record, and add one that is still free, in copies of the trial's results
+# On the spare trial's layout (make spare-trial), leave the first spare that the trial took off
+# its record, and add one that is still free, in copies of the trial's results
 trial=(BUILD=build/spare-trial CHECKS=build/spare-trial/checks)
 used=build/spare-trial/checks/flow/spares_used.txt
 make --no-print-directory checks-copy "${trial[@]}" SPARES_USED="$used" > "$work/trial-copy.log" 2>&1 \
   || echo "trial copies: FAILED (see $work/trial-copy.log)"
 if [ -f "$used" ]; then
-  grep -v 'spare_g031_xor2_0' "$used" > "$work/spares_used_short.txt"
+  awk 'NR != 2' "$used" > "$work/spares_used_short.txt"
   (cat "$used"; grep -P '^\d+\tspare_g100_xor2_0\t' build/checks/flow/spare_cells.txt |
     awk -F'\t' -v OFS='\t' '{ print "idle", $2, $3, $4, $5 }') > "$work/spares_used_extra.txt"
 fi
