@@ -150,6 +150,23 @@ views-constraints: $(HANDOFF_SCRATCH)/flat_$(HANDOFF_CHECK_CASE).txt
 # Keep the flat figures, which the timing views' check and the bad-input test read again
 .SECONDARY: $(foreach x,$(HANDOFF_CASES),$(HANDOFF_SCRATCH)/flat_$(x).txt)
 
-# Views of the release layout
+# Compare the abstract with release 1.5's, which flow/release_1_5.lef holds without the
+# writer's comment lines (make r15-views wrote it at 525e9e3), since the top keeps release 1.5's
+# floorplan
+HANDOFF_BASE_LEF = flow/release_1_5.lef
+.PHONY: views-compare
+views-compare: $(HANDOFF)/$(DESIGN_TOP).lef
+	@mkdir -p $(HANDOFF_SCRATCH)
+	@grep -v '^#' $< > $(HANDOFF_SCRATCH)/abstract.lef
+	@if cmp -s $(HANDOFF_BASE_LEF) $(HANDOFF_SCRATCH)/abstract.lef; then \
+	  echo "views compare: PASS, the abstract equals release 1.5's byte for byte (comment lines left out)"; \
+	else \
+	  diff $(HANDOFF_BASE_LEF) $(HANDOFF_SCRATCH)/abstract.lef | head -40; \
+	  echo "views compare: FAIL, the abstract differs from release 1.5's ($$(diff $(HANDOFF_BASE_LEF) \
+	    $(HANDOFF_SCRATCH)/abstract.lef | grep -c '^[<>]') lines)"; exit 1; \
+	fi
+
+# Views of the release layout, and its abstract against release 1.5's
 .PHONY: release-views
 release-views: views
+	$(MAKE) --no-print-directory views-compare
