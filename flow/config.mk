@@ -70,7 +70,9 @@ MACRO_CLOCK_PINS = clk rclk wclk
 MIN_CLOCK_LAYER = M4
 CLOCK_WIRE_LAYER = M5
 CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
-CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# Buffers up to BUFx8 below the root: with BUFx12f and BUFx16f as well, the tree took 3.9 mW
+# more at the workload and left a wider spread (runs/release_1_6.rst)
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # Each macro's clock buffer may move up to this many levels of the register tree above the
 # nearest leaf, keeping this much setup slack at its inputs above SETUP_MARGIN (flow/macro_clock.tcl)
@@ -80,6 +82,20 @@ MACRO_CLOCK_SETUP_RESERVE = 20
 # placement's estimates, in ps: the own check allows 60 ps at TT, and a clock gate read at
 # 75.6 ps here ended at 61.9 ps at TT
 MACRO_CLOCK_SLEW_LIMIT = 65
+# Registers that capture one gate from registers below a clock gate may get clock leaves of
+# their own, up to this many levels above the leaf that the tree builder gave them, with this
+# much hold slack above HOLD_MARGIN as the goal, this much setup slack above SETUP_MARGIN as a
+# bound and their clock at most this many ps ahead of the old leaf's (flow/own_leaf.tcl)
+OWN_LEAF_REGISTERS = u_sequencer.snap_c4* u_sequencer.snap_power* u_sequencer.snap_symbols*
+OWN_LEAF_LEVELS = 3
+OWN_LEAF_HOLD_RESERVE = 5
+OWN_LEAF_SETUP_RESERVE = 20
+OWN_LEAF_ADVANCE = 8
+# Clock gates that drive registers directly and clock them more than this many ps ahead of the
+# median register step down these sizes, strongest first (flow/gate_trim.tcl)
+CLOCK_GATE_TRIM = 5
+CLOCK_GATE_SIZES = ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_L \
+  ICGx2p67DC_ASAP7_75t_L
 CLOCK_CLUSTER_SIZE = 24
 CLOCK_CLUSTER_DIAMETER = 40
 SETUP_MARGIN = 10

@@ -143,6 +143,14 @@ estimate_parasitics -placement
 # Clock each macro from the tree level that its input hold and setup call for
 source $::env(FLOW_DIR)/macro_clock.tcl
 
+# Give the snapshot registers clock leaves of their own where their hold calls for one
+if {$::env(OWN_LEAF_REGISTERS) ne ""} {
+  source $::env(FLOW_DIR)/own_leaf.tcl
+}
+
+# Slow the clock gates whose registers sit at the early end of the spread
+source $::env(FLOW_DIR)/gate_trim.tcl
+
 # Order the scan chains by clock leaf before hold repair, which then finds few shift paths to pad
 source $::env(FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement

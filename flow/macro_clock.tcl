@@ -271,6 +271,36 @@ while {1} {
     break
   }
 }
+# A tree net that the builder sized for registers alone can carry several macro clock cells,
+# whose load slows every register below it. Resize its driver up the clock buffer list while
+# the slew at its loads breaks the slew limit.
+set strength $::env(CLOCK_BUFFERS)
+set tapped {}
+dict for {name entry} $buffers {
+  lassign $entry inst macro nets places
+  dict set tapped [[[clock_term $inst] getNet] getName] $inst
+}
+dict for {net_name inst} $tapped {
+  set driver [driver_term [[clock_term $inst] getNet]]
+  if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+    continue
+  }
+  set tree_cell [$driver getInst]
+  set before [[$tree_cell getMaster] getName]
+  while {[load_slew $inst] > $slew_limit} {
+    set index [lsearch -exact $strength [[$tree_cell getMaster] getName]]
+    if {$index < 0 || $index == [llength $strength] - 1} {
+      break
+    }
+    $tree_cell swapMaster [[ord::get_db] findMaster [lindex $strength [expr {$index + 1}]]]
+    estimate_parasitics -placement
+  }
+  if {[[$tree_cell getMaster] getName] ne $before} {
+    puts $log [format "%s resized from %s to %s for the macro clock cells on %s: slew %.1f ps" \
+      [$tree_cell getName] $before [[$tree_cell getMaster] getName] $net_name [load_slew $inst]]
+  }
+}
+
 dict for {name entry} $buffers {
   lassign $entry inst macro nets places
   puts $log [format "%-24s %-40s %s level %d of %d, slew %.1f ps" $name $macro [$inst getName] \
