@@ -40,7 +40,7 @@ for lib in $EQCHECK_LIBS; do
     *) lib=$root/$lib ;;
   esac
   copy=$work/inputs/$(basename "$lib")
-  cp "$(readlink -f "$lib")" "$copy"
+  cp "$(readlink -f "$lib")" "$copy" || exit 5
   libs="$libs $copy"
 done
 removed=""
@@ -53,12 +53,13 @@ gatesyn ref --top "$DESIGN_TOP" $parameters $(for lib in $libs; do printf ' --li
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 5; }
 grep -E '^(x|undriven|z|latch|stop) ' "$work/inputs/findings.txt" || true
 
-# Copy the netlist without fill, taps and the rewired ports, with a planted fault if asked
+# Copy the netlist without fill, taps and the rewired ports, with a planted fault if asked.
+# Any failure before eqcheck runs exits 5, since exit 1 would read as a difference found.
 echo "eqcheck: netlist $netlist"
 # shellcheck disable=SC2086
 python3 "$root/tools/eqcheck_netlist.py" "$netlist" "$work/inputs/netlist.v" \
   $(for port in $EQCHECK_REMOVED_PORTS; do printf ' --remove-port %s' "$port"; done) \
-  ${fault:+--fault "$fault"}
+  ${fault:+--fault "$fault"} || exit 5
 
 # Cut registers out of both designs: those of EQCHECK_OBSERVE get their state as an input and
 # their next state as an output, and those of EQCHECK_HOLD keep their power-up value
@@ -71,7 +72,7 @@ if [ -n "${EQCHECK_OBSERVE:-}${EQCHECK_HOLD:-}" ]; then
 fi
 
 # Take the synthesis stages as hints, linked where the file system allows
-cp -al "$stages" "$work/inputs/stages" 2> /dev/null || cp -a "$stages" "$work/inputs/stages"
+cp -al "$stages" "$work/inputs/stages" 2> /dev/null || cp -a "$stages" "$work/inputs/stages" || exit 5
 
 # Write the job
 quoted() {

@@ -9,9 +9,10 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description="Read eqcheck's report of a check that was due to fail, and "
                                      "pass only if it found a difference and every difference that it gives "
-                                     "lies at an output named by --ports.")
+                                     "lies at an output named by --ports. Without --ports it lists the "
+                                     "differences and fails.")
     parser.add_argument("report")
-    parser.add_argument("--ports", nargs="+", required=True, help="output names or prefixes ending in *")
+    parser.add_argument("--ports", nargs="+", default=[], help="output names or prefixes ending in *")
     args = parser.parse_args()
 
     try:
@@ -43,9 +44,12 @@ def main():
         print(f"eqcheck differences: {'at' if inside else 'OUTSIDE'} {' / '.join(sorted(names))} after "
               f"{difference.get('frames', '?')} frames" + (f", with {shown}" if shown else ""))
     more = " (the check stopped at the first)" if comparison.get("differences_truncated") else ""
+    if not args.ports:
+        sys.exit(f"eqcheck differences: FAIL, {len(differences)} difference{'s' * (len(differences) != 1)}"
+                 f"{more}, where none was due")
     if outside:
         sys.exit(f"eqcheck differences: FAIL, {outside} of {len(differences)} differences lie outside "
-                 f"{' '.join(args.ports)}")
+                 f"{' '.join(args.ports)}{more}")
     print(f"eqcheck differences: PASS, {len(differences)} difference{'s' * (len(differences) != 1)}{more}, "
           f"all at {' '.join(args.ports)}")
 

@@ -6,6 +6,30 @@ import re
 import sys
 
 
+def flip_flop(text, bit):
+    # A flip-flop is named REGISTER$... or REGISTER[I]$... in the netlist, with its pins in one statement
+    pattern = re.compile(r"^[ \t]*\w+[ \t]+\\" + re.escape(bit) + r"\$\S*\s*\((.*?)\);", re.M | re.S)
+    cells = list(pattern.finditer(text))
+    if len(cells) != 1:
+        sys.exit(f"eqcheck_netlist: {len(cells)} flip-flops named {bit}, where one was due")
+    pin = re.search(r"\.D\(([^()]*)\)", cells[0].group(0))
+    if pin is None:
+        sys.exit(f"eqcheck_netlist: flip-flop {bit} has no D pin")
+    return cells[0], pin
+
+
+def tie_register(text, target, source):
+    cell, pin = flip_flop(text, target)
+    _, source_pin = flip_flop(text, source)
+    if pin.group(1).strip() == source_pin.group(1).strip():
+        sys.exit(f"eqcheck_netlist: {target} and {source} load one net already")
+    start = cell.start() + pin.start(1)
+    text = text[:start] + source_pin.group(1) + text[cell.start() + pin.end(1):]
+    print(f"eqcheck_netlist: fault planted, {target} loads the next state of {source} "
+          f"({source_pin.group(1).strip()} in place of {pin.group(1).strip()})")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy a flat netlist for eqcheck: drop the cells "
                                      "without connections (fill, taps, decaps) and turn the named "
@@ -13,7 +37,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--remove-port", action="append", default=[])
-    parser.add_argument("--fault", help="OLD=NEW: the first cell of master OLD becomes NEW")
+    parser.add_argument("--fault", help="OLD=NEW: the first cell of master OLD becomes NEW, or "
+                        "FLOP=OTHER, with hierarchical flip-flop names such as u_port.count[0]: FLOP loads "
+                        "the next state of OTHER")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -38,7 +64,11 @@ def main():
             sys.exit(f"eqcheck_netlist: no declaration of port {port}")
 
     # Plant a fault for the bad-input test
-    if args.fault:
+    if args.fault and args.fault.count("=") != 1:
+        sys.exit(f"eqcheck_netlist: fault {args.fault} is not OLD=NEW or FLOP=OTHER")
+    if args.fault and re.search(r"[.\[]", args.fault):
+        text = tie_register(text, *args.fault.split("="))
+    elif args.fault:
         old, new = args.fault.split("=")
         cell = re.search(rf"^([ \t]*){re.escape(old)}([ \t]+)(\S+)", text, flags=re.M)
         if cell is None:
