@@ -1,18 +1,18 @@
 name,figure,value
 goppingen_amc,bench_latency_cycles,13
 goppingen_amc,bench_symbols_per_cycle,1
-goppingen_amc,cell_area_um2,13504.1
+goppingen_amc,cell_area_um2,13430.9
 goppingen_amc,core_area_um2,28883.6
 goppingen_amc,die_area_um2,29642.7
 goppingen_amc,excepted_endpoints,0
 goppingen_amc,exceptions,1
-goppingen_amc,hold_slack_ns,0.006083
+goppingen_amc,hold_slack_ns,0.004724
 goppingen_amc,period_ns,0.666
-goppingen_amc,power_mw,92.9879
-goppingen_amc,setup_slack_ns,0.018306
-goppingen_amc,synth_cells,79892
+goppingen_amc,power_mw,89.9037
+goppingen_amc,setup_slack_ns,0.018722
+goppingen_amc,synth_cells,80088
 goppingen_amc,timed_endpoints,84332
-goppingen_amc,wire_length_um,693993
+goppingen_amc,wire_length_um,727287
 goppingen_amc_1_5,bench_latency_cycles,13
 goppingen_amc_1_5,bench_symbols_per_cycle,1
 goppingen_amc_1_5,cell_area_um2,13504.1
