@@ -278,14 +278,17 @@ targets: $(TARGETS_DESIGN) $(CHECK_FLOW)/6_final.spef $(SPARE_RECORD) $(CHECK_MA
 	  TT_LIB_FILES='$(subst _SS_,_TT_,$(CHECK_CELL_LIBS)) $(CHECK_MACRO_LIBS)' \
 	  $(PNR_RUN) scripts/report_targets.tcl
 
-# Shift mode hold buffers of the routed netlist
+# Hold buffers of the routed netlist, in the shift mode and in all, against release 1.3's count
 SHIFT_HOLD_MAX ?= 300
+HOLD_BUFFER_MAX ?= 460
 SHIFT_HOLD_NETLIST ?= $(CHECK_FLOW)/6_final.v
 .PHONY: shift-holds
 shift-holds: $(SHIFT_HOLD_NETLIST)
 	@mkdir -p $(CHECKS)
-	python3 scripts/hold_buffers.py $(SHIFT_HOLD_NETLIST) --max-shift $(SHIFT_HOLD_MAX) > $(CHECKS)/shift_holds.txt; \
-	  status=$$?; sed -n '/^==/,/^$$/p' $(CHECKS)/shift_holds.txt | head -16; tail -1 $(CHECKS)/shift_holds.txt; exit $$status
+	python3 scripts/hold_buffers.py $(SHIFT_HOLD_NETLIST) --max-shift $(SHIFT_HOLD_MAX) --max-total $(HOLD_BUFFER_MAX) \
+	  > $(CHECKS)/shift_holds.txt; \
+	  status=$$?; sed -n '/^==/,/^$$/p' $(CHECKS)/shift_holds.txt | head -16; \
+	  grep -E '^(shift )?hold buffers: ' $(CHECKS)/shift_holds.txt || tail -1 $(CHECKS)/shift_holds.txt; exit $$status
 
 own-checks:
 	@failed=""; \

@@ -43,6 +43,7 @@ def main():
     ap = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     ap.add_argument('netlist')
     ap.add_argument('--list', help='write each hold buffer with its master, class and unit to this file')
+    ap.add_argument('--max-total', type=int, help='fail if the hold buffers number more than this')
     ap.add_argument('--max-shift', type=int,
                     help='fail when the scan shift, scan enable and scan out classes hold more buffers')
     args = ap.parse_args()
@@ -185,15 +186,20 @@ def main():
     print('total'.ljust(width) + '  ' + f'{sum(tally.values()):,}')
     print('=' * width + '  ' + '=' * 8)
 
-    # Judge the shift mode's buffers against their limit
+    # Judge the shift mode's buffers and all of them against their limits
+    failed = False
     if args.max_shift is not None:
         shift = count['scan shift'] + count['scan enable'] + count['scan out']
         verdict = 'PASS' if shift <= args.max_shift else 'FAIL'
         print(f'\nshift hold buffers: {verdict}, {shift} in the scan shift, scan enable and scan out '
               f'classes, limit {args.max_shift}')
-        if verdict == 'FAIL':
-            return 1
-    return 0
+        failed |= verdict == 'FAIL'
+    if args.max_total is not None:
+        total = sum(count.values())
+        verdict = 'PASS' if total <= args.max_total else 'FAIL'
+        print(f'hold buffers: {verdict}, {total} in all, limit {args.max_total}')
+        failed |= verdict == 'FAIL'
+    return 1 if failed else 0
 
 
 if __name__ == '__main__':

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bad inputs must fail the scan shift, reset, layout target and shift hold checks
+# Bad inputs must fail the scan shift, reset, layout target and hold buffer checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -65,8 +65,9 @@ fi
 expect_failure targets-used-short "^spares used .* FAIL$" targets "${trial[@]}" SPARES_USED="$work/spares_used_short.txt"
 expect_failure targets-used-extra "^spares used .* FAIL$" targets "${trial[@]}" SPARES_USED="$work/spares_used_extra.txt"
 
-# Allow fewer shift hold buffers than the netlist has
+# Allow fewer shift hold buffers, and fewer hold buffers in all, than the netlist has
 expect_failure shift-holds-tight "^shift hold buffers: FAIL" shift-holds SHIFT_HOLD_MAX=0
+expect_failure hold-total-tight "^hold buffers: FAIL" shift-holds HOLD_BUFFER_MAX=0
 
 echo "bad-input test: $missed missed"
 [ $missed -eq 0 ]
