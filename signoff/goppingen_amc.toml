@@ -68,10 +68,25 @@ min = 0.0
 figure = "hold_slack_ns"
 min = 0.0
 
+# Release 1.6 takes release 1.5's function into the RTL and lays it out anew. Its clock tree must
+# keep the skew at SS within 25 ps, the power at the workload within release 1.5's 92.99 mW and
+# the cell area within release 1.5's 13,504 um2.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.025
+
+[[goal]]
+figure = "power_mw"
+max = 92.99
+
+[[goal]]
+figure = "cell_area_um2"
+max = 13504
+
 # The abstract keeps release 1.1's pins and outline. The start, which also places the flow's
 # pins, holds only the outline, rows, macros and pins of release 1.1's final DEF, written by
 # scripts/pins_def.py.
 [frozen]
 start = "flow/release_1_1_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "releases 1.2, 1.3 and 1.4 are laid out anew behind release 1.1's abstract"
+reason = "releases 1.2, 1.3, 1.4 and 1.6 are laid out anew behind release 1.1's abstract, which release 1.5 kept"
