@@ -12,7 +12,7 @@ Target                     Check                                                
 ``make scan-check``        shift through all 32 chains of the routed netlist         15 s
 ``make xcheck``            reset from unknown state, RTL and routed netlist          40 s
 ``make targets``           utilization, SLVT share, clock tree, ports, spare cells   45 s
-``make shift-holds``       hold buffers on the shift mode's paths, at most 300       5 s
+``make shift-holds``       hold buffers, at most 300 in the shift mode, 460 in all   5 s
 ``make own-checks``        all four, then one OWN CHECKS PASS or FAIL line           2 min
 ``make own-checks-bad``    each check on bad inputs, which must fail                 3 min
 =========================  ========================================================  ========
@@ -160,7 +160,8 @@ named (``hold*``, ``eco_hold*``) as a hold buffer, follows it to the pins where 
 buffers ends and sorts it by those pins (``runs/hold_buffers.rst``). ``make shift-holds``
 fails when the scan shift class (scan inputs), the scan enable class (the ``scan_en`` tree)
 and the scan out class together hold more than ``SHIFT_HOLD_MAX`` buffers, 300 for release
-1.2, whose goal it is. The chains are ordered by clock leaf after the tree is built
+1.2, whose goal it is, or when all hold buffers number more than ``HOLD_BUFFER_MAX``, release
+1.3's 460, which release 1.6 set as its bar. The chains are ordered by clock leaf after the tree is built
 (``flow/scan_order.tcl``), so these classes hold the scan input links and the crossings
 between clock branches. Buffers that serve a shift path and a functional path are counted as
 mixed and stay out of the figure.
@@ -193,8 +194,12 @@ targets-spare-input     its input ``A`` taken off the tie net in a  spare inputs
 targets-spare-distance  spare distance limit set to 8 um            spare distance fails
 targets-spare-record    record copy naming ``spare_g040_inv_7``     spare groups complete fails,
                         for ``spare_g040_inv_1``                    group 40 lacks a cell
+targets-used-short      the spare trial's record of spares in use   spares used fails
+                        without its first spare
+targets-used-extra      that record with a free XOR2 added          spares used fails
 shift-holds-tight       shift hold limit set to 0                   the netlist's shift hold
                                                                     buffers fail the limit
+hold-total-tight        hold buffer limit set to 0                  all hold buffers fail the limit
 ======================  ==========================================  ================================
 
 The lane gate fault passes the four-state reset run, in which the lanes' busy signal happens
@@ -203,26 +208,27 @@ to be known and opens the gate, and fails the scan runs.
 Latest results
 --------------
 
-The checks were run by the clean ``make signoff`` of release 1.0, on copies of the layout
-that its sign-off judged (RTL a4ffe8a, commit b921675, run record ``runs/release.rst``).
+The checks were run by ``make own-checks`` on the development build of release 1.6 (RTL
+c7ae416, flow c53441e, run record ``runs/release_1_6.rst``), the layout that its whole
+sign-off judged.
 
 ===================================  ======================================  ==========  ======
 Item                                 Figure                                  Limit       Result
 ===================================  ======================================  ==========  ======
-scan chains                          32 chains, 15,781 flops, longest 494    500         pass
+scan chains                          32 chains, 15,802 flops, longest 494    500         pass
 reset, RTL and routed netlist        9 runs, outputs known and 0 from a + 3              pass
-utilization                          66.9% (13,429 + 5,899 of 28,884 um²)    75%         pass
-SLVT share                           23.1% (20,577 of 89,076 cells)          32%         pass
-clock latency at SS                  241.6 / 258.8 / 275.8 ps                reported
-clock skew at SS                     34.2 ps over 15,781 flops               reported
-clock latency at TT                  182.2 / 196.3 / 208.7 ps                reported
-clock skew at TT                     26.5 ps                                 reported
-clock pin slew at TT, flops          28.9 ps                                 60 ps       pass
-clock pin slew at TT, clock gates    49.3 ps                                 60 ps       pass
-clock pin slew at TT, macros         43.2 ps, 0 of 18 pins over              60 ps       pass
-port registers at SS                 worst -13.8 ps, 135 registers           ±30 ps      pass
-port registers at TT                 worst -10.7 ps                          ±30 ps      pass
+utilization                          66.9% (13,431 + 5,899 of 28,884 um²)    75%         pass
+SLVT share                           25.3% (22,508 of 88,970 cells)          32%         pass
+clock pin slew at TT, flops          39.7 ps                                 60 ps       pass
+clock pin slew at TT, clock gates    48.3 ps                                 60 ps       pass
+clock pin slew at TT, macros         42.9 ps, 0 of 18 pins over              60 ps       pass
+port registers at SS                 worst -6.2 ps, 135 registers            ±30 ps      pass
+port registers at TT                 worst -5.5 ps                           ±30 ps      pass
+spare distance                       20.0 um, worst cell                     22 um       pass
+hold buffers                         406, 83 in the shift mode               460, 300    pass
 ===================================  ======================================  ==========  ======
+
+``scripts/test_own_checks.sh`` missed none of its 14 bad inputs on the same layout.
 
 An earlier layout (RTL 081a909, flow 19208c2) missed the clock-pin slew on five macro clock
 pins (89.4 ps at TT), because the register files of lanes 5 to 7 hung on a ``BUFx4`` and the

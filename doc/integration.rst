@@ -8,6 +8,28 @@ the same layout. This guide says what the top must provide and what it may assum
 come from the clean ``make signoff`` of release 1.0 (``runs/release.rst``) unless another run
 is named.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function, with the packet error counters stopping at 255, laid out
+anew from its RTL behind release 1.5's abstract. The constraints (666 ps functional, 5 ns
+shift), the uncertainty and the port budgets are release 1.5's. For the top:
+
+* The abstract (LEF) is byte for byte release 1.5's, with its comment lines left out, and so are
+  the pins, their order, the outline and the instance floorplan, which ``make release-views``
+  checks against ``flow/release_1_5.lef``.
+* Everything else is new and must be taken again: the GDS, the netlist (a new synthesis and
+  placement, with the 1,921 spares placed again on the same grid), the SPEF, the timing views
+  at SS, TT and FF, the hand-off constraints of both modes and the scan chain record. The scan
+  chains were ordered again, so the patterns must be generated again from the new record.
+* The clock latency at SS rose from 249.4 to 286.1 ps, because the tree uses smaller buffers.
+  The hand-off constraints count the port budgets from each corner's mean clock arrival, so a
+  top that times the block with its own views sees the new latency.
+* The static IR drop inside the block rose from 1.55% to 1.80% of VDD, and the power at the
+  workload fell from 92.99 to 89.90 mW.
+
+``runs/release_1_6.rst`` gives the runs and figures.
+
 Release 1.5
 -----------
 

@@ -331,7 +331,10 @@ Clocking
 
 ``clk`` enters on the west edge. The tree builder balances the registers' tree within a skew
 limit of 20 ps, because without one it skews register clocks on purpose for setup, and the
-spread grew once the macros were hung. The register files and template RAMs hang on the register
+spread grew once the macros were hung. Below the ``BUFx16f`` root it uses ``BUFx4`` to
+``BUFx8`` only, which from release 1.6 on take 3.6 mW less than a tree with ``BUFx12f`` and
+``BUFx16f``. Where several macro buffers load one tree net, its driver is resized until the
+net's slew is back within the limit. The register files and template RAMs hang on the register
 tree, not on a tree of their own: each macro's clock buffer taps the net above the nearest
 leaf buffer of its own clock from beside that leaf, and a second buffer at the macro drives its
 clock pins, so the wire to the macro loads neither the tree net nor the pins' edge. The
@@ -339,7 +342,10 @@ template RAMs hang right after their own clock gates through one buffer. A buffe
 calls for an earlier clock and its input setup and the tapped net's clock slew allow it
 (``flow/macro_clock.tcl``). The template RAMs' own clock gates move up the tree for them. The clock gates
 (one a lane, one a template RAM and a few in the statistics units) sit higher in the tree, so
-their enable paths see an earlier clock than the flops behind them. Registers on port paths
+their enable paths see an earlier clock than the flops behind them. Clock gates that drive their registers directly, with no tree below them, step down in size
+while their registers clock ahead of the median (``flow/gate_trim.tcl``), and the sequencer's
+snapshot registers may take a leaf buffer of their own where their hold on the shared leaf is
+short (``flow/own_leaf.tcl``). Both keep the register spread at SS within 25 ps. Registers on port paths
 stay within 30 ps of the mean clock arrival, and the clock-pin slew at TT stays within 60 ps.
 
 Spare cells

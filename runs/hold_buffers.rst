@@ -265,6 +265,11 @@ setup slack of the snapshot paths, as ``flow/macro_clock.tcl`` chooses each macr
 was not tried. Try B gives the size of the gain (171 to 62 buffers on these paths) and shows
 why the change must not move whole leaves.
 
+Release 1.6 is that re-layout. Its clock tree stage times the snapshot paths share by share of
+each leaf and gives a share an own leaf where its hold calls for one, but no more than 8 ps
+ahead of the old leaf, since a whole level on its tree is 12 to 46 ps and widened the register
+spread to 62.5 ps in a try. Its snapshot registers hold 16 hold buffers (``release_1_6.rst``).
+
 Runs
 ~~~~
 
