@@ -256,6 +256,27 @@ Each ran on the development build of c53441e, whose final DEF has the SHA-256 02
 * ``make equivalence``: a proof in 21 s. ``make containment``, ``containment-bad`` and
   ``containment-no-answer``: pass, in 3 min 45 s together on 4 threads.
 
+Runs of the release commit
+--------------------------
+
+Release 1.6 is commit 532eb9c. Each run below ran in a fresh clone of it beside the checkout:
+
+* ``make signoff``: the layout rebuilt from a clean build to the development build's final DEF
+  (02bbea99...), SIGNOFF PASS with 30 checks (lock 0 of 31 files changed, frozen 4 of 4, goals
+  10 of 10 with skew 24.2 ps, power 89.90 mW and cell area 13,431 um2, record 16 of 16), OWN
+  CHECKS PASS and SIGNOFF TARGET PASS, in 20 min 8 s.
+* ``signoff run signoff/goppingen_amc.toml --release``: SIGNOFF PASS with 30 checks, in 14 min
+  44 s. Mutants 29, 93 and 112 survive, as in release 1.5.
+* ``make release-views``: every view written and read back, and the abstract equal to release
+  1.5's (``views compare: PASS``), in 27 min 34 s. The scan chain record equals the development
+  build's.
+* ``scripts/test_views.sh`` on those views: 0 of 10 bad inputs missed.
+* CI (``.ci/run``): passed on 2980940, the commit before the release, in 22 min 32 s, and on
+  532eb9c itself in 25 min 28 s at 4 and 3 threads beside the clean sign-off.
+
+``make equivalence-bad`` ran again on the development build with 4 threads and was stopped
+after 29 minutes without an answer.
+
 Pictures
 --------
 
@@ -278,8 +299,8 @@ Not run or left open
   repair, because a level is 12 to 46 ps on this tree.
 * The gate trim and the own leaves judge the clock on the placement's estimates at the clock
   tree stage, with the late arrival at the slow corner, not on the sign-off's extraction.
-* ``make equivalence-bad`` (a gate turned from AND2 into OR2) had no answer after more than 10
-  minutes on this netlist and was stopped, so that bad input was not seen to fail on release
+* ``make equivalence-bad`` (a gate turned from AND2 into OR2) had no answer on this netlist
+  after 10 minutes on 8 threads and after 29 minutes on 4 threads, and was stopped both times, so that bad input was not seen to fail on release
   1.6. CI does not run it. The containment check's two bad inputs did fail.
 * Carried over: mutants 29 and 112 survive the whole sign-off; 647 of 50,000 rtl points rest on
   random cycles; DRC ran on 62 of 308 windows; macro timing and power are estimates; only
