@@ -1,15 +1,17 @@
 # Goppingen-AMC build
 
+# The block is chosen by BLOCK, whose settings are flow/$(BLOCK).mk
+BLOCK ?= goppingen_amc
 include flow/config.mk
+include flow/$(BLOCK).mk
 include tools/tools.mk
 
-BUILD ?= build/flow
+BUILD ?= build/$(BUILD_NAME)
 RESULTS = $(BUILD)/results
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 SDC_FILE ?= constraints/goppingen_amc_func.sdc
-DESIGN_JSON ?= design.json
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 MACRO_LIBS = $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
 STAMP = flow/stamp.sh
@@ -17,7 +19,7 @@ STAMP = flow/stamp.sh
 export DESIGN_TOP DESIGN_PARAMETERS DESIGN_FILES PLATFORM_DIR THREADS SDC_FILE
 export TECH_LEF SC_LEFS MACRO_LEFS DONT_USE_CELLS SYNTH_DONT_USE_CELLS SYNTH_EFFORT
 export DIE_AREA CORE_AREA MACRO_HALO FENCE_DENSITY SEQUENCER_X SEQUENCER_CHANNEL
-export TAP_CELL TAP_DISTANCE IO_LAYER_H IO_LAYER_V PIN_FILE SCAN_CHAINS SCAN_CHAIN_MAX
+export TAP_CELL TAP_DISTANCE IO_LAYER_H IO_LAYER_V PIN_FILE PIN_ORDER LANE_FILES SCAN_CHAINS SCAN_CHAIN_MAX
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_CLEARANCE SPARE_TIES SPARE_GROUP
 export MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS
 export MACRO_CLOCK_LEVELS MACRO_CLOCK_SETUP_RESERVE MACRO_CLOCK_SLEW_LIMIT
@@ -37,7 +39,7 @@ export FAST_LIB_FILES = $(FAST_CELL_LIBS) $(abspath $(MACRO_LIBS))
 # Settings that each stage depends on, besides its files
 SETTINGS_SYNTH = $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE_CELLS) $(SYNTH_LIBS)
 SETTINGS_FLOORPLAN = $(DIE_AREA) $(CORE_AREA) $(MACRO_HALO) $(FENCE_DENSITY) \
-  $(SEQUENCER_X) $(SEQUENCER_CHANNEL) $(TAP_CELL) $(TAP_DISTANCE) $(IO_LAYER_H) $(IO_LAYER_V) $(SCAN_CHAINS)
+  $(LANE_FILES) $(SEQUENCER_X) $(SEQUENCER_CHANNEL) $(TAP_CELL) $(TAP_DISTANCE) $(IO_LAYER_H) $(IO_LAYER_V) $(SCAN_CHAINS)
 SETTINGS_PLACE = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CHAIN_MAX) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN) \
   $(SPARE_PITCH) $(SPARE_CLEARANCE) $(SPARE_TIES) $(SPARE_GROUP) $(MACRO_HALO)
 SETTINGS_CTS = $(MACRO_CLOCK_PINS) $(MACRO_CLOCK_BUFFER) $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER) $(CLOCK_ROOT_BUFFER) \
@@ -81,7 +83,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.stamp
 	@mkdir -p $(LOGS) $(RESULTS) $(REPORTS)
 	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	cp $(SYNTH_DIR)/1_synth.v $@
-	python3 flow/unit_cells.py $@ > $(REPORTS)/synth_units.txt
+	python3 flow/unit_cells.py $@ $(CORE_INSTANCE) > $(REPORTS)/synth_units.txt
 	@$(SYNTH_SUMMARY) $(LOGS)/1_synth.log || true
 
 # Layout stages: each reads the database of the one before
@@ -95,7 +97,7 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1).stamp
 	@cat $(REPORTS)/$(1)_timing.txt 2>/dev/null || true
 endef
 
-$(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.v,floorplan,$(SETTINGS_FLOORPLAN),$(BEFORE_TREE),$(PIN_FILE)))
+$(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.v,floorplan,$(SETTINGS_FLOORPLAN),$(BEFORE_TREE),$(PIN_FILE) $(PIN_ORDER)))
 $(eval $(call stage,2_2_scan,$(RESULTS)/2_1_floorplan.odb,scan_swap,,$(BEFORE_TREE)))
 $(eval $(call stage,2_3_pdn,$(RESULTS)/2_2_scan.odb,pdn,,$(BEFORE_TREE)))
 $(eval $(call stage,3_place,$(RESULTS)/2_3_pdn.odb,place,$(SETTINGS_PLACE),$(BEFORE_TREE),flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_timing.tcl))
@@ -194,9 +196,14 @@ spare-trial:
 	@rm -f $(SPARE_TRIAL_CHANGES).new
 	$(MAKE) --no-print-directory metal-eco ECO_CHANGES=$(SPARE_TRIAL_CHANGES)
 
+# Outline by the rule of doc/plan.rst, from the synthesized netlist
+.PHONY: outline
+outline: $(RESULTS)/1_synth.v
+	$(BEFORE_TREE) $(PNR_RUN) scripts/outline.tcl | grep -E '^(outline:|DIE_AREA|CORE_AREA)'
+
 # Constraints and taps of the placed design
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/goppingen_amc.toml --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 # Equivalence of the routed netlist with the RTL (make equivalence, and equivalence-bad on a changed gate)
 include tools/equivalence.mk
@@ -212,7 +219,7 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory checks-copy
 	@failed=""; \
-	signoff run signoff/goppingen_amc.toml -D results=$(RESULTS) -D lib=$(BUILD)/lib || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) -D lib=$(BUILD)/lib || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"
@@ -227,7 +234,7 @@ clean:
 # Own checks on copies of the flow's results (make checks-copy takes fresh ones)
 include tools/sim.mk
 
-CHECKS = build/checks
+CHECKS = build/$(CHECKS_NAME)
 CHECK_FLOW = $(CHECKS)/flow
 CHECK_THREADS ?= 3
 # SPARES_USED names the record of the spares that a metal-only change took, copied with the rest
@@ -301,14 +308,30 @@ own-checks:
 own-checks-bad:
 	scripts/test_own_checks.sh
 
+# The eight-lane testbench and vectors, written again and compared with the committed ones
+# (derivative-check-bad sees the check fail on spoiled copies)
+.PHONY: derivative-check derivative-check-bad
+derivative-check:
+	scripts/check_derivative_sources.sh
+derivative-check-bad:
+	scripts/test_derivative_check.sh
+
+# Testbench and vectors of the block's mutant runs, from its design file. The derivative's
+# mutants run in folders of their own, named after its build.
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILE := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_CASES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["data"]))')
+MUTANTS_SUFFIX = $(if $(filter goppingen_amc,$(BLOCK)),,-$(BUILD_NAME))
+
 # Hand-made mutants of the sweep state logic, each of which the testbench must catch
 # (STATE_MUTANTS_INERT=--inert adds one that changes no logic, to see the check fail)
 STATE_MUTANTS_INERT ?=
+STATE_MUTANT_JOBS ?= 3
 .PHONY: state-mutants
 state-mutants:
 	SIM_RTL='$(SIM_RTL)' python3 scripts/state_mutants.py --design $(DESIGN_FILES) \
-	  --models $(MACRO_MODELS) sim/asap7_icg.v --cases tests/cases --out build/state-mutants \
-	  $(STATE_MUTANTS_INERT)
+	  --models $(MACRO_MODELS) sim/asap7_icg.v --bench $(BENCH_FILE) --top $(BENCH_TOP) --cases $(BENCH_CASES) \
+	  --out build/state-mutants$(MUTANTS_SUFFIX) --jobs $(STATE_MUTANT_JOBS) $(STATE_MUTANTS_INERT)
 
 # Hand-made mutants of the packet error counters, each of which the testbench's packets run
 # must catch (COUNTER_MUTANTS_INERT=--inert adds one that changes no logic, to see the check
@@ -320,7 +343,8 @@ COUNTER_MUTANT_JOBS ?= 4
 counter-mutants: SIM_THREADS = 1
 counter-mutants:
 	SIM_RTL='$(SIM_RTL)' python3 scripts/counter_mutants.py --source . --design $(DESIGN_FILES) \
-	  --models $(MACRO_MODELS) sim/asap7_icg.v --cases tests/cases --out build/counter-mutants \
+	  --models $(MACRO_MODELS) sim/asap7_icg.v --bench $(BENCH_FILE) --top $(BENCH_TOP) --cases $(BENCH_CASES) \
+	  --out build/counter-mutants$(MUTANTS_SUFFIX) \
 	  --tests $(COUNTER_MUTANT_TESTS) --jobs $(COUNTER_MUTANT_JOBS) $(COUNTER_MUTANTS_INERT)
 
 # Scan links of a routed layout at the fast corner, with each flop's clock leaf and arrival

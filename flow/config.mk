@@ -1,7 +1,5 @@
-# Goppingen-AMC flow settings
+# Goppingen-AMC flow settings of both blocks
 
-DESIGN_TOP = goppingen_amc
-DESIGN_PARAMETERS = LANES=16
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 THREADS = 8
 
@@ -31,21 +29,13 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* CKINV
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL *_ASAP7_75t_R
 SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
 
-# Floorplan: the outline fixed at RTL freeze, in um (lower left and upper right corners).
-# The core is 3,978 sites by 498 rows; doc/plan.rst derives it from the first synthesis.
-DIE_AREA = 0 0 216.972 136.620
-CORE_AREA = 1.08 1.08 215.892 135.540
+# Floorplan
 MACRO_HALO = 2.0
 FENCE_DENSITY = 0.70
-SEQUENCER_X = 0.55
-SEQUENCER_CHANNEL = 30.0
 TAP_CELL = TAPCELL_ASAP7_75t_L
 TAP_DISTANCE = 25
 IO_LAYER_H = M4
 IO_LAYER_V = M5
-# Signal pins as release 1.1's final DEF placed them (scripts/pins_def.py wrote the file)
-PIN_FILE = flow/release_1_1_pins.def
-
 # Scan
 SCAN_CHAINS = 32
 SCAN_CHAIN_MAX = 500
@@ -86,7 +76,6 @@ MACRO_CLOCK_SLEW_LIMIT = 65
 # their own, up to this many levels above the leaf that the tree builder gave them, with this
 # much hold slack above HOLD_MARGIN as the goal, this much setup slack above SETUP_MARGIN as a
 # bound and their clock at most this many ps ahead of the old leaf's (flow/own_leaf.tcl)
-OWN_LEAF_REGISTERS = u_sequencer.snap_c4* u_sequencer.snap_power* u_sequencer.snap_symbols*
 OWN_LEAF_LEVELS = 3
 OWN_LEAF_HOLD_RESERVE = 5
 OWN_LEAF_SETUP_RESERVE = 20

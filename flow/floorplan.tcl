@@ -84,32 +84,122 @@ set lane_count [llength $register_files]
 set per_row [expr {($lane_count + 1) / 2}]
 set tile_width [expr {$core_width / $per_row}]
 
-# Place the register files at the east end of each lane tile, pins facing west
-set halo $::env(MACRO_HALO)
-set file_width 8.36
-set file_height 33.6
-set gaps {}
-foreach entry $register_files {
-  lassign $entry lane name
-  set column [expr {$lane % $per_row}]
-  set x [expr {$x0 + ($column + 1) * $tile_width - $file_width - $halo}]
-  # Put the pin column 42 nm east of an M5 track, a site step of 8 k + 7: a column on the track
-  # left the router some 370 spacing faults at each such register file, this offset none.
-  # Keep the north files inside the core with their pins on the 48 nm M4 tracks.
-  set site [expr {int(floor($x / $site_width))}]
-  set x [expr {($site - ($site - 7) % 8) * $site_width}]
-  if {$lane < $per_row} {
-    set y [expr {floor(($y1 - $file_height) / 0.048) * 0.048}]
-    place_macro -macro_name $name -location [list $x $y] -orientation R0
-    lappend gaps [list [expr {$x0 + $column * $tile_width + $halo}] [expr {$x - $halo}]]
-  } else {
-    place_macro -macro_name $name -location [list $x $y0] -orientation MX
+# Name the side of a macro on which its signal pins lie
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach {side distance} [list west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}] \
+        south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}]] {
+      if {$distance == 0} {
+        dict incr sides $side
+      }
+    }
   }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $sides] 0]
+}
+
+# Place a macro with its pins on the given side
+proc place_facing {name location side} {
+  set inst [[ord::get_db_block] findInst $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach orientation {R0 MY R90 MXR90 R270 MYR90 R180 MX} {
+    $inst setOrient $orientation
+    $inst setLocation {*}[lmap value $location { expr {round($value * $dbu)} }]
+    if {[pin_side $inst] eq $side} {
+      return $orientation
+    }
+  }
+  error "floorplan: $name has no orientation with its pins facing $side"
+}
+
+# Move a macro east and up or down by the least amount that puts its pins' centres on the
+# tracks of these layers
+proc align_pins {name x_layer y_layer y_direction} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  set center_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set center_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x_tracks [[$block findTrackGrid [$tech findLayer $x_layer]] getGridX]
+  set y_tracks [[$block findTrackGrid [$tech findLayer $y_layer]] getGridY]
+  set x_step [expr {[lindex $x_tracks 1] - [lindex $x_tracks 0]}]
+  set y_step [expr {[lindex $y_tracks 1] - [lindex $y_tracks 0]}]
+  set dx [expr {([lindex $x_tracks 0] - $center_x) % $x_step}]
+  if {$y_direction eq "up"} {
+    set dy [expr {([lindex $y_tracks 0] - $center_y) % $y_step}]
+  } else {
+    set dy [expr {-(($center_y - [lindex $y_tracks 0]) % $y_step)}]
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+}
+
+set halo $::env(MACRO_HALO)
+set file_master [[$block findInst [lindex $register_files 0 1]] getMaster]
+set file_width [expr {[$file_master getWidth] / double($dbu)}]
+set file_height [expr {[$file_master getHeight] / double($dbu)}]
+set gaps {}
+if {$::env(LANE_FILES) eq "column"} {
+  # Place the register files upright at the east end of each lane tile, pins facing west
+  foreach entry $register_files {
+    lassign $entry lane name
+    set column [expr {$lane % $per_row}]
+    set x [expr {$x0 + ($column + 1) * $tile_width - $file_width - $halo}]
+    # Put the pin column 42 nm east of an M5 track, a site step of 8 k + 7: a column on the track
+    # left the router some 370 spacing faults at each such register file, this offset none.
+    # Keep the north files inside the core with their pins on the 48 nm M4 tracks.
+    set site [expr {int(floor($x / $site_width))}]
+    set x [expr {($site - ($site - 7) % 8) * $site_width}]
+    if {$lane < $per_row} {
+      set y [expr {floor(($y1 - $file_height) / 0.048) * 0.048}]
+      place_macro -macro_name $name -location [list $x $y] -orientation R0
+      lappend gaps [list [expr {$x0 + $column * $tile_width + $halo}] [expr {$x - $halo}]]
+    } else {
+      place_macro -macro_name $name -location [list $x $y0] -orientation MX
+    }
+  }
+} elseif {$::env(LANE_FILES) eq "row"} {
+  # Lay the register files along the north and south core edges at the east end of each lane
+  # tile, pins facing the central band, with the pins' centres on M5 and M4 tracks
+  foreach entry $register_files {
+    lassign $entry lane name
+    set column [expr {$lane % $per_row}]
+    set x [expr {$x0 + ($column + 1) * $tile_width - $file_height - $halo}]
+    if {$lane < $per_row} {
+      place_facing $name [list $x [expr {$y1 - $file_width}]] south
+      align_pins $name M5 M4 down
+    } else {
+      place_facing $name [list $x $y0] north
+      align_pins $name M5 M4 up
+    }
+    set box [[$block findInst $name] getBBox]
+    if {[$box xMax] > round(($x0 + ($column + 1) * $tile_width) * $dbu) || [$box yMin] < round($y0 * $dbu) ||
+        [$box yMax] > round($y1 * $dbu)} {
+      error "floorplan: register file $name leaves its tile or the core"
+    }
+    if {$lane < $per_row} {
+      lappend gaps [list [expr {$x0 + $column * $tile_width + $halo}] [expr {[$box xMin] / double($dbu) - $halo}]]
+    }
+  }
+} else {
+  error "floorplan: LANE_FILES must be column or row, not $::env(LANE_FILES)"
 }
 
 # Place the template RAMs either side of the sequencer, pins facing it
-set ram_width 16.72
-set ram_height 42.0
+set ram_master [[$block findInst [lindex $template_rams 0]] getMaster]
+set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
+set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
 set channel $::env(SEQUENCER_CHANNEL)
 set middle [expr {$x0 + $core_width * $::env(SEQUENCER_X)}]
 set ram_y [expr {$y0 + round(($core_height - $ram_height) / 2 / $row_height) * $row_height}]
@@ -140,7 +230,7 @@ proc fence {name box members} {
 set owners {}
 foreach entry $register_files {
   lassign $entry lane name
-  regexp {^([^.]*\[[0-9]+\]\.[^.]+\.)} [string map {\\ {}} $name] -> prefix
+  regexp {^((?:[^.\[]+\.)*[^.\[]+\[[0-9]+\]\.[^.]+\.)} [string map {\\ {}} $name] -> prefix
   dict set owners $prefix [list lane_$lane $name]
 }
 foreach name $template_rams {
@@ -180,7 +270,16 @@ dict for {prefix owner} $owners {
   set bottom [expr {[$box yMin] / double($dbu)}]
   set top [expr {[$box yMax] / double($dbu)}]
   set area [expr {[dict get $areas $prefix] / $density}]
-  if {[string match lane_* $fence_name]} {
+  if {[string match lane_* $fence_name] && $::env(LANE_FILES) eq "row"} {
+    set lane [string range $fence_name 5 end]
+    set fence_left [expr {$x0 + ($lane % $per_row) * $tile_width + $halo}]
+    set height [expr {$area / ($right - $fence_left)}]
+    if {$lane < $per_row} {
+      set fence_box [list $fence_left [expr {$bottom - $halo - $height}] $right [expr {$bottom - $halo}]]
+    } else {
+      set fence_box [list $fence_left [expr {$top + $halo}] $right [expr {$top + $halo + $height}]]
+    }
+  } elseif {[string match lane_* $fence_name]} {
     set lane [string range $fence_name 5 end]
     set tile_left [expr {$x0 + ($lane % $per_row) * $tile_width}]
     set height [expr {$top - $bottom + $halo}]
@@ -211,67 +310,155 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
 
-# Pin the stream ports to the middle third of the west and east edges
-set west_pins [concat clk rst_n s_axis_tvalid s_axis_tuser s_axis_tdata* retune_*]
-set east_pins m_axis_*
-set low [expr {$die_height / 3}]
-set high [expr {2 * $die_height / 3}]
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$low-$high
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$low-$high
-
-# Spread the scan pins over the gaps between the north register files
-set chains $::env(SCAN_CHAINS)
-set per_gap [expr {int(ceil(double($chains) / [llength $gaps]))}]
-for {set g 0} {$g < [llength $gaps]} {incr g} {
-  set names {}
-  for {set c [expr {$g * $per_gap}]} {$c < min($chains, ($g + 1) * $per_gap)} {incr c} {
-    lappend names scan_in\[$c\] scan_out\[$c\]
-  }
-  if {$g == [llength $gaps] / 2} {
-    lappend names scan_en
-  }
-  lassign [lindex $gaps $g] left right
-  set_io_pin_constraint -pin_names [get_ports $names] -region top:$left-$right
-}
-place_pins -hor_layers $::env(IO_LAYER_H) -ver_layers $::env(IO_LAYER_V)
-
-# Move the signal pins to where the pin file puts them, which keeps an earlier release's abstract
-if {$::env(PIN_FILE) ne ""} {
-  set handle [open $::env(PIN_FILE)]
+# Read the signal pins of a DEF: name, layer, shape and place, with the die's size
+proc read_pins {file} {
+  set handle [open $file]
   set text [read $handle]
   close $handle
-  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
-    error "floorplan: $::env(PIN_FILE) has no pins"
+  if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> width height]} {
+    error "floorplan: $file has no outline at the origin"
   }
-  set tech [[ord::get_db] getTech]
-  set block [ord::get_db_block]
-  set moved {}
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "floorplan: $file has no pins"
+  }
+  set pins {}
   foreach record [split $section ";"] {
     if {![regexp {^\s*-\s+(\S+)\s} $record -> name] || [string match "*SPECIAL*" $record]} {
       continue
     }
     if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $record -> layer x1 y1 x2 y2] ||
         ![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\M} $record -> x y]} {
-      error "floorplan: pin $name of $::env(PIN_FILE) is not one shape placed north"
+      error "floorplan: pin $name of $file is not one shape placed north"
     }
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      error "floorplan: the design has no port $name"
-    }
-    foreach pin [$bterm getBPins] {
-      odb::dbBPin_destroy $pin
-    }
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-    $pin setPlacementStatus PLACED
-    lappend moved $name
+    lappend pins [list $name $layer $x1 $y1 $x2 $y2 $x $y]
   }
-  foreach bterm [$block getBTerms] {
-    if {![[$bterm getNet] isSpecial] && [$bterm getName] ni $moved} {
-      error "floorplan: $::env(PIN_FILE) lacks port [$bterm getName]"
+  return [list $width $height $pins]
+}
+
+# Give a port one pin shape, and check at the end that every port has one
+proc make_pin {name layer x1 y1 x2 y2 x y} {
+  set tech [[ord::get_db] getTech]
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: the design has no port $name"
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+  $pin setPlacementStatus PLACED
+}
+proc check_pins {placed source} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![[$bterm getNet] isSpecial] && [$bterm getName] ni $placed} {
+      error "floorplan: $source lacks port [$bterm getName]"
     }
   }
+}
+
+if {$::env(PIN_FILE) ne ""} {
+  # Pin the stream ports to the middle third of the west and east edges
+  set west_pins [concat clk rst_n s_axis_tvalid s_axis_tuser s_axis_tdata* retune_*]
+  set east_pins m_axis_*
+  set low [expr {$die_height / 3}]
+  set high [expr {2 * $die_height / 3}]
+  set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$low-$high
+  set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$low-$high
+
+  # Spread the scan pins over the gaps between the north register files
+  set chains $::env(SCAN_CHAINS)
+  set per_gap [expr {int(ceil(double($chains) / [llength $gaps]))}]
+  for {set g 0} {$g < [llength $gaps]} {incr g} {
+    set names {}
+    for {set c [expr {$g * $per_gap}]} {$c < min($chains, ($g + 1) * $per_gap)} {incr c} {
+      lappend names scan_in\[$c\] scan_out\[$c\]
+    }
+    if {$g == [llength $gaps] / 2} {
+      lappend names scan_en
+    }
+    lassign [lindex $gaps $g] left right
+    set_io_pin_constraint -pin_names [get_ports $names] -region top:$left-$right
+  }
+  place_pins -hor_layers $::env(IO_LAYER_H) -ver_layers $::env(IO_LAYER_V)
+
+  # Move the signal pins to where the pin file puts them, which keeps an earlier release's abstract
+  lassign [read_pins $::env(PIN_FILE)] - - pins
+  set moved {}
+  foreach pin $pins {
+    make_pin {*}$pin
+    lappend moved [lindex $pin 0]
+  }
+  check_pins $moved $::env(PIN_FILE)
   puts "floorplan: [llength $moved] pins placed from $::env(PIN_FILE)"
+} else {
+  # Keep the sides and order of PIN_ORDER's pins: the stream and retune pins spread over the
+  # middle third of the west and east edges on M4 tracks, the scan pins over the gaps between
+  # the north register files on M5 tracks
+  lassign [read_pins $::env(PIN_ORDER)] order_width order_height pins
+  set die_x [expr {round($die_width * $dbu)}]
+  set die_y [expr {round($die_height * $dbu)}]
+  set west {}
+  set east {}
+  set north {}
+  foreach pin $pins {
+    lassign $pin name layer x1 y1 x2 y2 x y
+    if {$x + $x1 <= 0} {
+      lappend west [list $y $pin]
+    } elseif {$x + $x2 >= $order_width} {
+      lappend east [list $y $pin]
+    } elseif {$y + $y2 >= $order_height} {
+      lappend north [list $x $pin]
+    } else {
+      error "floorplan: pin $name of $::env(PIN_ORDER) is on no west, east or north edge"
+    }
+  }
+  set tech [[ord::get_db] getTech]
+  set m4 [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+  set m5 [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+  set placed {}
+  foreach side {west east} {
+    set list [lsort -integer -index 0 [set $side]]
+    set count [llength $list]
+    set low [expr {$die_y / 3.0}]
+    set step [expr {$die_y / 3.0 / $count}]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $list $i 1] name layer x1 y1 x2 y2 x y
+      set want [expr {$low + ($i + 0.5) * $step}]
+      set track [expr {round(($want - [lindex $m4 0]) / 48.0)}]
+      set y [expr {[lindex $m4 0] + 48 * $track}]
+      if {$side eq "east"} {
+        set x [expr {$x - $order_width + $die_x}]
+      }
+      make_pin $name $layer $x1 $y1 $x2 $y2 $x $y
+      lappend placed $name
+    }
+  }
+  set list [lsort -integer -index 0 $north]
+  set count [llength $list]
+  set total 0.0
+  foreach gap $gaps {
+    set total [expr {$total + [lindex $gap 1] - [lindex $gap 0]}]
+  }
+  set step [expr {$total / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    set along [expr {($i + 0.5) * $step}]
+    foreach gap $gaps {
+      lassign $gap left right
+      if {$along <= $right - $left} {
+        break
+      }
+      set along [expr {$along - ($right - $left)}]
+    }
+    lassign [lindex $list $i 1] name layer x1 y1 x2 y2 x y
+    set track [expr {round((($left + $along) * $dbu - [lindex $m5 0]) / 48.0)}]
+    set x [expr {[lindex $m5 0] + 48 * $track}]
+    set y [expr {$y - $order_height + $die_y}]
+    make_pin $name $layer $x1 $y1 $x2 $y2 $x $y
+    lappend placed $name
+  }
+  check_pins $placed $::env(PIN_ORDER)
+  puts "floorplan: [llength $west] west, [llength $east] east and [llength $north] north pins placed in the order of $::env(PIN_ORDER)"
 }
 
 run_hook floorplan

@@ -9,8 +9,12 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign"}
 
 
-def unit_of(name):
+def unit_of(name, core):
     parts = name.lstrip("\\").split(".")
+    if core:
+        if parts[0] != core:
+            return "wrapper", None
+        parts = parts[1:]
     if len(parts) == 1:
         return "top", None
     if len(parts) > 2 and re.match(r"\w+\[\d+\]$", parts[0]):
@@ -25,13 +29,14 @@ def main():
     macros = collections.Counter()
     copies = collections.defaultdict(set)
     thresholds = collections.Counter()
+    core = sys.argv[2] if len(sys.argv) > 2 else ""
     with open(sys.argv[1]) as netlist:
         for line in netlist:
             match = INSTANCE.match(line)
             if not match or match.group(1) in KEYWORDS:
                 continue
             master, name = match.groups()
-            unit, copy = unit_of(name)
+            unit, copy = unit_of(name, core)
             cells[unit] += 1
             if copy:
                 copies[unit].add(copy)

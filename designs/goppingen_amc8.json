@@ -1,0 +1,77 @@
+{
+  "top": "goppingen_amc8",
+  "files": [
+    "rtl/amc_clock_gate.sv",
+    "rtl/amc_hist_ram.sv",
+    "rtl/amc_template_ram.sv",
+    "rtl/amc_west_port.sv",
+    "rtl/amc_phase.sv",
+    "rtl/amc_input_stage.sv",
+    "rtl/amc_lane.sv",
+    "rtl/amc_cumulant.sv",
+    "rtl/amc_header.sv",
+    "rtl/amc_sequencer.sv",
+    "rtl/amc_east_port.sv",
+    "rtl/goppingen_amc.sv",
+    "rtl/goppingen_amc8.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.666,
+      "target_ns": 0.666
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "goppingen_amc_tb",
+    "files": [
+      "tb/goppingen_amc8_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases8"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +cases=tests/cases8",
+      "+test=gaps +cases=tests/cases8",
+      "+test=boundary +cases=tests/cases8",
+      "+test=sweeps +cases=tests/cases8",
+      "+test=reset +cases=tests/cases8",
+      "+test=saturation +cases=tests/cases8",
+      "+test=packets +cases=tests/cases8",
+      "+test=hold +cases=tests/cases8",
+      "+test=cancel +cases=tests/cases8",
+      "+test=ties +cases=tests/cases8",
+      "+test=header +cases=tests/cases8",
+      "+test=state +cases=tests/cases8"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/amc_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/goppingen_amc8.mk",
+    "sdc": [
+      "constraints/goppingen_amc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,26 @@
+# Goppingen-AMC block settings
+
+DESIGN_TOP = goppingen_amc
+DESIGN_PARAMETERS = LANES=16
+DESIGN_JSON = design.json
+SIGNOFF_CONFIG = signoff/goppingen_amc.toml
+BUILD_NAME = flow
+CHECKS_NAME = checks
+
+# Outline fixed at RTL freeze, in um (lower left and upper right corners)
+# The core is 3,978 sites by 498 rows; doc/plan.rst derives it from the first synthesis.
+DIE_AREA = 0 0 216.972 136.620
+CORE_AREA = 1.08 1.08 215.892 135.540
+
+# Register files upright at the east end of each lane tile
+LANE_FILES = column
+
+# Template RAMs either side of the sequencer, this far along the core and this far apart
+SEQUENCER_X = 0.55
+SEQUENCER_CHANNEL = 30.0
+
+# Signal pins as release 1.1's final DEF placed them (scripts/pins_def.py wrote the file)
+PIN_FILE = flow/release_1_1_pins.def
+
+# Registers that may get their own clock leaves (flow/own_leaf.tcl)
+OWN_LEAF_REGISTERS = u_sequencer.snap_c4* u_sequencer.snap_power* u_sequencer.snap_symbols*
