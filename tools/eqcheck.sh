@@ -24,7 +24,7 @@ done
 # Run in the real folder, which eqcheck needs, with the inputs one folder below
 mkdir -p "$folder"
 work=$(cd -P "$folder" && pwd)
-rm -rf "$work/inputs" "$work/report.json" "$work/eqcheck.log"
+rm -rf "$work/inputs" "$work/report.json" "$work/eqcheck.log" "$work/fault_port.txt"
 mkdir -p "$work/inputs"
 
 # Write the reference from the RTL, without the ports that layout rewires
@@ -54,12 +54,19 @@ gatesyn ref --top "$DESIGN_TOP" $parameters $(for lib in $libs; do printf ' --li
 grep -E '^(x|undriven|z|latch|stop) ' "$work/inputs/findings.txt" || true
 
 # Copy the netlist without fill, taps and the rewired ports, with a planted fault if asked.
+# A changed gate names the output where it shows in fault_port.txt.
 # Any failure before eqcheck runs exits 5, since exit 1 would read as a difference found.
 echo "eqcheck: netlist $netlist"
+fault_options=""
+if [ -n "$fault" ]; then
+  fault_options="--fault $fault --fault-port $work/fault_port.txt"
+  for lib in $libs; do
+    fault_options="$fault_options --lib $lib"
+  done
+fi
 # shellcheck disable=SC2086
 python3 "$root/tools/eqcheck_netlist.py" "$netlist" "$work/inputs/netlist.v" \
-  $(for port in $EQCHECK_REMOVED_PORTS; do printf ' --remove-port %s' "$port"; done) \
-  ${fault:+--fault "$fault"} || exit 5
+  $(for port in $EQCHECK_REMOVED_PORTS; do printf ' --remove-port %s' "$port"; done) $fault_options || exit 5
 
 # Cut registers out of both designs: those of EQCHECK_OBSERVE get their state as an input and
 # their next state as an output, and those of EQCHECK_HOLD keep their power-up value

@@ -15,7 +15,8 @@ EQCHECK_NETLIST = $(RESULTS)/6_final.v
 # EQUIVALENCE_HINTS names another synthesis's stages as hints
 EQCHECK_STAGES = $(or $(EQUIVALENCE_HINTS),$(SYNTH_DIR)/stages)
 
-# One gate of the bad-input copy changes its function
+# One gate of the bad-input copy changes its function: the AND2 in front of the register of the
+# first output port that has one (eqcheck_netlist.py), which differs at that port a clock later
 EQCHECK_FAULT = AND2x2_ASAP7_75t_L=OR2x2_ASAP7_75t_L
 
 .PHONY: eqcheck eqcheck-bad
@@ -26,11 +27,16 @@ eqcheck:
 	tools/eqcheck.sh $(EQCHECK_NETLIST) $(BUILD)/eqcheck $(EQCHECK_STAGES)
 	@echo "eqcheck: PASS, the routed netlist equals the RTL"
 
-# Exit 1 alone shows a difference found: 2 is no answer and higher codes a refusal
+# Exit 1 alone shows a difference found: 2 is no answer and higher codes a refusal. The
+# difference must lie at the output port that the changed gate feeds.
+EQCHECK_BAD_FOLDER = $(BUILD)/eqcheck-bad
 eqcheck-bad:
-	@status=0; tools/eqcheck.sh $(EQCHECK_NETLIST) $(BUILD)/eqcheck-bad $(EQCHECK_STAGES) $(EQCHECK_FAULT) || status=$$?; \
-	if [ $$status -eq 1 ]; then echo "eqcheck-bad: PASS, the changed gate is found"; \
-	else echo "eqcheck-bad: FAIL, exit $$status where 1 was due"; exit 1; fi
+	@status=0; tools/eqcheck.sh $(EQCHECK_NETLIST) $(EQCHECK_BAD_FOLDER) $(EQCHECK_STAGES) $(EQCHECK_FAULT) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eqcheck-bad: FAIL, exit $$status where 1 was due"; exit 1; fi; \
+	port=$$(cat $(EQCHECK_BAD_FOLDER)/fault_port.txt 2> /dev/null) || { echo "eqcheck-bad: FAIL, no output port named for the changed gate"; exit 1; }; \
+	if python3 tools/eqcheck_differences.py $(EQCHECK_BAD_FOLDER)/report.json --ports "$$port"; then \
+	  echo "eqcheck-bad: PASS, the changed gate is found at $$port"; \
+	else echo "eqcheck-bad: FAIL, the difference lies elsewhere than at $$port, which the changed gate feeds"; exit 1; fi
 
 # Tool-neutral names of the targets, whose settings go by EQUIVALENCE_HINTS, _REGISTERS, _FOLDER
 # and _FAULT outside this folder
