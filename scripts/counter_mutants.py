@@ -51,11 +51,11 @@ INERT = ("comment changed", [("// Count packet errors when a packet ends, each s
                               "// Count packet errors at the end of a packet, each up to 255")])
 
 
-def simulate(command, files, tests, cases, folder):
+def simulate(command, files, top, tests, cases, folder):
     verdicts = []
     for test in tests:
         plusargs = f"+test={test} +cases={cases}"
-        argv = shlex.split(command.format(files=files, top="goppingen_amc_tb", seed=1, plusargs=plusargs))
+        argv = shlex.split(command.format(files=files, top=top, seed=1, plusargs=plusargs))
         log = os.path.join(folder, f"{test}.log")
         with open(log, "w") as handle:
             subprocess.run(argv, stdout=handle, stderr=subprocess.STDOUT, cwd=folder)
@@ -87,8 +87,8 @@ def run_one(index, name, changes, options):
             out.write(os.path.join(rtl, os.path.basename(entry)) + "\n")
         for model in options.models:
             out.write(os.path.abspath(model) + "\n")
-        out.write(os.path.abspath(os.path.join(options.source, "tb", "goppingen_amc_tb.sv")) + "\n")
-    verdicts = simulate(options.command, files, options.tests, os.path.abspath(options.cases), folder)
+        out.write(os.path.abspath(os.path.join(options.source, options.bench)) + "\n")
+    verdicts = simulate(options.command, files, options.top, options.tests, os.path.abspath(options.cases), folder)
     if not changes:
         return index, name, "pass" if all(verdicts) else "fail", ""
     if all(verdicts):
@@ -103,6 +103,9 @@ def main():
     parser.add_argument("--source", required=True, help="the sources, whose rtl folder is copied for each mutant")
     parser.add_argument("--design", nargs="+", required=True, help="the design's RTL files, in order")
     parser.add_argument("--models", nargs="+", required=True, help="macro and cell models")
+    parser.add_argument("--bench", default=os.path.join("tb", "goppingen_amc_tb.sv"),
+                        help="the testbench, relative to --source")
+    parser.add_argument("--top", default="goppingen_amc_tb", help="the testbench's top module")
     parser.add_argument("--cases", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--tests", nargs="+", default=["packets"])

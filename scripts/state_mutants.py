@@ -38,11 +38,11 @@ INERT = ("comment changed", "// It reads 1 in the last cycle of the settle time"
          "// It reads one in the last cycle of the settle time")
 
 
-def simulate(command, files, tests, cases, folder):
+def simulate(command, files, top, tests, cases, folder):
     verdicts = []
     for test in tests:
         plusargs = f"+test={test} +cases={cases}"
-        argv = shlex.split(command.format(files=files, top="goppingen_amc_tb", seed=1, plusargs=plusargs))
+        argv = shlex.split(command.format(files=files, top=top, seed=1, plusargs=plusargs))
         log = os.path.join(folder, f"{test}.log")
         with open(log, "w") as handle:
             subprocess.run(argv, stdout=handle, stderr=subprocess.STDOUT, cwd=folder)
@@ -73,8 +73,8 @@ def run_one(index, name, old, new, options):
             out.write(os.path.join(rtl, os.path.basename(entry)) + "\n")
         for model in options.models:
             out.write(os.path.abspath(model) + "\n")
-        out.write(os.path.abspath(os.path.join(options.source, "tb", "goppingen_amc_tb.sv")) + "\n")
-    verdicts = simulate(options.command, files, options.tests, os.path.abspath(options.cases), folder)
+        out.write(os.path.abspath(os.path.join(options.source, options.bench)) + "\n")
+    verdicts = simulate(options.command, files, options.top, options.tests, os.path.abspath(options.cases), folder)
     if old is None:
         return index, name, "pass" if all(verdicts) else "fail", ""
     if all(verdicts):
@@ -89,6 +89,9 @@ def main():
     parser.add_argument("--source", default=".", help="the folder holding rtl/ and tb/")
     parser.add_argument("--design", nargs="+", required=True, help="the design's RTL files, in order")
     parser.add_argument("--models", nargs="+", required=True, help="macro and cell models")
+    parser.add_argument("--bench", default=os.path.join("tb", "goppingen_amc_tb.sv"),
+                        help="the testbench, relative to --source")
+    parser.add_argument("--top", default="goppingen_amc_tb", help="the testbench's top module")
     parser.add_argument("--cases", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--tests", nargs="+", default=["state", "reset"])
