@@ -19,7 +19,8 @@ STAMP = flow/stamp.sh
 export DESIGN_TOP DESIGN_PARAMETERS DESIGN_FILES PLATFORM_DIR THREADS SDC_FILE
 export TECH_LEF SC_LEFS MACRO_LEFS DONT_USE_CELLS SYNTH_DONT_USE_CELLS SYNTH_EFFORT
 export DIE_AREA CORE_AREA MACRO_HALO FENCE_DENSITY SEQUENCER_X SEQUENCER_CHANNEL
-export TAP_CELL TAP_DISTANCE IO_LAYER_H IO_LAYER_V PIN_FILE PIN_ORDER LANE_FILES SCAN_CHAINS SCAN_CHAIN_MAX
+export TAP_CELL TAP_DISTANCE IO_LAYER_H IO_LAYER_V PIN_FILE PIN_ORDER SCAN_CHAINS SCAN_CHAIN_MAX
+export CORE_INSTANCE FENCE_SCAN_FLOPS SEQUENCER_FENCE_DENSITY
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_CLEARANCE SPARE_TIES SPARE_GROUP
 export MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS
 export MACRO_CLOCK_LEVELS MACRO_CLOCK_SETUP_RESERVE MACRO_CLOCK_SLEW_LIMIT
@@ -39,7 +40,7 @@ export FAST_LIB_FILES = $(FAST_CELL_LIBS) $(abspath $(MACRO_LIBS))
 # Settings that each stage depends on, besides its files
 SETTINGS_SYNTH = $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE_CELLS) $(SYNTH_LIBS)
 SETTINGS_FLOORPLAN = $(DIE_AREA) $(CORE_AREA) $(MACRO_HALO) $(FENCE_DENSITY) \
-  $(LANE_FILES) $(SEQUENCER_X) $(SEQUENCER_CHANNEL) $(TAP_CELL) $(TAP_DISTANCE) $(IO_LAYER_H) $(IO_LAYER_V) $(SCAN_CHAINS)
+  $(SEQUENCER_X) $(SEQUENCER_CHANNEL) $(SEQUENCER_FENCE_DENSITY) $(TAP_CELL) $(TAP_DISTANCE) $(IO_LAYER_H) $(IO_LAYER_V) $(SCAN_CHAINS)
 SETTINGS_PLACE = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CHAIN_MAX) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN) \
   $(SPARE_PITCH) $(SPARE_CLEARANCE) $(SPARE_TIES) $(SPARE_GROUP) $(MACRO_HALO)
 SETTINGS_CTS = $(MACRO_CLOCK_PINS) $(MACRO_CLOCK_BUFFER) $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER) $(CLOCK_ROOT_BUFFER) \
@@ -98,7 +99,7 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1).stamp
 endef
 
 $(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.v,floorplan,$(SETTINGS_FLOORPLAN),$(BEFORE_TREE),$(PIN_FILE) $(PIN_ORDER)))
-$(eval $(call stage,2_2_scan,$(RESULTS)/2_1_floorplan.odb,scan_swap,,$(BEFORE_TREE)))
+$(eval $(call stage,2_2_scan,$(RESULTS)/2_1_floorplan.odb,scan_swap,$(FENCE_SCAN_FLOPS),$(BEFORE_TREE)))
 $(eval $(call stage,2_3_pdn,$(RESULTS)/2_2_scan.odb,pdn,,$(BEFORE_TREE)))
 $(eval $(call stage,3_place,$(RESULTS)/2_3_pdn.odb,place,$(SETTINGS_PLACE),$(BEFORE_TREE),flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_timing.tcl))
 $(eval $(call stage,4_cts,$(RESULTS)/3_place.odb,cts,$(SETTINGS_CTS) $(SCAN_CHAINS) $(SCAN_CHAIN_MAX),$(AFTER_TREE),flow/report_timing.tcl flow/scan_order.tcl flow/macro_clock.tcl flow/own_leaf.tcl flow/gate_trim.tcl))
@@ -133,9 +134,10 @@ $(RESULTS)/final.gds: $(RESULTS)/6_final.odb flow/gds.py
 # Metal-only change on the spare cells of a routed build, in a build folder of its own:
 # make metal-eco ECO_CHANGES=list ECO_START=build/flow ECO_BUILD=build/spare-trial
 # (flow/metal_eco.tcl gives the change list's format). The start's database is copied in
-# as 6_start.odb, and the change writes its own 6_final views and final.gds.
-ECO_START ?= build/flow
-ECO_BUILD ?= build/spare-trial
+# as 6_start.odb, and the change writes its own 6_final views and final.gds. Both folders
+# default to the block's own (its flow build, and ECO_BUILD_NAME of its settings).
+ECO_START ?= build/$(BUILD_NAME)
+ECO_BUILD ?= build/$(ECO_BUILD_NAME)
 ECO_CHANGES ?=
 ECO_DIR = $(abspath $(ECO_BUILD))
 ECO_LIBS = $(foreach m,$(MACROS),$(ECO_DIR)/lib/$(m).lib)
@@ -183,15 +185,15 @@ $(ECO_DIR)/results/final.gds: $(ECO_DIR)/results/6_final.odb flow/gds.py
 	  -rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(ECO_DIR)/logs/final_gds.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/logs/final_gds.log; exit 1)
 
-# The trial of runs/spare_trial.rst, whose change list is the literal block named
-# spare-trial-changes there. The list is copied out only when it differs, so an unchanged
-# record leaves the trial's results as they are.
+# The block's spare trial, whose change list is the literal block named spare-trial-changes in
+# its record (SPARE_TRIAL_RECORD: runs/spare_trial.rst for the base block). The list is copied
+# out only when it differs, so an unchanged record leaves the trial's results as they are.
 SPARE_TRIAL_CHANGES = $(ECO_DIR)/spare_trial_changes.txt
 spare-trial:
 	@mkdir -p $(ECO_DIR)
 	awk '/:name: spare-trial-changes/ {block = 1; next} block && /^[^ ]/ {exit} block {sub(/^   /, ""); print}' \
-	  runs/spare_trial.rst > $(SPARE_TRIAL_CHANGES).new
-	@grep -q '[^[:space:]]' $(SPARE_TRIAL_CHANGES).new || (echo "spare-trial: no change list in runs/spare_trial.rst"; exit 1)
+	  $(SPARE_TRIAL_RECORD) > $(SPARE_TRIAL_CHANGES).new
+	@grep -q '[^[:space:]]' $(SPARE_TRIAL_CHANGES).new || (echo "spare-trial: no change list in $(SPARE_TRIAL_RECORD)"; exit 1)
 	@cmp -s $(SPARE_TRIAL_CHANGES).new $(SPARE_TRIAL_CHANGES) || mv $(SPARE_TRIAL_CHANGES).new $(SPARE_TRIAL_CHANGES)
 	@rm -f $(SPARE_TRIAL_CHANGES).new
 	$(MAKE) --no-print-directory metal-eco ECO_CHANGES=$(SPARE_TRIAL_CHANGES)
@@ -280,7 +282,7 @@ xcheck: $(CHECK_FLOW)/6_final.v
 targets: THREADS = $(CHECK_THREADS)
 targets: $(TARGETS_DESIGN) $(CHECK_FLOW)/6_final.spef $(SPARE_RECORD) $(CHECK_MACRO_LIBS)
 	CHECK_DESIGN=$(TARGETS_DESIGN) CHECK_SPEF=$(CHECK_FLOW)/6_final.spef TARGET_LIMITS='$(TARGET_LIMITS)' \
-	  SPARE_RECORD=$(SPARE_RECORD) SPARES_USED=$(SPARES_USED) \
+	  SPARE_RECORD=$(SPARE_RECORD) SPARES_USED=$(SPARES_USED) CORE_INSTANCE=$(CORE_INSTANCE) \
 	  SS_LIB_FILES='$(CHECK_CELL_LIBS) $(CHECK_MACRO_LIBS)' \
 	  TT_LIB_FILES='$(subst _SS_,_TT_,$(CHECK_CELL_LIBS)) $(CHECK_MACRO_LIBS)' \
 	  $(PNR_RUN) scripts/report_targets.tcl

@@ -84,116 +84,28 @@ set lane_count [llength $register_files]
 set per_row [expr {($lane_count + 1) / 2}]
 set tile_width [expr {$core_width / $per_row}]
 
-# Name the side of a macro on which its signal pins lie
-proc pin_side {inst} {
-  set box [$inst getBBox]
-  set sides {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pin [$iterm getBBox]
-    foreach {side distance} [list west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}] \
-        south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}]] {
-      if {$distance == 0} {
-        dict incr sides $side
-      }
-    }
-  }
-  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $sides] 0]
-}
-
-# Place a macro with its pins on the given side
-proc place_facing {name location side} {
-  set inst [[ord::get_db_block] findInst $name]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach orientation {R0 MY R90 MXR90 R270 MYR90 R180 MX} {
-    $inst setOrient $orientation
-    $inst setLocation {*}[lmap value $location { expr {round($value * $dbu)} }]
-    if {[pin_side $inst] eq $side} {
-      return $orientation
-    }
-  }
-  error "floorplan: $name has no orientation with its pins facing $side"
-}
-
-# Move a macro east and up or down by the least amount that puts its pins' centres on the
-# tracks of these layers
-proc align_pins {name x_layer y_layer y_direction} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      set pin [$iterm getBBox]
-      break
-    }
-  }
-  set center_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set center_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set x_tracks [[$block findTrackGrid [$tech findLayer $x_layer]] getGridX]
-  set y_tracks [[$block findTrackGrid [$tech findLayer $y_layer]] getGridY]
-  set x_step [expr {[lindex $x_tracks 1] - [lindex $x_tracks 0]}]
-  set y_step [expr {[lindex $y_tracks 1] - [lindex $y_tracks 0]}]
-  set dx [expr {([lindex $x_tracks 0] - $center_x) % $x_step}]
-  if {$y_direction eq "up"} {
-    set dy [expr {([lindex $y_tracks 0] - $center_y) % $y_step}]
-  } else {
-    set dy [expr {-(($center_y - [lindex $y_tracks 0]) % $y_step)}]
-  }
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
-}
-
 set halo $::env(MACRO_HALO)
 set file_master [[$block findInst [lindex $register_files 0 1]] getMaster]
 set file_width [expr {[$file_master getWidth] / double($dbu)}]
 set file_height [expr {[$file_master getHeight] / double($dbu)}]
 set gaps {}
-if {$::env(LANE_FILES) eq "column"} {
-  # Place the register files upright at the east end of each lane tile, pins facing west
-  foreach entry $register_files {
-    lassign $entry lane name
-    set column [expr {$lane % $per_row}]
-    set x [expr {$x0 + ($column + 1) * $tile_width - $file_width - $halo}]
-    # Put the pin column 42 nm east of an M5 track, a site step of 8 k + 7: a column on the track
-    # left the router some 370 spacing faults at each such register file, this offset none.
-    # Keep the north files inside the core with their pins on the 48 nm M4 tracks.
-    set site [expr {int(floor($x / $site_width))}]
-    set x [expr {($site - ($site - 7) % 8) * $site_width}]
-    if {$lane < $per_row} {
-      set y [expr {floor(($y1 - $file_height) / 0.048) * 0.048}]
-      place_macro -macro_name $name -location [list $x $y] -orientation R0
-      lappend gaps [list [expr {$x0 + $column * $tile_width + $halo}] [expr {$x - $halo}]]
-    } else {
-      place_macro -macro_name $name -location [list $x $y0] -orientation MX
-    }
+# Place the register files at the east end of each lane tile, pins facing west
+foreach entry $register_files {
+  lassign $entry lane name
+  set column [expr {$lane % $per_row}]
+  set x [expr {$x0 + ($column + 1) * $tile_width - $file_width - $halo}]
+  # Put the pin column 42 nm east of an M5 track, a site step of 8 k + 7: a column on the track
+  # left the router some 370 spacing faults at each such register file, this offset none.
+  # Keep the north files inside the core with their pins on the 48 nm M4 tracks.
+  set site [expr {int(floor($x / $site_width))}]
+  set x [expr {($site - ($site - 7) % 8) * $site_width}]
+  if {$lane < $per_row} {
+    set y [expr {floor(($y1 - $file_height) / 0.048) * 0.048}]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
+    lappend gaps [list [expr {$x0 + $column * $tile_width + $halo}] [expr {$x - $halo}]]
+  } else {
+    place_macro -macro_name $name -location [list $x $y0] -orientation MX
   }
-} elseif {$::env(LANE_FILES) eq "row"} {
-  # Lay the register files along the north and south core edges at the east end of each lane
-  # tile, pins facing the central band, with the pins' centres on M5 and M4 tracks
-  foreach entry $register_files {
-    lassign $entry lane name
-    set column [expr {$lane % $per_row}]
-    set x [expr {$x0 + ($column + 1) * $tile_width - $file_height - $halo}]
-    if {$lane < $per_row} {
-      place_facing $name [list $x [expr {$y1 - $file_width}]] south
-      align_pins $name M5 M4 down
-    } else {
-      place_facing $name [list $x $y0] north
-      align_pins $name M5 M4 up
-    }
-    set box [[$block findInst $name] getBBox]
-    if {[$box xMax] > round(($x0 + ($column + 1) * $tile_width) * $dbu) || [$box yMin] < round($y0 * $dbu) ||
-        [$box yMax] > round($y1 * $dbu)} {
-      error "floorplan: register file $name leaves its tile or the core"
-    }
-    if {$lane < $per_row} {
-      lappend gaps [list [expr {$x0 + $column * $tile_width + $halo}] [expr {[$box xMin] / double($dbu) - $halo}]]
-    }
-  }
-} else {
-  error "floorplan: LANE_FILES must be column or row, not $::env(LANE_FILES)"
 }
 
 # Place the template RAMs either side of the sequencer, pins facing it
@@ -237,6 +149,11 @@ foreach name $template_rams {
   set clean [string map {\\ {}} $name]
   dict set owners [string range $clean 0 [string last . $clean]] [list ram_[lsearch -exact $template_rams $name] $name]
 }
+# Fence the rest of the sequencer between the template RAMs' fences where a density is given
+if {$::env(SEQUENCER_FENCE_DENSITY) ne ""} {
+  regexp {^((?:[^.\[]+\.)*)[^.\[]+\[} [string map {\\ {}} [lindex $template_rams 0]] -> sequencer
+  dict set owners $sequencer [list sequencer {}]
+}
 set members {}
 set areas {}
 foreach prefix [dict keys $owners] {
@@ -261,8 +178,21 @@ foreach inst [$block getInsts] {
 }
 
 set density $::env(FENCE_DENSITY)
+set ram_fences {}
 dict for {prefix owner} $owners {
   lassign $owner fence_name macro_name
+  if {$fence_name eq "sequencer"} {
+    lassign [dict get $ram_fences ram_0] - bottom left top
+    lassign [dict get $ram_fences ram_1] right
+    set width [expr {$right - $left}]
+    set height [expr {[dict get $areas $prefix] / $::env(SEQUENCER_FENCE_DENSITY) / $width}]
+    set middle_y [expr {($bottom + $top) / 2}]
+    set fence_box [list $left [expr {$middle_y - $height / 2}] $right [expr {$middle_y + $height / 2}]]
+    fence $fence_name $fence_box [dict get $members $prefix]
+    puts [format "fence %-8s %5d cells, %6.1f um2 of cells in %5.1f x %5.1f um" $fence_name \
+      [llength [dict get $members $prefix]] [dict get $areas $prefix] $width $height]
+    continue
+  }
   set macro [$block findInst $macro_name]
   set box [$macro getBBox]
   set left [expr {[$box xMin] / double($dbu)}]
@@ -270,16 +200,7 @@ dict for {prefix owner} $owners {
   set bottom [expr {[$box yMin] / double($dbu)}]
   set top [expr {[$box yMax] / double($dbu)}]
   set area [expr {[dict get $areas $prefix] / $density}]
-  if {[string match lane_* $fence_name] && $::env(LANE_FILES) eq "row"} {
-    set lane [string range $fence_name 5 end]
-    set fence_left [expr {$x0 + ($lane % $per_row) * $tile_width + $halo}]
-    set height [expr {$area / ($right - $fence_left)}]
-    if {$lane < $per_row} {
-      set fence_box [list $fence_left [expr {$bottom - $halo - $height}] $right [expr {$bottom - $halo}]]
-    } else {
-      set fence_box [list $fence_left [expr {$top + $halo}] $right [expr {$top + $halo + $height}]]
-    }
-  } elseif {[string match lane_* $fence_name]} {
+  if {[string match lane_* $fence_name]} {
     set lane [string range $fence_name 5 end]
     set tile_left [expr {$x0 + ($lane % $per_row) * $tile_width}]
     set height [expr {$top - $bottom + $halo}]
@@ -298,6 +219,7 @@ dict for {prefix owner} $owners {
     } else {
       set fence_box [list [expr {$left - $halo - $width}] $bottom [expr {$left - $halo}] $top]
     }
+    dict set ram_fences $fence_name $fence_box
   }
   fence $fence_name $fence_box [dict get $members $prefix]
   puts [format "fence %-8s %5d cells, %6.1f um2 of cells in %5.1f x %5.1f um" $fence_name \

@@ -6,19 +6,25 @@ DESIGN_JSON = designs/goppingen_amc8.json
 SIGNOFF_CONFIG = signoff/goppingen_amc8.toml
 BUILD_NAME = amc8
 CHECKS_NAME = checks-amc8
+HANDOFF_NAME = handoff-amc8
 CORE_INSTANCE = u_core
+
+# Spare cell trial (make spare-trial): the record holding its change list, and its build folder
+SPARE_TRIAL_RECORD = runs/spare_trial_amc8.rst
+ECO_BUILD_NAME = spare-trial-amc8
 
 # Outline fixed before the first judged layout, in um (lower left and upper right corners)
 DIE_AREA = 0 0 186.408 117.450
 CORE_AREA = 1.080 1.080 185.328 116.370
 
-# Register files laid along the north and south edges, pins facing the central band, since
-# upright ones leave the band too low for the template RAMs (doc/plan.rst)
-LANE_FILES = row
+# Template RAMs in the columns between the lane tiles' files and fences, west RAM 48.98 to
+# 65.70 um and east RAM 140.99 to 157.71 um, and the sequencer fenced between them
+SEQUENCER_X = 0.5551
+SEQUENCER_CHANNEL = 75.3
+SEQUENCER_FENCE_DENSITY = 0.70
 
-# Template RAMs either side of the sequencer, this far along the core and this far apart
-SEQUENCER_X = 0.55
-SEQUENCER_CHANNEL = 30.0
+# Lane fences keep their flops through the scan swap
+FENCE_SCAN_FLOPS = 1
 
 # Pins on the base block's sides in its order, placed anew on this outline
 PIN_FILE =

@@ -1,11 +1,17 @@
 # Hand-off views
 
-HANDOFF = build/handoff
-HANDOFF_SCRATCH = build/handoff-scratch
+HANDOFF = build/$(HANDOFF_NAME)
+HANDOFF_SCRATCH = $(HANDOFF)-scratch
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_SDCS = $(wildcard constraints/*.sdc)
-HANDOFF_MODE_SDC = constraints/$(DESIGN_TOP)_func.sdc
+
+# Committed constraints of a mode (func or shift)
+# Both blocks read the base block's files, which name ports only, and the views still take the
+# name of DESIGN_TOP.
+HANDOFF_SDC_NAME = goppingen_amc
+handoff_mode_sdc = constraints/$(HANDOFF_SDC_NAME)_$(1).sdc
+HANDOFF_MODE_SDC = $(call handoff_mode_sdc,func)
 HANDOFF_PERIOD = $(shell awk '/^set period/ {print $$3}' $(HANDOFF_MODE_SDC))
 HANDOFF_PINS = $(HANDOFF_SCRATCH)/abstract_pins.txt
 # The functional constraints hold scan_en at 0, so the views give it no arcs.
@@ -111,7 +117,7 @@ $(HANDOFF)/$(DESIGN_TOP)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_SPEF) $
 # timer, so these sessions read the final DEF in openroad, as the sign-off does.
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
-handoff_session = HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_MODE_SDC=constraints/$(DESIGN_TOP)_$(call handoff_mode,$(1)).sdc \
+handoff_session = HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_MODE_SDC=$(call handoff_mode_sdc,$(call handoff_mode,$(1))) \
   HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_MACROS='$(MACROS)' HANDOFF_TYPICAL_CORNER=$(HANDOFF_TYPICAL_CORNER) \
   HANDOFF_LIB_FILES='$(subst _SS_,_$(call handoff_corner,$(1))_,$(CELL_LIBS) $(DRIVER_LIBS)) $(HANDOFF_MACRO_LIBS)' \
   openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
@@ -152,9 +158,14 @@ views-constraints: $(HANDOFF_SCRATCH)/flat_$(HANDOFF_CHECK_CASE).txt
 
 # Compare the abstract with release 1.5's, which flow/release_1_5.lef holds without the
 # writer's comment lines (make r15-views wrote it at 525e9e3), since the top keeps release 1.5's
-# floorplan
+# floorplan. The derivative has no release abstract, so its comparison fails rather than pass
+# unchecked.
 HANDOFF_BASE_LEF = flow/release_1_5.lef
 .PHONY: views-compare
+ifneq ($(BLOCK),goppingen_amc)
+views-compare:
+	@echo "views compare: FAIL, $(DESIGN_TOP) has no earlier release whose abstract it could equal"; exit 1
+else
 views-compare: $(HANDOFF)/$(DESIGN_TOP).lef
 	@mkdir -p $(HANDOFF_SCRATCH)
 	@grep -v '^#' $< > $(HANDOFF_SCRATCH)/abstract.lef
@@ -165,8 +176,12 @@ views-compare: $(HANDOFF)/$(DESIGN_TOP).lef
 	  echo "views compare: FAIL, the abstract differs from release 1.5's ($$(diff $(HANDOFF_BASE_LEF) \
 	    $(HANDOFF_SCRATCH)/abstract.lef | grep -c '^[<>]') lines)"; exit 1; \
 	fi
+endif
 
 # Views of the release layout, and its abstract against release 1.5's
+# The derivative has no earlier release, so its release views are the views alone.
 .PHONY: release-views
 release-views: views
+ifeq ($(BLOCK),goppingen_amc)
 	$(MAKE) --no-print-directory views-compare
+endif

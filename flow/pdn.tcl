@@ -30,27 +30,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Join the macros' M4 supply pins from M5 straps
 # The core straps stop a halo short of the macros, which keeps them clear of the pin edge.
 set halo $::env(MACRO_HALO)
-define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeram_256x64} -orient {R0 R180 MX MY} \
+define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeram_256x64} \
   -voltage_domains CORE -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-
-# Join a macro laid on its side from M6 straps, since its M4 supply pins then run north and
-# south with the M5 straps
-set flat 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getOrient] in {R90 R270 MXR90 MYR90}} {
-    incr flat
-  }
-}
-if {$flat} {
-  define_pdn_grid -name flat_macros -macro -cells {fakeregfile_128x64 fakeram_256x64} -orient {R90 R270 MXR90 MYR90} \
-    -voltage_domains CORE -halo [list $halo $halo $halo $halo]
-  add_pdn_stripe -grid flat_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
-  add_pdn_connect -grid flat_macros -layers {M4 M6}
-  add_pdn_connect -grid flat_macros -layers {M6 M7} -cut_pitch 0.078
-}
 
 pdngen
 run_hook pdn

@@ -3,6 +3,10 @@
 # Name the unit of a pin from its flattened instance name
 proc unit_of {name} {
   set name [string map {\\ {}} $name]
+  set core $::env(CORE_INSTANCE)
+  if {$core ne "" && [string first $core. $name] == 0} {
+    set name [string range $name [string length $core.] end]
+  }
   if {[regexp {^([A-Za-z_]\w*\[[0-9]+\])\.(\w+)} $name -> lane unit]} {
     return $lane.$unit
   }

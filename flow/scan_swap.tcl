@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
   dict for {term net} $nets {
@@ -36,6 +37,9 @@ foreach inst [$block getInsts] {
   $scan setOrient $orient
   $scan setLocation {*}$location
   $scan setPlacementStatus $status
+  if {$::env(FENCE_SCAN_FLOPS) && $group ne "NULL"} {
+    $group addInst $scan
+  }
   incr swapped
 }
 
