@@ -1,16 +1,18 @@
 # Floorplan and scan check
 
 # Targets of the physical plan
-# The outline fixed at RTL freeze (um): die and core boxes, lower left and upper right
-set frozen_die {0 0 216.972 136.620}
-set frozen_core {1.08 1.08 215.892 135.540}
+# The outline of each block (um): die and core boxes, lower left and upper right, fixed at RTL
+# freeze for the base block and before the first judged layout for the eight-lane derivative
+set frozen_outlines {
+  goppingen_amc {{0 0 216.972 136.620} {1.08 1.08 215.892 135.540}}
+  goppingen_amc8 {{0 0 186.408 117.450} {1.080 1.080 185.328 116.370}}
+}
 set target_utilization 0.63
 set utilization_ceiling 0.75
 set target_chains 32
 set target_chain_length 500
 set lowest_signal_layer 2
 set highest_signal_layer 7
-set register_file_count 16
 set template_ram_count 2
 set west_ports {clk rst_n s_axis_tvalid s_axis_tuser s_axis_tdata* retune_valid retune_data* retune_ready}
 set east_ports {m_axis_tvalid m_axis_tdata* m_axis_tuser*}
@@ -37,6 +39,16 @@ proc clean {name} {
   string map {\\ {}} $name
 }
 
+# Give an instance's name within the core, without the wrapper's instance
+proc core_name {name} {
+  global core_prefix
+  set name [clean $name]
+  if {$core_prefix ne "" && [string first $core_prefix $name] == 0} {
+    return [string range $name [string length $core_prefix] end]
+  }
+  return $name
+}
+
 proc matches_any {patterns name} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -46,16 +58,21 @@ proc matches_any {patterns name} {
   return 0
 }
 
-# Read the flow settings
-set config_path [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
+# Read settings files in turn, a later one overriding an earlier one as in the Makefile
 set settings [dict create]
-set config_file [open $config_path]
-foreach line [split [read $config_file] \n] {
-  if {[regexp {^\s*([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
+proc read_settings {path} {
+  global settings
+  if {[catch {open $path} settings_file]} {
+    puts "FAIL  input  no settings file at $path"
+    exit 1
   }
+  foreach line [split [read $settings_file] \n] {
+    if {[regexp {^\s*([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    }
+  }
+  close $settings_file
 }
-close $config_file
 
 proc setting {key} {
   global settings
@@ -88,11 +105,27 @@ proc um {value} {
   expr {double($value) / $dbu}
 }
 
+# Read the common flow settings, then the block's own, which the design's name finds by default
+set design [$block getName]
+set config_path [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
+set block_path [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "flow/$design.mk"}]
+read_settings $config_path
+read_settings $block_path
+set core_prefix [expr {[setting CORE_INSTANCE] eq "" ? "" : "[setting CORE_INSTANCE]."}]
+
+# Take the plan's outline for this design
+if {[dict exists $frozen_outlines $design]} {
+  lassign [dict get $frozen_outlines $design] frozen_die frozen_core
+} else {
+  set frozen_die {}
+  set frozen_core {}
+}
+
 # Check the flow settings against the plan
-puts "checking the flow settings in $config_path"
+puts "checking the flow settings in $config_path and $block_path"
 # Two boxes are the same where every corner agrees to the nanometre
 proc same_box {box frozen} {
-  if {[llength $box] != 4} {
+  if {[llength $box] != 4 || [llength $frozen] != 4} {
     return 0
   }
   foreach value $box want $frozen {
@@ -104,7 +137,8 @@ proc same_box {box frozen} {
 }
 foreach {key frozen} [list DIE_AREA $frozen_die CORE_AREA $frozen_core] {
   set value [setting $key]
-  verdict [same_box $value $frozen] settings/[string tolower $key] "$key = $value (frozen $frozen)"
+  verdict [same_box $value $frozen] settings/[string tolower $key] \
+    "$key = $value (frozen [expr {[llength $frozen] ? $frozen : "outline unknown for $design"}])"
 }
 set low [setting MIN_ROUTING_LAYER]
 set high [setting MAX_ROUTING_LAYER]
@@ -132,7 +166,8 @@ set core_height [um [$core dy]]
 foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
   set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [um $value] }]
   verdict [same_box $corners $frozen] outline/$name \
-    [format "%s, %.3f x %.3f um (frozen %s)" $corners [um [$box dx]] [um [$box dy]] $frozen]
+    [format "%s, %.3f x %.3f um (frozen %s)" $corners [um [$box dx]] [um [$box dy]] \
+       [expr {[llength $frozen] ? $frozen : "outline unknown for $design"}]]
 }
 
 # Sort the instances
@@ -142,6 +177,7 @@ set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
 set unplaced {}
+set lane_indices {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -156,10 +192,18 @@ foreach inst [$block getInsts] {
   } else {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^g_lane\[([0-9]+)\]\.} [core_name [$inst getName]] -> lane]} {
+      dict set lane_indices $lane 1
+    }
   }
 }
 verdict [expr {[llength $unplaced] == 0}] placement/placed \
   "[llength $unplaced] instances unplaced [lrange $unplaced 0 4]"
+
+# Count the lanes by their logic, one register file each
+set register_file_count [dict size $lane_indices]
+set per_row [expr {($register_file_count + 1) / 2}]
+puts "design $design: $register_file_count lanes"
 
 # Report the utilization
 set core_area [expr {$core_width * $core_height}]
@@ -180,7 +224,8 @@ foreach inst $macros {
     lappend template_rams $inst
   }
 }
-verdict [expr {[llength $register_files] == $register_file_count && [llength $template_rams] == $template_ram_count \
+verdict [expr {$register_file_count > 0 && [llength $register_files] == $register_file_count \
+                 && [llength $template_rams] == $template_ram_count \
                  && [llength $macros] == $register_file_count + $template_ram_count}] macros/count \
   "[llength $register_files] register files, [llength $template_rams] template RAMs, [llength $macros] macros"
 
@@ -307,13 +352,12 @@ set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
 set rows {north {} south {}}
 set lane_faults {}
 foreach inst $register_files {
-  set name [clean [$inst getName]]
+  set name [core_name [$inst getName]]
   if {![regexp {\[([0-9]+)\]} $name -> lane]} {
     lappend lane_faults "$name has no lane index"
     continue
   }
   set box [$inst getBBox]
-  set per_row [expr {$register_file_count / 2}]
   set row [expr {$lane < $per_row ? "north" : "south"}]
   dict lappend rows $row [list $lane [$box xMin]]
   set wanted [expr {$row eq "north" ? "R0" : "MX"}]
@@ -341,8 +385,9 @@ foreach row {north south} {
     lappend lane_faults "$row row runs $lanes from west to east"
   }
 }
+set rows_text "lanes 0-[expr {$per_row - 1}] north, $per_row-[expr {$register_file_count - 1}] south (mirrored)"
 verdict [expr {[llength $lane_faults] == 0}] macros/register_files \
-  [expr {[llength $lane_faults] ? [join [lrange $lane_faults 0 5] "; "] : "lanes 0-7 north, 8-15 south (mirrored), west to east, pins facing west into their lanes"}]
+  [expr {[llength $lane_faults] ? [join [lrange $lane_faults 0 5] "; "] : "$rows_text, west to east, pins facing west into their lanes"}]
 
 # Check that the template RAMs face the sequencer
 set ram_faults {}

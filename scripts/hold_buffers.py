@@ -30,8 +30,10 @@ MACROS = ('fakeregfile_128x64', 'fakeram_256x64')
 HOLD_PREFIXES = ('hold', 'eco_hold')
 
 
-def unit_of(name):
+def unit_of(name, core=''):
     name = name.replace('\\', '')
+    if core and name.startswith(core + '.'):
+        name = name[len(core) + 1:]
     m = re.match(r'^g_lane\[\d+\]\.', name)
     if m:
         return 'lane'
@@ -44,6 +46,8 @@ def main():
     ap.add_argument('netlist')
     ap.add_argument('--list', help='write each hold buffer with its master, class and unit to this file')
     ap.add_argument('--max-total', type=int, help='fail if the hold buffers number more than this')
+    ap.add_argument('--core', default='', help='instance whose units are counted, where the top is a wrapper')
+    ap.add_argument('--share', help='HOLDS/FLOPS of a reference layout: list each unit against that share of its flops')
     ap.add_argument('--max-shift', type=int,
                     help='fail when the scan shift, scan enable and scan out classes hold more buffers')
     args = ap.parse_args()
@@ -124,7 +128,7 @@ def main():
         found = ends(buffer)
         classes = {klass(i, p) for i, p in found}
         cls = classes.pop() if len(classes) == 1 else 'mixed'
-        units = {unit_of(i) for i, p in found if i != 'port'} or {'ports'}
+        units = {unit_of(i, args.core) for i, p in found if i != 'port'} or {'ports'}
         unit = units.pop() if len(units) == 1 else 'several'
         count[cls] += 1
         by_unit[unit][cls] += 1
@@ -152,6 +156,24 @@ def main():
                     + [str(len(holds)).ljust(width)]))
     print(rule)
     print('\nMasters: ' + ', '.join(f'{m} {n}' for m, n in drive.most_common()))
+
+    # Compare each unit with the reference share of its flops
+    if args.share:
+        holds_ref, flops_ref = (int(v) for v in args.share.split('/'))
+        flops = collections.Counter(unit_of(n, args.core) for n, m in masters.items()
+                                    if m.startswith(('SDF', 'DFF')) and not n.startswith('spare_'))
+        print(f'\nHold buffers against the share of {holds_ref} in {flops_ref} flops\n')
+        rule = '  '.join(['=' * 14, '=' * 7, '=' * 13, '=' * 9, '=' * 8])
+        print(rule)
+        print('  '.join(['Unit'.ljust(14), 'Flops'.ljust(7), 'Hold buffers'.ljust(13), 'At share'.ljust(9), 'Verdict']))
+        print(rule)
+        for unit in sorted(set(flops) | set(by_unit), key=lambda u: -flops[u]):
+            allowed = flops[unit] * holds_ref / flops_ref
+            held = sum(by_unit[unit].values())
+            verdict = 'above' if held > allowed else 'within'
+            print('  '.join([unit.ljust(14), str(flops[unit]).ljust(7), str(held).ljust(13),
+                             f'{allowed:.1f}'.ljust(9), verdict]))
+        print(rule)
 
     origins = [('synthesis, in the units', lambda n: '.' in n),
                ('synthesis, at the top level', lambda n: re.match(r'^_\d+_$', n)),

@@ -29,14 +29,20 @@ CAUSES = [
 PARTS = ['short', 'nominal', 'derate']
 
 
-def flow_settings(flow_home, commit, work):
-    """Expand the layout's flow settings with make, from config.mk as it stood at the commit."""
+def flow_settings(flow_home, commit, work, block):
+    """Expand the layout's flow settings with make, from config.mk and the block's settings
+    (where the commit has them) as they stood at the commit."""
     config = os.path.join(work, 'config.mk')
     with open(config, 'w') as out:
         out.write(subprocess.run(['git', '-C', ROOT, 'show', f'{commit}:flow/config.mk'], text=True,
                                  capture_output=True, check=True).stdout)
+        own = subprocess.run(['git', '-C', ROOT, 'show', f'{commit}:flow/{block}.mk'], text=True,
+                             capture_output=True)
+        if own.returncode == 0:
+            out.write(own.stdout)
     names = ['FAST_CELL_LIBS', 'TECH_LEF', 'SC_LEFS', 'MACRO_LEFS', 'MACROS', 'HOLD_MARGIN',
-             'ECO_HOLD_MARGIN', 'CLOCK_CLUSTER_DIAMETER', 'CLOCK_WIRE_LAYER', 'PLATFORM_DIR']
+             'ECO_HOLD_MARGIN', 'CLOCK_CLUSTER_DIAMETER', 'CLOCK_WIRE_LAYER', 'PLATFORM_DIR',
+             'CORE_INSTANCE']
     recipe = 'print:\n' + ''.join(f'\t@echo "{n}=$({n})"\n' for n in names)
     result = subprocess.run(['make', '-s', '-f', config, '-f', '-',
                              f'FLOW_HOME={flow_home}', 'print'], input=recipe, text=True,
@@ -70,7 +76,7 @@ def read_netlist(path):
     return masters, pins, outputs
 
 
-def classify_buffers(masters, pins, out_ports):
+def classify_buffers(masters, pins, out_ports, core=''):
     """Class and unit of each hold buffer's chain ends, by the rules of hold_buffers.py."""
     loads = collections.defaultdict(list)
     output_net = {}
@@ -118,7 +124,7 @@ def classify_buffers(masters, pins, out_ports):
         found = ends(buffer)
         classes = {klass(i, p) for i, p in found}
         cls = classes.pop() if len(classes) == 1 else 'mixed'
-        units = {hold_buffers.unit_of(i) for i, p in found if i != 'port'} or {'ports'}
+        units = {hold_buffers.unit_of(i, core) for i, p in found if i != 'port'} or {'ports'}
         unit = units.pop() if len(units) == 1 else 'several'
         result[buffer] = (cls, unit)
     return result
@@ -285,7 +291,9 @@ def main():
     parser = argparse.ArgumentParser(description='Break the functional and macro-pin hold buffers '
                                      'of a routed layout down by cause, at the fast corner.')
     parser.add_argument('--release', required=True,
-                        help='build folder with flow/results, flow/lib and signoff/goppingen_amc')
+                        help='folder with the build (flow/ for the base block) and signoff/BLOCK')
+    parser.add_argument('--block', default='goppingen_amc', help='block, whose settings are flow/BLOCK.mk')
+    parser.add_argument('--build', default='flow', help='build folder of the block inside --release')
     parser.add_argument('--spef', help='parasitics (default: the sign-off FF extraction)')
     parser.add_argument('--report', help='sign-off hold report at FF to agree with '
                         '(default: the functional one of the sign-off run)')
@@ -298,17 +306,18 @@ def main():
     parser.add_argument('--clusters', type=int, default=10)
     args = parser.parse_args()
 
-    results = os.path.join(args.release, 'flow', 'results')
-    signoff = os.path.join(args.release, 'signoff', 'goppingen_amc')
+    results = os.path.join(args.release, args.build, 'results')
+    signoff = os.path.join(args.release, 'signoff', args.block)
     os.makedirs(args.work, exist_ok=True)
-    settings = flow_settings(args.flow_home, args.commit, args.work)
+    settings = flow_settings(args.flow_home, args.commit, args.work, args.block)
+    core = (settings.get('CORE_INSTANCE') or [''])[0]
     spef = args.spef or os.path.join(signoff, 'parasitics', 'FF.spef')
     sdc = os.path.join(ROOT, 'constraints', 'goppingen_amc_func.sdc')
     libs = []
     for lib in settings['FAST_CELL_LIBS']:
         copy = os.path.join(signoff, 'liberty', lib.lstrip('/'))
         libs.append(copy if os.path.exists(copy) else lib)
-    libs += [os.path.join(args.release, 'flow', 'lib', f'{m}.lib') for m in settings['MACROS']]
+    libs += [os.path.join(args.release, args.build, 'lib', f'{m}.lib') for m in settings['MACROS']]
     lefs = settings['TECH_LEF'] + settings['SC_LEFS'] + settings['MACRO_LEFS']
     netlist = os.path.join(results, '6_final.v')
     layout = os.path.join(results, 'final.def')
@@ -332,7 +341,7 @@ def main():
     # Classify the buffers by their chain ends
     print(f'hold causes: reading {netlist}', file=sys.stderr)
     masters, pins, out_ports = read_netlist(netlist)
-    classes = classify_buffers(masters, pins, out_ports)
+    classes = classify_buffers(masters, pins, out_ports, core)
     chosen = {b: unit for b, (cls, unit) in classes.items() if cls in ('functional', 'macro pins')}
     counts = collections.Counter(cls for cls, unit in classes.values())
     print(f'hold causes: {len(classes)} hold buffers, {counts["functional"]} functional, '

@@ -13,7 +13,9 @@ proc ps {seconds} { format %.3f [expr {$seconds * 1e12}] }
 proc mid_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {$early eq "" || $late eq ""} {
+  # Registers on a tied clock, such as the spare cells, have no finite arrival
+  if {$early eq "" || $late eq "" || ![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e20 || abs($late) > 1e20} {
     return ""
   }
   format %.3f [expr {($early + $late) / 2}]
@@ -286,6 +288,9 @@ foreach pin [all_registers -clock_pins] {
   if {$time ne ""} {
     lappend times $time
   }
+}
+if {![llength $times]} {
+  error "hold causes: no register clock pin has an arrival"
 }
 puts $out [join [list registers "" "" "" "" "" "" [llength $times] \
   [format %.3f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] \

@@ -370,7 +370,12 @@ foreach master [dict keys [dict merge $listed $placed]] {
   row "spare cells by type" [format "%-22s %4d, %d recorded" $master $count $record_count] "reported"
 }
 
-# Sort the logic cells into units by name, the template RAM wrappers apart from the sequencer
+# Sort the logic cells into units by name, the template RAM wrappers apart from the sequencer,
+# each name taken without the core's instance (CORE_INSTANCE) where a wrapper holds the core
+set core_prefix ""
+if {[info exists ::env(CORE_INSTANCE)] && $::env(CORE_INSTANCE) ne ""} {
+  set core_prefix "$::env(CORE_INSTANCE)."
+}
 set logic {}
 set units [dict create]
 foreach inst [$block getInsts] {
@@ -385,7 +390,11 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set clean [string map {\\ {}} $name]
   lappend logic [list $clean $x $y]
-  if {[regexp {^([^.]+\.g_template_ram\[[0-9]+\])\.} $clean -> unit] || [regexp {^([^.]+)\.} $clean -> unit]} {
+  set inner $clean
+  if {$core_prefix ne "" && [string first $core_prefix $clean] == 0} {
+    set inner [string range $clean [string length $core_prefix] end]
+  }
+  if {[regexp {^([^.]+\.g_template_ram\[[0-9]+\])\.} $inner -> unit] || [regexp {^([^.]+)\.} $inner -> unit]} {
     set ux0 [expr {[$box xMin] / double($dbu)}]
     set uy0 [expr {[$box yMin] / double($dbu)}]
     set ux1 [expr {[$box xMax] / double($dbu)}]
@@ -401,7 +410,7 @@ foreach inst [$block getInsts] {
 }
 
 # Count the spares by the floorplan's lane tiles, one column per lane in each half of the core,
-# where north column N holds lane N and south column N lane N + 8
+# where north column N holds lane N and south column N lane N + per_row
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]

@@ -75,14 +75,22 @@ if {$fault eq "outline"} {
   puts "widened the die and the core by one site"
 }
 
-# Put a spare register's scan enable on scan_en
+# Put a spare register's scan enable on scan_en, the first group's where it has one
 if {$fault eq "spare"} {
   set spare [$block findInst spare_g000_sdfh_0]
+  if {$spare eq "NULL"} {
+    foreach inst [$block getInsts] {
+      if {[string match spare_g*_sdfh_* [$inst getName]]} {
+        set spare $inst
+        break
+      }
+    }
+  }
   set scan_en [[$block findBTerm scan_en] getNet]
   set pin [$spare findITerm SE]
   $pin disconnect
   $pin connect $scan_en
-  puts "put spare_g000_sdfh_0/SE on [$scan_en getName]"
+  puts "put [$spare getName]/SE on [$scan_en getName]"
 }
 
 write_def $::env(SPOILED_DEF)

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Faulty hand-off views must fail their read-back checks
-# Give the make settings of the views to spoil, such as HANDOFF=... HANDOFF_SCRATCH=...
+# Give the make settings of the views to spoil, such as BLOCK=goppingen_amc8, or
+# HANDOFF=... HANDOFF_SCRATCH=...
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 settings=("$@")
-read -r views scratch top < <(make -s --no-print-directory "${settings[@]}" \
-  --eval 'handoff-places: ; @echo $(HANDOFF) $(HANDOFF_SCRATCH) $(DESIGN_TOP)' handoff-places)
+read -r views scratch top mode_sdc < <(make -s --no-print-directory "${settings[@]}" \
+  --eval 'handoff-places: ; @echo $(HANDOFF) $(HANDOFF_SCRATCH) $(DESIGN_TOP) $(HANDOFF_MODE_SDC)' handoff-places)
+echo "bad-input test: views of $top in $views, committed constraints $mode_sdc"
 work=$scratch/bad
 mkdir -p "$work"
 missed=0
@@ -34,15 +36,29 @@ for file in "$views/$top.lef" "$views/${top}_func_SS.sdc" "$views/${top}_SS.lib"
   fi
 done
 
+# Read the outline and the first shape of s_axis_tvalid from the abstract
+read -r width height < <(awk '/^  SIZE / {print $2, $4; exit}' "$views/$top.lef")
+read -r pin_layer pin_x pin_y < <(awk '/^  PIN s_axis_tvalid$/ {pin = 1} pin && /LAYER/ {layer = $2}
+  pin && /^ *RECT/ {print layer, $2, $3; exit}' "$views/$top.lef")
+if [ -z "$height" ] || [ -z "$pin_y" ]; then
+  echo "FAIL  no outline or s_axis_tvalid shape read from $views/$top.lef"
+  exit 1
+fi
+wider=$(awk -v width="$width" 'BEGIN {printf "%.3f", width + 0.054}')
+height=$(awk -v height="$height" 'BEGIN {printf "%.3f", height}')
+pin_x=$(awk -v x="$pin_x" 'BEGIN {printf "%.3f", x}')
+moved=$(awk -v y="$pin_y" 'BEGIN {printf "%.3f", y + 4}')
+
 # Spoil the abstract: its size, a west pin, a supply layer and one obstruction
 abstract_check() {
   expect_failure "$1" "$2" views-abstract HANDOFF_CHECK_LEF="$work/$1.lef" HANDOFF_PINS="$work/$1.pins"
 }
-sed -E 's/^  SIZE 216\.972 BY/  SIZE 217.026 BY/' "$views/$top.lef" > "$work/abstract-size.lef"
-abstract_check abstract-size "abstract: FAIL, size 217.026 x 136.620 um, not the outline"
-awk '/^  PIN s_axis_tvalid$/ {pin = 1} pin && /^ *RECT/ {sub(/66\.432/, "70.432"); sub(/66\.456/, "70.456"); pin = 0} {print}' \
-  "$views/$top.lef" > "$work/abstract-pin.lef"
-abstract_check abstract-pin "abstract: FAIL, pin s_axis_tvalid is M4 0.000 70.432"
+sed -E "s/^  SIZE ${width//./\\.} BY/  SIZE $wider BY/" "$views/$top.lef" > "$work/abstract-size.lef"
+abstract_check abstract-size "abstract: FAIL, size $wider x $height um, not the outline"
+awk '/^  PIN s_axis_tvalid$/ {pin = 1}
+  pin && /^ *RECT/ {match($0, /^ *RECT +/); $0 = substr($0, 1, RLENGTH) sprintf("%s %.3f %s %.3f ;", $2, $3 + 4, $4, $5 + 4); pin = 0}
+  {print}' "$views/$top.lef" > "$work/abstract-pin.lef"
+abstract_check abstract-pin "abstract: FAIL, pin s_axis_tvalid is $pin_layer $pin_x $moved"
 awk '/^  PIN VDD$/ {pin = 1} /^  END VDD$/ {pin = 0} pin {sub(/LAYER M9 ;/, "LAYER M7 ;")} {print}' \
   "$views/$top.lef" > "$work/abstract-supply.lef"
 abstract_check abstract-supply "abstract: FAIL, supply pin VDD is POWER on M7 M8"
@@ -64,8 +80,7 @@ expect_failure timing-no-flat "timing views: FAIL, no flat setup of s_axis_tvali
 constraints_check() {
   expect_failure "$1" "$2" views-constraints HANDOFF_CHECK_CASE=func_SS HANDOFF_CHECK_SDC="$3"
 }
-constraints_check constraints-signoff "handoff sdc: FAIL, func SS, the text names the sign-off command" \
-  "constraints/${top}_func.sdc"
+constraints_check constraints-signoff "handoff sdc: FAIL, func SS, the text names the sign-off command" "$mode_sdc"
 constraints_check constraints-missing "handoff sdc: FAIL, func SS, no file" "$work/missing.sdc"
 sed -E 's/-max 320 \$west_stream/-max 325 $west_stream/' "$views/${top}_func_SS.sdc" > "$work/budget.sdc"
 constraints_check constraints-budget "handoff sdc: FAIL, func SS, setup slack of s_axis_tvalid .* 5\.00 apart" \
