@@ -271,13 +271,13 @@ scan-check: $(CHECK_FLOW)/6_final.v $(CHECK_FLOW)/scan_chains.txt
 	SIM_GATES='$(SIM_GATES)' python3 scripts/scan_shift/check.py --netlist $(CHECK_FLOW)/6_final.v \
 	  --record $(CHECK_FLOW)/scan_chains.txt --out $(CHECKS)/scan$(if $(SCAN_FAULT),-$(SCAN_FAULT)) \
 	  --chains $(SCAN_CHAINS) --limit $(SCAN_CHAIN_MAX) --libs $(CHECK_CELL_LIBS) --models $(MACRO_MODELS) \
-	  $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+	  --top $(DESIGN_TOP) $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
 
 xcheck: $(CHECK_FLOW)/6_final.v
 	SIM_RTL='$(SIM_RTL)' SIM_RTL_RANDOM='$(SIM_RTL_RANDOM)' SIM_GATES='$(SIM_GATES)' \
 	  python3 scripts/xcheck/check.py --rtl $(DESIGN_FILES) --netlist $(CHECK_FLOW)/6_final.v \
 	  --out $(CHECKS)/xcheck$(if $(XCHECK_FAULT),-$(XCHECK_FAULT)) --libs $(CHECK_CELL_LIBS) \
-	  --models $(MACRO_MODELS) $(if $(XCHECK_FAULT),--fault $(XCHECK_FAULT))
+	  --models $(MACRO_MODELS) --top $(DESIGN_TOP) $(if $(XCHECK_FAULT),--fault $(XCHECK_FAULT))
 
 targets: THREADS = $(CHECK_THREADS)
 targets: $(TARGETS_DESIGN) $(CHECK_FLOW)/6_final.spef $(SPARE_RECORD) $(CHECK_MACRO_LIBS)

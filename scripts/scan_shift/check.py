@@ -13,6 +13,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import chains  # noqa: E402
 
+BENCH = os.path.join(HERE, "scan_shift_tb.sv")
+BASE_TOP = "goppingen_amc"
 FAULT_CUT_CHAIN = 5
 FAULT_SWAP_CHAINS = (7, 8)
 
@@ -51,6 +53,21 @@ def plant(fault, netlist, traced, instances):
         print(f"fault: flop 200 of chains {FAULT_SWAP_CHAINS[0]} and {FAULT_SWAP_CHAINS[1]} swapped "
               f"({first}, {second})")
     open(netlist, "w").write(text)
+
+
+def bench_for(top, out):
+    # Instantiate another top in a copy of the testbench, and change nothing else
+    if top == BASE_TOP:
+        return BENCH
+    instance = f"  {BASE_TOP} dut (\n"
+    text = open(BENCH).read()
+    if text.count(instance) != 1:
+        fail(f"'{instance.strip()}' occurs {text.count(instance)} times in {BENCH}, not once")
+    copy = os.path.join(out, os.path.basename(BENCH))
+    with open(copy, "w") as handle:
+        handle.write(text.replace(instance, f"  {top} dut (\n"))
+    print(f"scan shift: testbench {copy} instantiates {top}")
+    return copy
 
 
 def stitch_record(path):
@@ -103,6 +120,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="macro models")
+    parser.add_argument("--top", default=BASE_TOP, help="module of the netlist that the testbench instantiates")
     parser.add_argument("--chains", type=int, default=32)
     parser.add_argument("--limit", type=int, default=500)
     parser.add_argument("--cycles", type=int, default=1100)
@@ -121,6 +139,8 @@ def main():
     netlist = os.path.join(options.out, "netlist.v")
     shutil.copyfile(options.netlist, netlist)
     print(f"scan shift: netlist {options.netlist}")
+    if not re.search(r"^\s*module\s+" + re.escape(options.top) + r"\s*\(", open(netlist).read(), re.M):
+        fail(f"the netlist has no module {options.top}")
     traced, instances = chains.trace(netlist, options.chains)
     if options.fault:
         plant(options.fault, netlist, traced, instances)
@@ -135,7 +155,7 @@ def main():
         fail("no cell models")
     files = os.path.join(options.out, "files.f")
     with open(files, "w") as handle:
-        for path in [models] + options.models + [netlist, os.path.join(HERE, "scan_shift_tb.sv")]:
+        for path in [models] + options.models + [netlist, bench_for(options.top, options.out)]:
             handle.write(os.path.abspath(path) + "\n")
 
     # Shift

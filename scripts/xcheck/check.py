@@ -11,6 +11,8 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SCRIPTS = os.path.dirname(HERE)
+BENCH = os.path.join(HERE, "xcheck_tb.sv")
+BASE_TOP = "goppingen_amc"
 FAULTS = {"lane-gate": "lane_gate_without_reset.patch"}
 
 # The scan runs shift longer than the longest chain, so every flop of the netlist holds
@@ -41,6 +43,21 @@ def run(argv, log=None):
         with open(log, "w") as handle:
             return subprocess.run(argv, stdout=handle, stderr=subprocess.STDOUT).returncode
     return subprocess.run(argv).returncode
+
+
+def bench_for(top, out):
+    # Instantiate another top in a copy of the testbench, and change nothing else
+    if top == BASE_TOP:
+        return BENCH
+    instance = f"  {BASE_TOP} dut (\n"
+    text = open(BENCH).read()
+    if text.count(instance) != 1:
+        fail(f"'{instance.strip()}' occurs {text.count(instance)} times in {BENCH}, not once")
+    copy = os.path.join(out, os.path.basename(BENCH))
+    with open(copy, "w") as handle:
+        handle.write(text.replace(instance, f"  {top} dut (\n"))
+    print(f"xcheck: testbench {copy} instantiates {top}")
+    return copy
 
 
 def prepare_rtl(options, out):
@@ -80,8 +97,8 @@ def prepare_netlist(options, out):
             "--skip", "fakeregfile_128x64", "--skip", "fakeram_256x64"] + options.libs):
         fail("no cell models for the netlist")
     probes = os.path.join(out, "probes.sv")
-    if run([sys.executable, os.path.join(HERE, "reset_registers.py"), "--out", probes, "--netlist", netlist]
-           + options.rtl):
+    if run([sys.executable, os.path.join(HERE, "reset_registers.py"), "--out", probes, "--netlist", netlist,
+            "--top", options.top] + options.rtl):
         fail("no reset register probes for the netlist")
     return [models] + options.models + [netlist, probes]
 
@@ -118,11 +135,15 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="macro models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--fault", choices=sorted(FAULTS))
+    parser.add_argument("--top", default=BASE_TOP, help="module that the testbench instantiates")
     options = parser.parse_args()
     designs = ["rtl"] + (["netlist"] if options.netlist and not options.fault else [])
     for path in options.rtl + options.models + ([options.netlist] if options.netlist else []):
         if not os.path.isfile(path):
             fail(f"missing input {path}")
+
+    os.makedirs(options.out, exist_ok=True)
+    bench = bench_for(options.top, options.out)
 
     failures = 0
     rows = []
@@ -133,7 +154,7 @@ def main():
         sources = prepare_rtl(options, out) if design == "rtl" else prepare_netlist(options, out)
         files = os.path.join(out, "files.f")
         with open(files, "w") as handle:
-            for path in sources + [os.path.join(HERE, "xcheck_tb.sv")]:
+            for path in sources + [bench]:
                 handle.write(os.path.abspath(path) + "\n")
 
         # Run each case, the first giving the reset values
@@ -146,7 +167,7 @@ def main():
                 fail(f"{template} names no simulator command")
             log = os.path.join(out, name.replace(" ", "_") + ".log")
             argv = shlex.split(command.format(files=files, top="xcheck_tb", seed=seed, plusargs=plusargs,
-                                              module="goppingen_amc"))
+                                              module=options.top))
             print(f"xcheck: {design} {name} ({plusargs}, seed {seed})")
             status = run(argv, log)
             problems, registers = judge(log, status, reference)
