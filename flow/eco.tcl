@@ -84,14 +84,32 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   set_case_analysis 0 [get_ports scan_en]
   set log [open $reports/5_eco_hold.txt w]
   puts $log [format "%-64s %10s %10s  %s" endpoint "hold (ps)" "setup (ps)" action]
+  set covered {}
   foreach fix $fixes {
     lassign $fix name hold setup
-    if {$setup < $::env(SETUP_MARGIN) + 30} {
+    set loads [get_pins $name]
+    # Where ECO_HOLD_SIBLINGS is set, one buffer takes the endpoint's neighbours on its net that
+    # enter the same cell, since a buffer in front of some of them speeds the driver for the rest
+    if {$::env(ECO_HOLD_SIBLINGS)} {
+      set cell [get_full_name [get_cells -of_objects $loads]]
+      set loads {}
+      foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
+        if {[get_full_name [get_cells -of_objects $load]] eq $cell} {
+          lappend loads $load
+        }
+      }
+    }
+    if {$name in $covered} {
+      set action "buffered with a neighbour"
+    } elseif {$setup < $::env(SETUP_MARGIN) + 30} {
       set action "left: too little setup slack for a buffer"
     } else {
-      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $name] \
+      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $loads \
         -buffer_name eco_hold -net_name eco_hold_net
-      set action "buffered"
+      foreach load $loads {
+        lappend covered [get_full_name $load]
+      }
+      set action [expr {[llength $loads] > 1 ? "buffered with [expr {[llength $loads] - 1}] neighbours" : "buffered"}]
     }
     puts $log [format "%-64s %10.2f %10.2f  %s" $name $hold $setup $action]
   }

@@ -126,6 +126,22 @@ foreach centre $centres {
     dict incr kinds [$master getName]
   }
   $low setDoNotTouch 1
+
+  # Where SPARE_JOIN_FENCES is set, a group that stands in a fence joins it, since the placer
+  # keeps other cells out of a fence and would push the group away from the logic it serves
+  if {$::env(SPARE_JOIN_FENCES)} {
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+          foreach fence [$region getGroups] {
+            foreach entry [lrange $spares end-[expr {[llength $masters] - 1}] end] {
+              $fence addInst [lindex $entry 1]
+            }
+          }
+        }
+      }
+    }
+  }
   incr group
 }
 global_connect

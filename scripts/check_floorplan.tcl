@@ -347,6 +347,49 @@ foreach inst $macros {
 verdict [expr {[llength $crowded] == 0}] macros/halo \
   [expr {[llength $crowded] ? "instances within $halo um of [join [lrange $crowded 0 5] {, }]" : "no instance within $halo um of a macro"}]
 
+# Check that each fence holds its members, the lane flops too where the scan swap keeps them
+set fenced 0
+set outside {}
+set flops_out 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  set boxes [$region getBoundaries]
+  foreach inst [$group getInsts] {
+    incr fenced
+    set box [$inst getBBox]
+    set held 0
+    foreach fence $boxes {
+      if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+        set held 1
+        break
+      }
+    }
+    if {!$held} {
+      lappend outside "[clean [$inst getName]] ([$group getName])"
+    }
+  }
+}
+set lane_flops 0
+foreach inst [$block getInsts] {
+  set name [clean [$inst getName]]
+  if {[regexp {(^|\.)g_lane\[[0-9]+\]\.} $name] && [string match SDF* [[$inst getMaster] getName]]} {
+    incr lane_flops
+    if {[$inst getGroup] eq "NULL"} {
+      incr flops_out
+    }
+  }
+}
+verdict [expr {$fenced > 0 && [llength $outside] == 0}] fences/members \
+  [expr {[llength $outside] ? "[llength $outside] of $fenced fenced cells outside their fence: [join [lrange $outside 0 3] {, }]" : "all $fenced fenced cells inside their fence"}]
+if {[setting FENCE_SCAN_FLOPS] eq "1"} {
+  verdict [expr {$lane_flops > 0 && $flops_out == 0}] fences/lane_flops "$flops_out of $lane_flops lane flops in no fence"
+} else {
+  puts "note  fences/lane_flops  $flops_out of $lane_flops lane flops in no fence, which FENCE_SCAN_FLOPS = [setting FENCE_SCAN_FLOPS] allows"
+}
+
 # Check the lane rows and the register files' orientation
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
 set rows {north {} south {}}
