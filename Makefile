@@ -20,13 +20,13 @@ export DESIGN_TOP DESIGN_PARAMETERS DESIGN_FILES PLATFORM_DIR THREADS SDC_FILE
 export TECH_LEF SC_LEFS MACRO_LEFS DONT_USE_CELLS SYNTH_DONT_USE_CELLS SYNTH_EFFORT
 export DIE_AREA CORE_AREA MACRO_HALO FENCE_DENSITY SEQUENCER_X SEQUENCER_CHANNEL
 export TAP_CELL TAP_DISTANCE IO_LAYER_H IO_LAYER_V PIN_FILE PIN_ORDER SCAN_CHAINS SCAN_CHAIN_MAX
-export CORE_INSTANCE FENCE_SCAN_FLOPS SEQUENCER_FENCE_DENSITY
+export CORE_INSTANCE FENCE_SCAN_FLOPS SEQUENCER_FENCE_DENSITY SPARE_JOIN_FENCES
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_CLEARANCE SPARE_TIES SPARE_GROUP
 export MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS
 export MACRO_CLOCK_LEVELS MACRO_CLOCK_SETUP_RESERVE MACRO_CLOCK_SLEW_LIMIT
 export OWN_LEAF_REGISTERS OWN_LEAF_LEVELS OWN_LEAF_HOLD_RESERVE OWN_LEAF_SETUP_RESERVE OWN_LEAF_ADVANCE
 export CLOCK_GATE_TRIM CLOCK_GATE_SIZES
-export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER
+export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_SIBLINGS
 export ROUTING_ADJUSTMENT FILL_CELLS
 export CORNERS = slow
 export FLOW_DIR = $(CURDIR)/flow
@@ -42,7 +42,7 @@ SETTINGS_SYNTH = $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT
 SETTINGS_FLOORPLAN = $(DIE_AREA) $(CORE_AREA) $(MACRO_HALO) $(FENCE_DENSITY) \
   $(SEQUENCER_X) $(SEQUENCER_CHANNEL) $(SEQUENCER_FENCE_DENSITY) $(TAP_CELL) $(TAP_DISTANCE) $(IO_LAYER_H) $(IO_LAYER_V) $(SCAN_CHAINS)
 SETTINGS_PLACE = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CHAIN_MAX) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN) \
-  $(SPARE_PITCH) $(SPARE_CLEARANCE) $(SPARE_TIES) $(SPARE_GROUP) $(MACRO_HALO)
+  $(SPARE_PITCH) $(SPARE_CLEARANCE) $(SPARE_TIES) $(SPARE_GROUP) $(SPARE_JOIN_FENCES) $(MACRO_HALO)
 SETTINGS_CTS = $(MACRO_CLOCK_PINS) $(MACRO_CLOCK_BUFFER) $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER) $(CLOCK_ROOT_BUFFER) \
   $(CLOCK_BUFFERS) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
   $(MACRO_CLOCK_LEVELS) $(MACRO_CLOCK_SETUP_RESERVE) $(MACRO_CLOCK_SLEW_LIMIT) \
@@ -121,7 +121,7 @@ $(RESULTS)/5_hold_endpoints.txt $(RESULTS)/5_hold_removals.txt &: $(STAMPS)/5_ho
 	@grep '^hold endpoints:' $(LOGS)/5_hold_endpoints.log
 $(STAMPS)/5_eco.stamp: $(RESULTS)/5_hold_endpoints.txt $(RESULTS)/5_hold_removals.txt
 
-$(eval $(call stage,5_eco,$(RESULTS)/5_route.odb,eco,$(ECO_EDITS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(FILL_CELLS),$(AFTER_TREE),$(ECO_EDITS) flow/report_timing.tcl $(RESULTS)/5_hold_endpoints.txt $(RESULTS)/5_hold_removals.txt))
+$(eval $(call stage,5_eco,$(RESULTS)/5_route.odb,eco,$(ECO_EDITS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_SIBLINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(FILL_CELLS),$(AFTER_TREE),$(ECO_EDITS) flow/report_timing.tcl $(RESULTS)/5_hold_endpoints.txt $(RESULTS)/5_hold_removals.txt))
 $(eval $(call stage,6_final,$(RESULTS)/5_eco.odb,final,,$(AFTER_TREE),flow/report_timing.tcl))
 
 # GDS merge of the final DEF, which the final stage writes, with the cells' drawings
@@ -288,13 +288,16 @@ targets: $(TARGETS_DESIGN) $(CHECK_FLOW)/6_final.spef $(SPARE_RECORD) $(CHECK_MA
 	  $(PNR_RUN) scripts/report_targets.tcl
 
 # Hold buffers of the routed netlist, in the shift mode and in all, against release 1.3's count
+# (the block's settings give the derivative's), with each unit against release 1.6's share
 SHIFT_HOLD_MAX ?= 300
 HOLD_BUFFER_MAX ?= 460
+HOLD_SHARE = 406/15802
 SHIFT_HOLD_NETLIST ?= $(CHECK_FLOW)/6_final.v
 .PHONY: shift-holds
 shift-holds: $(SHIFT_HOLD_NETLIST)
 	@mkdir -p $(CHECKS)
 	python3 scripts/hold_buffers.py $(SHIFT_HOLD_NETLIST) --max-shift $(SHIFT_HOLD_MAX) --max-total $(HOLD_BUFFER_MAX) \
+	  $(if $(CORE_INSTANCE),--core $(CORE_INSTANCE)) --share $(HOLD_SHARE) \
 	  > $(CHECKS)/shift_holds.txt; \
 	  status=$$?; sed -n '/^==/,/^$$/p' $(CHECKS)/shift_holds.txt | head -16; \
 	  grep -E '^(shift )?hold buffers: ' $(CHECKS)/shift_holds.txt || tail -1 $(CHECKS)/shift_holds.txt; exit $$status
@@ -358,8 +361,17 @@ LINKS_OUT ?= $(REPORTS)/scan_links.tsv
 scan-links: THREADS = $(CHECK_THREADS)
 scan-links:
 	FF_LIB_FILES='$(FAST_CELL_LIBS) $(abspath $(MACRO_LIBS))' LINKS_DESIGN=$(LINKS_DESIGN) \
-	  LINKS_SDC=constraints/$(DESIGN_TOP)_shift.sdc LINKS_SPEF=$(LINKS_SPEF) LINKS_OUT=$(LINKS_OUT) \
+	  LINKS_SDC=constraints/goppingen_amc_shift.sdc LINKS_SPEF=$(LINKS_SPEF) LINKS_OUT=$(LINKS_OUT) \
 	  $(PNR_RUN) scripts/scan_links.tcl
+
+# Checks that served release 1.5's fold, run at a release rather than in CI: the fold compare
+# and the containment of the routed netlist against release 1.4's RTL, with its two bad inputs
+.PHONY: fold-checks
+fold-checks:
+	scripts/fold_compare.sh
+	$(MAKE) --no-print-directory containment THREADS=4
+	$(MAKE) --no-print-directory containment-bad THREADS=4
+	$(MAKE) --no-print-directory containment-no-answer THREADS=4
 
 # Continuous integration
 .PHONY: ci

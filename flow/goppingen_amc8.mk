@@ -18,10 +18,15 @@ DIE_AREA = 0 0 186.408 117.450
 CORE_AREA = 1.080 1.080 185.328 116.370
 
 # Template RAMs in the columns between the lane tiles' files and fences, west RAM 48.98 to
-# 65.70 um and east RAM 140.99 to 157.71 um, and the sequencer fenced between them
+# 65.70 um and east RAM 140.99 to 157.71 um. The sequencer is left unfenced: fenced between
+# them, it put the register spread at SS to 41 ps (runs/release_1_7.rst).
 SEQUENCER_X = 0.5551
 SEQUENCER_CHANNEL = 75.3
-SEQUENCER_FENCE_DENSITY = 0.70
+SEQUENCER_FENCE_DENSITY =
+
+# Tree buffers up to BUFx12f below the root: with the base block's BUFx8 at most, a BUFx4 near
+# the root left the register spread at SS at 26.5 ps (runs/release_1_7.rst)
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Lane fences keep their flops through the scan swap
 FENCE_SCAN_FLOPS = 1
