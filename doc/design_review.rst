@@ -155,3 +155,78 @@ Second review
      - Ranking is by score, then lower lane, then lower candidate, then lower template, over
        the whole sweep.
      - ``ties``
+
+Eight-lane derivative review
+----------------------------
+
+The derivative's plan (outline, floorplan, pins, grid, clock and timing budgets, with its
+scripts and settings) was reviewed against the requirements before the first layout that was
+judged, by a reviewer who had no part in it. The reviewer read the placed and routed DEFs of
+the development build of the first upright floorplan, which the floorplan check and the
+review numbers below refer to. Runs named here are the flow's stages and the floorplan check
+(``scripts/check_floorplan.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The scan swap deletes each plain flop and creates its scan twin, which leaves the lane
+       fence. All 3,048 lane flops of the placed derivative lay outside their fences, up to
+       31 um away, and lane 5's count-enable copy sat on the far side of its own register
+       file, where the specification places it at its lane.
+     - serious
+     - The scan swap puts each scan flop back in its fence (``FENCE_SCAN_FLOPS`` = 1 for the
+       derivative). The base block has the same fault, and keeps it so that it still rebuilds
+       to release 1.6's layout.
+     - floorplan check ``fences/lane_flops``: fails on the first layout (3,048 of 3,048),
+       passes after the fix
+   * - D2
+     - The sequencer's 1,703 um\ :sup:`2` of cells need about 2,430 um\ :sup:`2` at the fence
+       density, and the 30 um channel between the template RAMs holds about 840 um\
+       :sup:`2`. Placement put 61% of the sequencer west of the west RAM, and no script
+       placed the sequencer between the RAMs as the plan said.
+     - serious
+     - The RAMs move into the columns between the lane tiles' files, with a 65 um channel
+       between their fences. A fence for the sequencer there put the register spread at SS to
+       41 ps, so the sequencer is left unfenced and stays mostly west of the west RAM. The
+       finding is open for the sequencer's place.
+     - floorplan check ``macros/*`` for the RAMs; the sequencer's place is not covered
+   * - D3
+     - The derivative's outline goal is in its own configuration, not in a locked file, so an
+       edit could move it.
+     - minor
+     - None: the locked limits carry no outline for the derivative, and the outline is held
+       by the ``die_area_um2`` goal and by the floorplan check, which holds both boxes to the
+       plan's numbers.
+     - floorplan check ``settings/die_area``, sign-off goal ``die_area_um2``
+   * - D4
+     - The stage timing reports named every failing path ``u_core -> u_core``.
+     - minor
+     - ``flow/report_timing.tcl`` takes the unit below ``CORE_INSTANCE``.
+     - stage reports of the derivative's build
+   * - D5
+     - "At least four spare registers for each unit" counts registers within 22 um of a
+       unit's bounding box. Counted from each lane cell, the fourth-nearest spare register is
+       31 to 42 um away in the derivative (28 to 46 um in the base block).
+     - minor
+     - None: the targets check keeps release 1.4's definition, and this record lists the
+       per-cell figure as a weakness of both blocks.
+     - not covered
+   * - D6
+     - The plan's band figures were rounded wrongly (48.07 for 48.09 um) and described the
+       grid as choosing macros by orientation.
+     - minor
+     - The plan's text is corrected.
+     - not a test
+   * - D7
+     - One rail beside four register files runs about 16 um without a via up (the grid
+       stage warns PDN-0257), as at all 16 files of the base block.
+     - minor
+     - None: the sign-off's static IR check covers the supply.
+     - sign-off ``ir``

@@ -459,3 +459,201 @@ missing, move a budget by 5 ps or name a port that does not exist) and expects t
 item to fail. Give it the same settings as ``make views``::
 
     scripts/test_views.sh HANDOFF=build/mine/views HANDOFF_SCRATCH=build/mine/scratch
+
+Eight-lane derivative
+---------------------
+
+``goppingen_amc8`` is release 1.6's function with eight hypothesis lanes in place of sixteen,
+for a receiver that can accept a slower sweep in return for a smaller block. Its top module has
+the base block's ports and holds the base block's RTL as ``u_core`` with ``LANES`` = 8. It is a
+hard block of its own, with its own outline, pin positions, views and cell name, so it cannot
+take the place of a ``goppingen_amc`` instance without the top being placed and routed again.
+This guide holds for the derivative except where this section says otherwise.
+
+The stream path and its latency of 13 cycles, the tag, the configuration packets with their opcodes,
+index ranges and error counters, the registers, the 48-entry candidate table, the templates,
+the retune command's format and the reset sequence do not change. The clock, the constraints of
+both modes, the port budgets, the drivers and loads of the ports and the scan modes are the
+base block's as well. Both blocks are timed with the same committed constraint files, because
+these name ports only.
+
+The facts on the sweep, the report and the candidates below were read from the sequencer's
+RTL (``amc_sequencer`` at ``LANES`` = 8) and the top modules, against the Goppingen-AMC
+interface document (Status report, Sweep timing). The layout figures of the derivative come from
+``make release-views BLOCK=goppingen_amc8`` at commit 97ed1ce on the development layout of
+release 1.7's settings, as the first lines of its hand-off constraints record, and those of the base
+block from release 1.6's abstract, which equals release 1.5's.
+
+Sweep
+~~~~~
+
+A sweep still tests all 48 candidates, but in six dwells instead of three. A dwell is the same
+as in the base block. It counts 2\ :sup:`k` data symbols, is published 1024 cycles after its
+last counted symbol, and the next dwell of the sweep starts in that cycle (Goppingen-AMC
+interface, Sweep timing). The sequencer's publication and restart counts do not depend on the
+lane count, so only the number of dwells changes.
+
+A sweep therefore takes twice as long, and the retune commands come at about half the rate. With a
+data symbol in every cycle, a sweep takes 6 (2\ :sup:`k` + 1023) cycles from the start of
+dwell 0 to the issue of its command, which is 55,290 cycles (36.8 us at 666 ps) at the reset
+value *k* = 13, against 27,645 cycles in the base block. The settle time after the transfer is
+unchanged. Word 0 bit 3 (sweep in progress) stays set over all six dwells, and a configuration
+write cancels a sweep over the whole of that longer time.
+
+Status report
+~~~~~~~~~~~~~
+
+The report has *R* = 9 + ``LANES`` = 17 words, so a status read needs a header and 16 payload
+words to return all of it, where the base block needs 24. Words 1 to 8 are the base block's.
+
+===================  ===========================  ===========================
+Word and bits        ``goppingen_amc``            ``goppingen_amc8``
+===================  ===========================  ===========================
+0, bits 31:16        rises by 3 each sweep        rises by 6 each sweep
+0, bits 7:4          dwell index 0 to 2           dwell index 0 to 5
+9 + *l*              lanes 0 to 15, words 9 to    lanes 0 to 7, words 9 to 16
+                     24
+9 + *l*, bits 30:25  candidate 16 *d* + *l*       candidate 8 *d* + *l*
+17 to 24             lanes 8 to 15                always 0
+25 and later         0                            0
+===================  ===========================  ===========================
+
+Bit 7 of word 0 is always 0 in both blocks, since the dwell index is three bits wide in the
+RTL. Because 48 = 6 x 8, no lane slot is ever idle, and every lane word has bit 31 set once the
+first dwell is published, as in the base block. Software that serves both blocks must know
+which one it reads, because a derivative's words 17 to 24 read 0, which a base block shows only
+before its first publication.
+
+Candidate numbering
+~~~~~~~~~~~~~~~~~~~
+
+In dwell *d* (0 to 5), lane *l* (0 to 7) tests candidate *m* = 8 *d* + *l*. Candidate *m* is
+therefore tested in dwell *m* >> 3 by lane *m* mod 8, and lane *l* tests candidates *l*,
+*l* + 8 and so on up to *l* + 40.
+
+=====  =================================  =================================
+Dwell  Candidates in ``goppingen_amc8``   Candidates in ``goppingen_amc``
+=====  =================================  =================================
+0      0 to 7                             0 to 15
+1      8 to 15                            16 to 31
+2      16 to 23                           32 to 47
+3      24 to 31                           no dwell
+4      32 to 39                           no dwell
+5      40 to 47                           no dwell
+=====  =================================  =================================
+
+The sweep's ranking keeps its key of score, then lane, then candidate, then template, lowest
+first. The lane of a candidate is its index modulo the lane count, so on an exact tie of scores
+the two blocks can pick different winners. If candidates 1 and 8 tie, for example, the base
+block sends candidate 1 (lane 1 against lane 8), and the derivative sends candidate 8 (lane 0
+against lane 1). Compare the derivative's commands with a model run at eight lanes, never with
+the base block's. Bits 40:35 of the command and bits 8:1 of the tag keep their format.
+
+Outline, pins and straps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the base block's ports, with the same names, widths and directions, on the
+same sides and in the same order along each side, with the same pin shapes and layers. Its
+outline and the pin positions are new. The floorplan spreads the west and east pins over the
+middle third of their edges and puts the scan pins in four groups on the north edge, one west of
+lane 0's register file and one in each gap between the north register files. The figures below
+are pin centres, read from the two abstracts.
+
+=======================  ============================  ============================
+Item                     ``goppingen_amc``             ``goppingen_amc8``
+=======================  ============================  ============================
+Outline                  216.972 x 136.620 um          186.408 x 117.450 um
+Area                     29,642.7 um\ :sup:`2`         21,893.6 um\ :sup:`2`
+West pins, M4 (86)       y = 45.612 to 78.924 um       y = 39.372 to 78.060 um
+East pins, M4 (50)       y = 45.612 to 57.036 um       y = 39.564 to 77.916 um
+North pins, M5 (65)      x = 3.084 to 203.052 um       x = 4.044 to 171.948 um
+M9 straps, each net      10                            9
+M8 straps, ``VDD``       6                             6
+M8 straps, ``VSS``       7                             6
+=======================  ============================  ============================
+
+The straps keep their width, pitch and offsets (``VSS`` at 5.08 + 21.6 *n* um and ``VDD`` at
+8.28 + 21.6 *n* um), so the Power section's rules hold on the smaller outline. The orientations
+(``R0`` and ``MX``, never ``MY`` or ``R180``), the 2 um keep-out round the outline and the
+obstruction over every metal are those of the base block. Size the channels of the top for the
+new pin spans.
+
+Macros
+~~~~~~
+
+The derivative has ten macros, eight register files and the two template RAMs, against 18 in
+the base block. Lane *l*'s register file (``fakeregfile_128x64``) is
+``u_core.g_lane[l].u_lane.u_hist.u_macro``, and template RAM *r* (``fakeram_256x64``, even bins
+in 0 and odd bins in 1) is ``u_core.u_sequencer.g_template_ram[r].u_ram.u_macro``. The register
+files stand upright at the north and south core edges. The template RAMs stand in the columns
+between the lane tiles' register files, from x = 48.978 to 65.698 um (RAM 0, pins facing east)
+and from 140.994 to 157.714 um (RAM 1, pins facing west), both from y = 37.824 to 79.824 um. The
+sequencer is not fenced, and placement puts most of it west of RAM 0 and the cumulant engine
+between the RAMs. The final DEF places the macros as follows.
+
+=====================  ====================  ===========
+Macro                  Lower left (um)       Orientation
+=====================  ====================  ===========
+lane 0 register file   36.666, 82.752        ``N``
+lane 1 register file   82.458, 82.752        ``N``
+lane 2 register file   128.682, 82.752       ``N``
+lane 3 register file   174.906, 82.752       ``N``
+lane 4 register file   36.666, 1.080         ``FS``
+lane 5 register file   82.458, 1.080         ``FS``
+lane 6 register file   128.682, 1.080        ``FS``
+lane 7 register file   174.906, 1.080        ``FS``
+template RAM 0         48.978, 37.824        ``FN``
+template RAM 1         140.994, 37.824       ``N``
+=====================  ====================  ===========
+
+By the specification's estimates (1.5 mW a register file, 1.0 mW a template RAM), the macros
+draw 14.0 mW, and any power or drop figure of the derivative rests on these estimates as the
+base block's do.
+
+Hierarchy, scan and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cell of the base design sits one level down, under ``u_core``, so the names in the
+netlist, the SPEF, the scan chain record and the hand-off constraints start with ``u_core.``.
+The block has the same 32 scan chains on the same ports, which hold 12,208 flops. Chains 0 to 30
+have 382 flops each and chain 31 has 366. Generate the patterns from the derivative's netlist
+and scan chain record, because the base block's patterns do not fit.
+
+The hand-off sessions of that run read a mean clock arrival at the registers of 247.5 ps at
+SS, 184.4 ps at TT and 149.2 ps at FF, against 286.1 ps at SS in release 1.6, and the hand-off
+constraints count the port budgets from a register at that arrival. No sign-off figure of the
+derivative (hold at FF, skew, power or IR drop) is given in this guide, and the base block's
+figures do not carry over.
+Time the instances flat at FF, as the Clock section says, before you sign off the top.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Give the block to every views target. ``make views BLOCK=goppingen_amc8`` reads the layout in
+``build/amc8``, writes the views into ``build/handoff-amc8/`` and its working files into
+``build/handoff-amc8-scratch/``, and runs the read-back checks of the Views section. The files
+are those of the base block with ``goppingen_amc8`` in place of ``goppingen_amc``:
+
+==============================================  ==============================================
+File                                            Contents
+==============================================  ==============================================
+``goppingen_amc8.gds``, ``.lef``, ``.v``,       the layout, abstract (macro
+``.spef``                                       ``goppingen_amc8``), routed netlist and
+                                                parasitics
+``goppingen_amc8_SS.lib``, ``_TT.lib``,         timing views, libraries ``goppingen_amc8_SS``,
+``_FF.lib``                                     ``goppingen_amc8_TT`` and ``goppingen_amc8_FF``
+``goppingen_amc8_func_SS.sdc`` to               the hand-off constraints of each mode and
+``goppingen_amc8_shift_FF.sdc`` (six files)     corner, written from the shared committed files
+``goppingen_amc8_scan_chains.txt``              the scan chain record
+==============================================  ==============================================
+
+The derivative has no earlier release to hold its abstract to, so ``make release-views
+BLOCK=goppingen_amc8`` is ``make views`` alone, and ``make views-compare`` stops with a failure
+for it. ``scripts/test_views.sh BLOCK=goppingen_amc8`` spoils copies of the derivative's views
+as the Read-back checks section describes.
+
+In the run named at the start of this section, every read-back check passed. The abstract is
+186.408 x 117.450 um with the 201 signal pins where the DEF places them. The three timing views
+agree with the flat timing within 2.6 ps, and all six hand-off constraint files read back with
+slacks equal to those of the committed constraints to 0.01 ps. The bad-input test caught all
+ten of its spoiled inputs.

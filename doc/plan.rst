@@ -459,3 +459,111 @@ Every later step must leave them alone:
 
 The targets check holds each spare to its recorded place, its group's tie net and an open
 output in the routed block.
+
+Eight-lane derivative
+---------------------
+
+``goppingen_amc8`` is the same function at ``LANES`` = 8 for a lower-cost monitoring
+receiver. Its top module instantiates ``goppingen_amc`` as ``u_core`` with ``LANES`` = 8 and
+has the same ports, so its views carry their own cell name. It has eight register files and
+the two template RAMs, and a sweep of 48 candidates takes six dwells. The block is chosen with
+``BLOCK=goppingen_amc8``, whose settings are ``flow/goppingen_amc8.mk`` and whose build
+folder is ``build/amc8``. The constraints, clocks, port budgets, routing layers and flow
+settings are the base block's.
+
+Size
+~~~~
+
+The first synthesis of the derivative (``make synth BLOCK=goppingen_amc8``) gives 62,844 cells
+against the specification's estimate of about 58,000. The lanes scale as planned, about 1,950
+cells each, but the shared units keep most of their size, since only the sequencer's ranking
+and snapshot logic follows the lane count:
+
+=====================  ===============  ==============  =====================
+Unit                   16 lanes         8 lanes         Flops at 8 lanes
+=====================  ===============  ==============  =====================
+lanes                  31,607 (1,975)   15,566 (1,945)  3,048
+header decoder         14,829           14,759          2,559
+cumulant engine        13,958           14,192          1,641
+sequencer              10,721           9,814           2,860
+input stage            6,403            6,312           1,461
+east port              860              857             446
+west port              556              548             193
+top level              1,172            796             0
+total                  80,106           62,844          12,208
+=====================  ===============  ==============  =====================
+
+The planned size of the derivative is therefore about 63,000 synthesized cells, not 58,000,
+and its ceiling of 116,000 leaves a ratio of 1.85.
+
+Outline
+~~~~~~~
+
+``make outline BLOCK=goppingen_amc8`` applies the base block's rule to the first synthesis
+(``scripts/outline.tcl``). Cells with scan flops take 9,708.0 um\ :sup:`2` and the ten macros
+3,651.6 um\ :sup:`2`, so the core needs 21,205.9 um\ :sup:`2` at 0.63. At 1.6:1 that is
+3,412 sites by 427 rows, a core of 184.248 x 115.290 um (1.598:1), and with four rows of margin
+a die of 186.408 x 117.450 um (21,893.6 um\ :sup:`2`). The settings hold both boxes, and the
+sign-off goal ``die_area_um2`` holds the die.
+
+Floorplan
+~~~~~~~~~
+
+The rows keep the base block's data flow: lanes 0 to 3 in the north row and 4 to 7 in the
+south row, west to east, each register file at the east end of its lane tile with its pins
+facing west into its own lane logic, and the template RAMs in the central band either side
+of the sequencer with their pins facing it. The tiles are 184.248 / 4 = 46.06 um wide.
+
+The register files stand upright at the north and south core edges, and each file is
+33.6 um tall. The rows of files leave 115.290 - 2 x 33.6 = 48.09 um between them (48.07 um
+once the north files sit on the M4 pin grid), and with the lane fences and halos on the band
+side 44.07 um. The base block's arrangement puts each template RAM (42.0 um tall, 16.72 um
+wide) under a register file, which leaves it less than a halo from the files on both sides and
+the sequencer a 30 um channel between the RAMs, about a third of the sequencer's cell area
+at the fence density.
+
+The template RAMs therefore stand in the columns between the lane tiles' files, where no file or
+lane fence lies above or below them: the west RAM from 48.98 to 65.70 um, pins facing east,
+and the east RAM from 140.99 to 157.71 um, pins facing west, both in rows 37.82 to 79.82 um.
+The settings place them with ``SEQUENCER_X`` = 0.5551 and ``SEQUENCER_CHANNEL`` = 75.3 um,
+which leaves a channel of 65.3 um between their wrapper fences. The sequencer is not fenced
+there: fenced at a density of 0.70, its registers hung on a weak branch of the tree and the
+register spread at SS reached 41 ps. Unfenced, placement puts most of the sequencer west of the
+west RAM and the cumulant engine between the RAMs.
+
+Register files laid flat along the edges (33.6 um wide and 8.4 um tall, pins facing the
+band) were tried first, because they leave a band of about 74 um. The router could not close
+that layout: 2,421 violations remained at the files' pin edges after detailed routing, 1,431
+of them against the files' supply pins. On its side a file's M4 supply pins run north and
+south and end 48 nm from its signal pins, so every access to a signal pin passes a supply
+pin's end. The files stay upright.
+
+Each lane's logic is fenced west of its file's pins in a 12.0 x 35.6 um box (298 um\
+:sup:`2` of cells, scan flops counted, at the fence density of 0.70). The scan swap keeps the
+new scan flops in their lane's fence (``FENCE_SCAN_FLOPS``). The base block's flow lost them
+there, so its lane flops are placed by their wires alone; its setting keeps that, since the
+base block must rebuild to release 1.6's layout.
+
+Pins
+~~~~
+
+The pins keep the base block's sides and order. ``flow/release_1_1_pins.def`` gives the order
+on each side (``PIN_ORDER``), and the floorplan spreads the 86 west and 50 east pins evenly
+over the middle third of their edge on M4 tracks, and the 65 scan pins over the gaps between
+the north register files on M5 tracks, each with the base block's pin shape.
+
+Power grid, clock and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid and the constraints are the base block's, and so are the clock tree settings
+but three. The tree may use ``BUFx12f`` below the root, which brings the register spread at SS
+from 26.5 to 21.7 ps. The macro clock buffers tap nets up to the flow's setup margin at the macro
+inputs, with no further reserve (``MACRO_CLOCK_SETUP_RESERVE`` = 0), since the register files
+and template RAMs otherwise clocked 15 to 20 ps after the registers that write them and their
+50 ps input hold took about 190 buffers. One ECO hold buffer takes every pin of a net that
+enters the same cell (``ECO_HOLD_SIBLINGS``), and spare groups that stand in a fence join it
+(``SPARE_JOIN_FENCES``). The grid
+scripts read the macros by master, the clock scripts find the macros' clock pins and the
+snapshot registers by name under ``u_core``, and the spare grid covers the new core at the
+same pitch. The functional clock is 666 ps and the block must also meet 709 ps.
+The 32 scan chains hold about 382 flops each.

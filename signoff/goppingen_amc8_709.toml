@@ -1,0 +1,44 @@
+# The eight-lane derivative's layout timed at the 709 ps grade (1.41 GHz)
+#
+# Run with --only slack or timing: the design's own target is 666 ps, so the sdc check's target
+# item reads this grade as short of it. The layout, netlist, macros and modes are those of
+# signoff/goppingen_amc8.toml, with the functional period set by the mode's PERIOD.
+include = "signoff/goppingen_amc8.limits.toml"
+design = "designs/goppingen_amc8.json"
+
+[vars]
+results = "build/amc8/results"
+lib = "build/amc8/lib"
+
+[files]
+synth = "$results/1_synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+lib = "$lib/fakeregfile_128x64.lib"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+lib = "$lib/fakeram_256x64.lib"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/goppingen_amc_func.sdc"]
+vars = { PERIOD = "709" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/goppingen_amc_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan; scan_out is tied low in the RTL"
+
+[power]
+mode = "func"
