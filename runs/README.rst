@@ -38,6 +38,8 @@ Record                      RTL       Flow      Result
 ``hold_buffers.rst``        0c6efef   08e0c78   1.3 to 1.4: 460 to 590, snapshot paths on the bounded tree
 ``release_1_5.rst``         patched   703e2f5   release 1.5: counters stop at 255 on seven spares, 24 nets
 ``release_1_6.rst``         c7ae416   c53441e   release 1.6: anew with a smaller tree; skew 24.2 ps, 89.90 mW, 406 hold buffers
+``release_1_7.rst``         c7ae416   3a516d1   eight-lane block: 62,844 cells, skew 21.7 ps, 67.79 mW, 310 hold buffers
+``spare_trial_amc8.rst``    c7ae416   3a516d1   eight-lane spare trial: frozen, routing and slack pass
 ==========================  ========  ========  ==============================================
 
 Release 1.1's RTL is a4ffe8a with the status state patch applied, and its layout is the ECO
