@@ -190,6 +190,30 @@ check decides on both blocks (a difference at ``m_axis_tuser[1]``). The own chec
 through all 32 chains, start-up from unknown states, layout targets, hold buffers) pass, and
 their bad inputs fail on both blocks. The spare trial is ``runs/spare_trial_amc8.rst``.
 
+Release runs
+------------
+
+Each ran in a fresh clone of the release commit c826997 beside the checkout, with an empty
+``build/``:
+
+* ``make signoff``: the base block rebuilt to release 1.6's final DEF (02bbea99...), SIGNOFF
+  PASS with 30 checks, OWN CHECKS PASS, SIGNOFF TARGET PASS, 21 min 28 s.
+* ``make signoff BLOCK=goppingen_amc8``: the derivative to the development build's final DEF
+  (1ada3a3e...), SIGNOFF PASS with 29 checks (record 16 of 16), OWN CHECKS PASS, SIGNOFF TARGET
+  PASS, 15 min 13 s.
+* ``signoff run signoff/goppingen_amc.toml --release``: SIGNOFF PASS, 30 checks, 15 min 41 s
+  (survivors 29, 93, 112, as in release 1.6).
+* ``signoff run signoff/goppingen_amc8.toml --release``: SIGNOFF PASS, 29 checks, 12 min 4 s
+  (survivors 14, 19 and 22 of all the runs, 91 and 102 of the control runs).
+* CI (``.ci/run`` with ``CI_THREADS=3 CI_SIDE_THREADS=3``, beside the base block's sign-off):
+  CI PASSED in 26 min 52 s. At its default threads, alone, the same CI took 20 min 20 s on
+  3a516d1, where it failed only the derivative's spare trial, whose record was not yet
+  committed.
+
+``make release-views BLOCK=goppingen_amc8`` and ``scripts/test_views.sh`` ran on the
+development build of the release settings (17 min 16 s, every read-back passes, 0 of 10
+missed). The base block's views were not made again, since its layout is release 1.6's.
+
 What failed or was not run
 --------------------------
 
