@@ -63,9 +63,10 @@ edge, three edges after ``rst_n`` is sampled.
 A reset clears all state: the pass-through, any packet being parsed, the registers and
 tables below (to the reset values given), the retune port (a pending command is dropped),
 the status counters and the sweep. It does not clear the template memories, which hold
-whatever was last written. After reset the block clears every histogram word within 128
-cycles; no dwell can start before that, because a dwell needs a configuration write first
-(Sweep timing).
+whatever was last written. Template words sampled up to edge *a* - 1 are stored, words from
+edge *a* + 1 on are lost, and the word at edge *a* may be either. After reset the block
+clears every histogram word within 128 cycles; no dwell can start before that, because a
+dwell needs a configuration write first (Sweep timing).
 
 Stream path
 -----------
@@ -138,7 +139,7 @@ the cycle order of the packet. A packet that ends before *N* payload words have 
 *short*: the words that arrived stay written. Words after the first *N* make the packet
 *long*: they are ignored. Each malformed, short and long packet is counted once in status
 word 8, in a counter of its kind that stops at 255 (release 1.5 on). Only a well-formed
-packet can be short or long.
+packet can be short or long. A status read is never short or long.
 
 Registers (opcode 1):
 
@@ -152,7 +153,10 @@ Register  Bits        Reset      Field
 1         15:0        64         settle time in cycles after a retune command is accepted;
                                  values below 16 act as 16
 2         23:0        0x100000   initial power *P0* (mean of I\ :sup:`2` + Q\ :sup:`2`)
-3         17:0        20000      SOF detection threshold
+3         17:0        20000      SOF detection threshold. Set it above the SOF's sidelobes
+                                 (9.9 *A* after quiet symbols, more after data) and below its
+                                 peak (26.2 *A* to 36.8 *A*), *A* being the header's symbol
+                                 amplitude. The reset value suits *A* from 763 to 2020.
 ========  ==========  =========  =====================================================
 
 Bits not listed are ignored. Only the run bit is read back, in the status report.
@@ -196,7 +200,7 @@ itself do not show in its own report.
 Word     Bits       Content
 =======  =========  ==============================================================
 0        31:16      dwells published since reset, modulo 2\ :sup:`16`
-0        15:8       retune commands issued since reset, modulo 256
+0        15:8       retune commands issued before the header's cycle, modulo 256
 0        7:4        dwell index within its sweep of the last published dwell
 0        3          a sweep is in progress (Sweep state; release 1.1 on)
 0        2          the settle time after a transfer is running (Sweep state; release 1.1 on)
@@ -339,7 +343,10 @@ Requests that meet                Outcome
 template write during scoring     The write always takes effect. Scoring reads first and the write
                                   waits at most one cycle in a one-word buffer. The write cancels
                                   the sweep, so a score computed from a mix of old and new
-                                  templates is never published.
+                                  templates is never published. A write in *p* - 3 to *p* - 1,
+                                  *p* being the dwell's publication cycle, comes after scoring
+                                  and does not change the published scores. A score never
+                                  mixes score shifts or templates.
 histogram update and scoring      Cannot meet: scoring runs only between dwells.
 candidate write during a sweep    The write takes effect at once and cancels the sweep. The next
                                   sweep tests the new table, so a command always carries the

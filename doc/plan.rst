@@ -48,8 +48,8 @@ only this algorithm is the reference.
    *dx* = *Y* >> *i* and *dy* = *X* >> *i*, if *Y* >= 0 then *X* += *dx*, *Y* -= *dy*,
    *Z* += *A*\ :sub:`i`, else *X* -= *dx*, *Y* += *dy*, *Z* -= *A*\ :sub:`i`. The angle
    table, round(2\ :sup:`20` atan(2\ :sup:`-i`) / 2π), is 131072, 77376, 40884, 20753,
-   10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20. *X* and *Y* stay within 21-bit
-   two's complement and *Z* within 19 bits.
+   10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20. *X* stays below 2\ :sup:`21`
+   (22-bit two's complement), *Y* within 21-bit two's complement and *Z* within 19 bits.
 4. Clamp. *a* = min(max(*Z*, 1), 2\ :sup:`17` - 1), the octant angle in units of
    2\ :sup:`-20` turn.
 5. Unfold. *t* = 2\ :sup:`18` - *a* if \|Q\| > \|I\|, else *a*. Then θ = *t* for
@@ -90,7 +90,7 @@ Over a sweep, every lane of every dwell that tested a candidate is ranked by the
 (score, lane, candidate, template), lowest first: a lower score wins, then a lower lane, then
 a lower candidate index, then a lower template. The winner names the candidate and template
 of the retune command, whose carrier correction, timing mode and equalizer mode are that
-candidate's table entry.
+candidate's table entry as its lane loaded it.
 
 Cumulant engine
 ~~~~~~~~~~~~~~~
