@@ -243,10 +243,8 @@ write.
 * Bit 2 is 1 for *c*\ :sub:`acc` + 1 <= *h* <= *c*\ :sub:`acc` + *S*, where
   *S* = max(settle, 16) is the settle time that the transfer starts: register 1 as written in
   cycle *c*\ :sub:`acc` - 2 or earlier. A write in cycle *c*\ :sub:`acc` - 1 or later first
-  counts at the next transfer. The settle time runs whatever the run bit is. A configuration
-  write in a cycle *w* >= *c*\ :sub:`acc` ends it: bit 2 is 0 from *h* = *w* + 1 on, since
-  such a write starts the next sweep in cycle *w* + 1024 without waiting for it. A write
-  before the transfer cycle (a write while the command is pending) does not end it.
+  counts at the next transfer. The settle time always runs to its end, whatever the run bit
+  is and whatever is written during it or in the transfer cycle.
 * Bit 3 is 1 from the start cycle *s* of a sweep's dwell 0 (*h* = *s*) to *h* = *p* - 1. A
   configuration write in cycle *w* that cancels the sweep ends it: bit 3 is 0 from
   *h* = *w* + 1 on. Every write during a sweep cancels it, except a write in the three cycles
@@ -262,8 +260,8 @@ A header can show a write's effect in cycle *w* + 2 at the earliest, because cyc
 either carries on the write's packet or ends it.
 
 At most one of the three bits is 1: bit 3 ends in the cycle before bit 1 rises, bit 2 begins
-in the cycle after the transfer, in which bit 1 ends, and a sweep starts during a settle time
-only after a write (Sweep timing), which has ended it. Without writes, the next sweep starts
+in the cycle after the transfer, in which bit 1 ends, and no sweep starts before the settle
+time is over (Sweep timing). Without writes, the next sweep starts
 in cycle *c*\ :sub:`acc` + 1 + *S*, so the three bits take turns without a gap: 3, 1, 2, 3.
 
 Retune port
@@ -324,11 +322,13 @@ Such a write cancels the dwell or sweep that follows the publication instead. A 
 last symbol is counted in cycle *w* + 1 is complete, so its mean power still becomes the
 reference power, but it is never published. A command
 that is already pending stays pending and is transferred as usual. If the run bit is 1 after
-the write, a new sweep starts at dwell 0 in cycle *w* + 1024, or, if a command is pending
-at *w* (issued before *w* and transferred after it, or issued in the three cycles after *w*,
-which the write cannot stop), in the later of *w* + 1024 and *c*\ :sub:`acc` + 1 +
-max(settle, 16). Every
-later write moves the start again. A write of run = 0 stops the sweeps, and no sweep starts
+the write, a new sweep starts at dwell 0 in the later of cycle *w* + 1024 and cycle
+*c*\ :sub:`acc` + 1 + max(settle, 16), the cycle after the settle time of the last command
+issued since reset in cycle *w* + 3 or earlier. That command can be issued before the write,
+in the write cycle itself or in the three cycles after it, which the write cannot stop, and it
+can be transferred before, in or after cycle *w*. Without such a command the start is cycle
+*w* + 1024. Every later write moves the start again.
+A write of run = 0 stops the sweeps, and no sweep starts
 until a write leaves the run bit at 1. After reset the run bit is 0.
 
 The block clears every histogram between the end of a dwell (or a cancel) and the next

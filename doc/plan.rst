@@ -117,9 +117,11 @@ With *N* = 2\ :sup:`k` and products of complex sums taken as complex products:
 
 The shift applies to the real and the imaginary part alike. These are the second- and
 fourth-order cumulants of the dwell in units of the input LSB to the fourth power. Each
-reported cumulant part is (*C* >> 22) modulo 2\ :sup:`24`, read as two's complement: bits
-45 to 22 of the exact value. The 22 bits dropped are below the resolution that a classifier
-needs, and a value that does not fit 24 bits (only near full-scale input) wraps.
+reported cumulant part is *C* >> 25, a 24-bit two's complement field (bits 48 to 25 of the
+exact value). No part exceeds 2\ :sup:`47` in magnitude, and *C40* of a constant
+(-2048, -2048) is exactly +2\ :sup:`47`, so 25 is the smallest shift whose field holds every
+value with its sign. The bits dropped are below the resolution that a classifier needs. The
+engine's accumulator is 81 bits wide, which holds 2\ :sup:`2k` *C* at *k* = 16.
 
 Header decoder
 ~~~~~~~~~~~~~~

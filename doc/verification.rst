@@ -74,10 +74,12 @@ Run             Cycles    Content                                               
                           templates kept over reset, pulses one and two cycles apart, a
                           long reset, reset during scoring, and a sweep on the reset
                           values of every table and register
-``saturation``  138,132   a dwell of 2\ :sup:`16` symbols in one bin (count saturates),
+``saturation``  143,033   a dwell of 2\ :sup:`16` symbols in one bin (count saturates),
                           dwell exponent 20 (acts as 16), every dwell length from
-                          2\ :sup:`9` to 2\ :sup:`15`, clamped score levels and a
-                          saturating scaled threshold
+                          2\ :sup:`9` to 2\ :sup:`15`, clamped score levels, a
+                          saturating scaled threshold, and three dwells at full scale
+                          (QPSK at 2047 and at 1768, a constant corner symbol), each
+                          read in a report of 8 words
 ``packets``     13,148    malformed, short and long packets of every opcode, packets at
                           the table limits, error counters past 256, status reads of
                           every length and past the report
@@ -209,14 +211,14 @@ Status report). Its testbench, model and test case generator were first the rele
 patch applied to a copy, and are now the project's own sources. Every status word of every run now
 compares bits 3:1 with the model, and the patch adds two checks:
 
-* The ``state`` run (114,000 cycles, 22 commands) places one-word status reads at the cycles
+* The ``state`` run (131,908 cycles, 25 commands) places one-word status reads at the cycles
   around each change of state, computed from the events that the generator sets up: the last
   publication *p* (*p* - 1, *p*, *p* + 1), the transfer, the end of the settle time, the first
   dwell's start, cancels in mid-dwell and 3 or 4 cycles before a publication of the first and
   the last dwell, writes 1 to 3 cycles before the last publication (the command is still
   issued), a write while the command is pending, a write in the transfer cycle, settle written
-  2 and 1 cycles before the transfer, settle values 5, 16, 17, 24, 600 and 2,100 (with a write
-  in the middle of the settle time), run = 0 written while the command is pending, and a reset
+  2 and 1 cycles before the transfer, settle values 5, 16, 17, 24, 600 and 2,100, run = 0
+  written while the command is pending, and a reset
   in mid-traffic while the command is pending, while the settle time runs and during a sweep,
   each followed by a read in the first cycle in which the block accepts a beat. A transfer in
   the issue cycle is read at *p* - 2 to *p* + 2, once with ``retune_ready`` high from 8
@@ -226,9 +228,13 @@ compares bits 3:1 with the model, and the patch adds two checks:
   settle cycle (settle 5, transfer in *w* + 1008), before the transfer (settle 24, transfer
   in *w* + 1100) or inside the settle time (settle 600, transfer in *w* + 500). Cycle pairs
   are covered by repeating a sweep with the reads one cycle later, and for the late writes by
-  reading the issue, the transfer and the start one cycle apart in the three sweeps. Before it
-  writes the vectors, the generator compares all 171 reads with the values that it takes from
-  the interface document and stops on a difference.
+  reading the issue, the transfer and the start one cycle apart in the three sweeps. Four
+  sweeps with a settle time of 2,100 cycles take writes during it: in its middle, in the
+  transfer cycle and five cycles later, in the issue cycle followed by run = 0 and run = 1
+  during the settle time, and so late that the write's restart point *w* + 1024 sets the
+  start. They are read after each write, at *w* + 1024 and on both sides of the settle time's
+  end and the start. Before it writes the vectors, the generator compares all 197 reads with
+  the values that it takes from the interface document and stops on a difference.
 * The testbench counts an error for any status word at position 0 of a report in which more
   than one of bits 3:1 is 1, in the cycles in which it compares the outputs with the model.
   Its first version also judged the cycles before reset has acted, and the sign-off's gate
@@ -249,23 +255,15 @@ its coverage and its mutants on this RTL.
 The sign-off's own mutant draw can reach the new logic, but its draws on this RTL put no
 mutant there, so ``make state-mutants`` (``scripts/state_mutants.py``, about 10 s) runs 13
 hand-made mutants of it against
-the ``state`` and ``reset`` runs. Twelve are caught: the settle time's end, floor and step,
-the transfer that opens it and the write that ends it, the issue that ends a sweep, the
-pending command that keeps a late write from cancelling, the first dwell's index, the command
-bit's delay, the order of the bits, and the reset of the sweep and settle flags. The
-thirteenth drops the write term from the settle bit's output register. It acts only on a
-header in the cycle after a write, and no header can stand there, so it cannot change an
-output and is counted as equivalent. With a further mutant that changes only a comment, the
-check fails, as it must. CI runs it after the sign-off's mutants.
+the ``state`` and ``reset`` runs. All 13 are caught: the settle time's end, floor and step,
+the transfer that opens it, a write that ends it, a write without a pending command that
+cuts the start count to 1,021, the issue that ends a sweep, the pending command that keeps a
+late write from cancelling, the first dwell's index, the command bit's delay, the order of
+the bits, and the reset of the sweep and settle flags. With a further mutant that changes
+only a comment, the check fails, as it must. CI runs it after the sign-off's mutants.
 
-Writing the checks found one case in which the first text of the interface document and the
-model disagreed: a write in the transfer cycle itself. The model and the RTL restart the sweep
-in cycle *w* + 1024 without the settle time, as release 1.0 does, so with a settle time over
-1,023 cycles bits 2 and 3 would both have been 1. The document now says that such a write
-ends the settle time, and the RTL and model were written to it.
-The document's rule for the start also first left a write 1 to 3 cycles before the last
-publication out of "pending at *w*". It now names it, as the model reads it, and the late
-transfers after such a write agree with it.
+The interface document's rule for the start names a write 1 to 3 cycles before the last
+publication, as the model reads it, and the late transfers after such a write agree with it.
 
 The weaknesses of the release 1.1 checks:
 
@@ -319,7 +317,7 @@ Known weaknesses
   never set, and the command count reaches 173 and never wraps. The sequence number wraps
   once, and up to release 1.4 the packet error counters wrap once.
 * A write of the settle time in mid-traffic, while the countdown after a transfer is running,
-  is not tested, and neither is a configuration write in the same cycle as a transfer.
+  is not tested.
 * The traffic of each run comes from one fixed seed, so it is the same at every regeneration.
 * The block is simulated at ``LANES`` = 16 only. The 18-lane check is a separate script.
 * The testbench holds ``scan_en`` at 0 and does not look at ``scan_out``. Scan is covered by

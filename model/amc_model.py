@@ -203,7 +203,7 @@ class HeaderDecoder:
 
 
 def cumulant_field(value):
-    field = (value >> 22) & MASK24
+    field = (value >> 25) & MASK24
     return field | 0xFF000000 if field >> 23 else field
 
 
@@ -525,9 +525,6 @@ class AmcModel:
         # a publication within three cycles of the write still happens
         issue_coming = False
         dwell = self.dwell
-        if self.settle_time is not None and w + 1 >= self.settle_time[0]:
-            # a write from the transfer cycle on restarts the sweep without the settle time
-            self.settle_time = None
         if self.publish_at is not None and self.publish_at <= w + 3:
             dwell.end_sweep = True
             issue_coming = dwell.index + 1 == self.dwells_per_sweep
@@ -548,7 +545,11 @@ class AmcModel:
         elif self.pending or issue_coming:
             self.restart_floor = w + 1024
         else:
-            self.next_start = (w + 1024, 0)
+            # a settle time that is still running holds the start back
+            start = w + 1024
+            if self.settle_time is not None:
+                start = max(start, self.settle_time[1] + 1)
+            self.next_start = (start, 0)
         self.log.append(("cancel", w))
 
     # packets

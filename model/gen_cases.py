@@ -5,6 +5,7 @@ import argparse
 import math
 import os
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -866,6 +867,39 @@ def reset(lanes):
     return finish(stim)
 
 
+def exact_cumulants(symbols):
+    # C40, C41 and C42 of the symbols as exact fractions, real and imaginary parts apart
+    def product(x, y):
+        return (x[0] * y[0] - x[1] * y[1], x[0] * y[1] + x[1] * y[0])
+
+    count = len(symbols)
+    m20 = [0, 0]
+    m40 = [0, 0]
+    m41 = [0, 0]
+    m21 = 0
+    m42 = 0
+    for i, q in symbols:
+        square = (i * i - q * q, 2 * i * q)
+        power = i * i + q * q
+        fourth = product(square, square)
+        for n in range(2):
+            m20[n] += square[n]
+            m40[n] += fourth[n]
+            m41[n] += square[n] * power
+        m21 += power
+        m42 += power * power
+    m20 = [Fraction(v, count) for v in m20]
+    m40 = [Fraction(v, count) for v in m40]
+    m41 = [Fraction(v, count) for v in m41]
+    m21 = Fraction(m21, count)
+    m42 = Fraction(m42, count)
+    m20_squared = product(m20, m20)
+    c40 = [m40[n] - 3 * m20_squared[n] for n in range(2)]
+    c41 = [m41[n] - 3 * m20[n] * m21 for n in range(2)]
+    c42 = m42 - m20[0] ** 2 - m20[1] ** 2 - 2 * m21 ** 2
+    return c40 + c41 + [c42]
+
+
 def saturation(lanes):
     stim = Stimulus("saturation", lanes, seed=61, modulation="qpsk", noise=0.0, carrier=0)
     offsets = [0, 0, 1, -1, 16, -16, 256, 4096, 0x10000, 2, 3, 5, 100, 1000, 77777, -5] + grid(3000)[16:]
@@ -921,7 +955,44 @@ def saturation(lanes):
         stim.idle(1)
         stim.registers(run=0, exponent=exponent, shift=0)
         stim.idle(1)
-    return finish(stim)
+
+    # Three dwells at full scale, each read in a report of 8 words after its publication: QPSK
+    # on the corners, a constant corner symbol, and QPSK at amplitude 2500.
+    stim.registers(run=1, exponent=8, shift=0)
+    stim.idle(1)
+    start = stim.model.next_start[0]
+    stim.idle(start - stim.cycle)
+    stim.sync()
+    reads = []
+    for level, constant in ((2047, False), (2047, True), (1768, False)):
+        symbols = []
+        for n in range(256):
+            if constant:
+                i, q = level, level
+            else:
+                i, q = (int(v) for v in stim.rng.choice([level, -level], 2))
+            symbols.append((i, q))
+            stim.symbol(i, q, flags=n)
+        stim.wait_for("publish", "idle")
+        stim.idle(2)
+        reads.append((stim.cycle, symbols))
+        stim.status(8)
+        stim.idle(1)
+    stim.registers(run=0, exponent=8, shift=0)
+    stim.idle(1)
+    finish(stim)
+
+    # words 3 to 7 hold each exact cumulant part divided by 2^25, rounded down
+    for header_cycle, symbols in reads:
+        for n, value in enumerate(exact_cumulants(symbols)):
+            valid, word, user = stim.outputs[header_cycle + 3 + n + LATENCY][:3]
+            want = math.floor(value / (1 << 25))
+            if not (valid and user & 1) or signed(word, 32) != want:
+                raise RuntimeError("saturation: status word %d in cycle %d reads %d, expected %d"
+                                   % (3 + n, header_cycle + 3 + n, signed(word, 32), want))
+    print("%-10s %d full-scale cumulant words agree with the exact values"
+          % (stim.name, 5 * len(reads)), flush=True)
+    return stim
 
 
 def packets(lanes):
@@ -1578,16 +1649,17 @@ def state(lanes):
     probe(c + 41, 0, "after the old settle time")
     clean(True, 24)
 
-    # write in the transfer cycle ends the settle time
+    # write in the transfer cycle: the settle time runs out, and the write sets the start
     p = early(0)
     c = transfer_at(p + 20)
     probe(c - 3, PENDING, "before a write in the transfer cycle")
     poke(c)
     s = start_at(c + 1024)
-    probe(c + 2, 0, "settle time ended by a write")
-    probe(c + 24, 0, "settle time ended by a write")
+    probe(c + 2, SETTLING, "settle time kept over a write in the transfer cycle")
+    probe(c + 24, SETTLING, "last settle cycle after a write in the transfer cycle")
+    probe(c + 26, 0, "gap after the settle time")
     probe(s - 2, 0, "gap before a moved start")
-    probe(s, IN_SWEEP, "start without the settle time")
+    probe(s, IN_SWEEP, "start set by the write")
 
     # run = 0 written while the command is pending: the settle time still runs
     p = early(1)
@@ -1611,7 +1683,10 @@ def state(lanes):
     s = start_at(w + 10 + 1024)
     probe(s - 1, 0, "cycle before a moved start")
 
-    # write in the middle of a long settle time: the sweep starts before it would have ended
+    # Writes during a settle time of 2,100 cycles: the settle time runs out, and the sweep
+    # starts at its end unless a write's restart point w + 1024 comes later.
+
+    # write in the middle of the settle time
     p = early(0)
     c = transfer_at(p + 6)
     probe(c + 1, SETTLING, "first cycle of a long settle time")
@@ -1619,11 +1694,52 @@ def state(lanes):
     w = c + 1050
     probe(w - 3, SETTLING, "before a write in the settle time")
     poke(w)
+    s = start_at(c + 1 + 2100)
+    probe(w + 2, SETTLING, "settle time kept over a write")
+    probe(w + 1024, SETTLING, "restart point of the write inside the settle time")
+    probe(c + 2100, SETTLING, "last cycle of a long settle time")
+    probe(s + 1, IN_SWEEP, "after the start at the end of a long settle time")
+
+    # writes in the transfer cycle and five cycles after it, reads up to the start
+    p = early(1)
+    c = transfer_at(p + 6)
+    probe(c - 3, PENDING, "before a write in the transfer cycle")
+    poke(c)
+    probe(c + 2, SETTLING, "long settle time kept over a write in the transfer cycle")
+    poke(c + 5)
+    s = start_at(c + 1 + 2100)
+    probe(c + 7, SETTLING, "long settle time kept over a second write")
+    probe(c + 1029, SETTLING, "restart point of the second write")
+    probe(c + 2099, SETTLING, "settle cycle before the last")
+    probe(s, IN_SWEEP, "start at the end of a long settle time")
+
+    # write in the issue cycle, then run = 0 and run = 1 during the settle time
+    p = early(0)
+    probe(p - 3, IN_SWEEP, "before a write in the issue cycle")
+    poke(p)
+    probe(p + 2, PENDING, "command pending after a write in the issue cycle")
+    c = transfer_at(p + 6)
+    run_write(c + 3, 0)
+    probe(c + 6, SETTLING, "long settle time with run = 0")
+    run_write(c + 9, 1)
+    s = start_at(c + 1 + 2100)
+    probe(c + 12, SETTLING, "long settle time kept over run = 1")
+    probe(c + 1034, SETTLING, "restart point of run = 1")
+    probe(c + 2100, SETTLING, "last cycle of a long settle time")
+    probe(s + 1, IN_SWEEP, "after the start at the end of a long settle time")
+
+    # write late in the settle time, whose restart point comes after its end
+    p = early(1)
+    c = transfer_at(p + 6)
+    w = c + 1500
+    probe(w - 3, SETTLING, "before a late write in a long settle time")
+    poke(w)
     s = start_at(w + 1024)
-    probe(w + 2, 0, "settle time ended by a write")
-    probe(s, IN_SWEEP, "start inside the old settle time")
-    probe(c + 2100, IN_SWEEP, "last cycle of the old settle time")
-    probe(c + 2102, IN_SWEEP, "after the old settle time")
+    probe(w + 2, SETTLING, "long settle time kept over a late write")
+    probe(c + 2100, SETTLING, "last cycle of a long settle time")
+    probe(c + 2102, 0, "gap after a long settle time")
+    probe(s - 2, 0, "gap before a start that a write set")
+    probe(s, IN_SWEEP, "start that a late write set")
 
     # reset while a command is pending
     p = early(1)

@@ -440,26 +440,26 @@ module amc_cumulant (
   end
 
   // Assemble the product, PACC = PACC * 256 + partial
-  logic [77:0] pacc;
+  logic [80:0] pacc;
   logic        pacc_last;
   logic        pacc_negate;
   logic        pacc_first_term;
   logic        pacc_last_term;
 
   always_ff @(posedge engine_clk) begin
-    pacc <= (partial_first ? 78'd0 : {pacc[69:0], 8'd0}) + 78'(partial);
+    pacc <= (partial_first ? 81'd0 : {pacc[72:0], 8'd0}) + 81'(partial);
     pacc_last <= partial_last;
     pacc_negate <= partial_negate;
     pacc_first_term <= partial_first_term;
     pacc_last_term <= partial_last_term;
   end
 
-  // Add the term into ACC, modulo 2^78
-  logic [77:0] acc;
+  // Add the term into ACC, modulo 2^81
+  logic [80:0] acc;
 
   always_ff @(posedge engine_clk) begin
     if (pacc_valid && pacc_last)
-      acc <= (pacc_first_term ? 78'd0 : acc) + (pacc_negate ? ~pacc : pacc) + 78'(pacc_negate);
+      acc <= (pacc_first_term ? 81'd0 : acc) + (pacc_negate ? ~pacc : pacc) + 81'(pacc_negate);
   end
 
   logic [2:0] store_index;
@@ -481,20 +481,22 @@ module amc_cumulant (
     end
   end
 
-  // Select bits 2k+45 .. 2k+22 of the finished cumulant
+  // Select bits 2k+48 .. 2k+25 of the finished cumulant
+  // A cumulant reaches 2^47 in magnitude, so ACC is 2k+49 bits wide at k = 16 and the
+  // window's top bit is the sign.
   logic [23:0] field;
 
   always_comb begin
     case (exponent)
-      5'd9: field = acc[63:40];
-      5'd10: field = acc[65:42];
-      5'd11: field = acc[67:44];
-      5'd12: field = acc[69:46];
-      5'd13: field = acc[71:48];
-      5'd14: field = acc[73:50];
-      5'd15: field = acc[75:52];
-      5'd16: field = acc[77:54];
-      default: field = acc[61:38];
+      5'd9: field = acc[66:43];
+      5'd10: field = acc[68:45];
+      5'd11: field = acc[70:47];
+      5'd12: field = acc[72:49];
+      5'd13: field = acc[74:51];
+      5'd14: field = acc[76:53];
+      5'd15: field = acc[78:55];
+      5'd16: field = acc[80:57];
+      default: field = acc[64:41];
     endcase
   end
 

@@ -454,10 +454,9 @@ module amc_sequencer #(
     if (last_taken) begin
       start_next = 16'(RESTART_COUNT);
     end
-    if (cfg_write) begin
-      if (!pending || start_next < 16'(RESTART_COUNT)) begin
-        start_next = 16'(RESTART_COUNT);
-      end
+    // A write never shortens the count, so a settle time that is running is kept
+    if (cfg_write && start_next < 16'(RESTART_COUNT)) begin
+      start_next = 16'(RESTART_COUNT);
     end
     if (retune_accept && start_next < settle_count) begin
       start_next = settle_count;
@@ -697,10 +696,8 @@ module amc_sequencer #(
   // Sweep state for status word 0, bits 3:1
   // Each state register holds, after edge n + 1, the state of port cycle n, so the snapshot,
   // taken two edges after a header's port cycle, shows the header's cycle like every other
-  // field. valid_q is retune_valid in the present port cycle. A transfer reaches this module
-  // one edge after its cycle and a write two edges after its port cycle, so a write made in
-  // the transfer cycle ends the settle time, as it restarts the sweep without it. The settle
-  // time is the one that the start count takes at the same edge.
+  // field. valid_q is retune_valid in the present port cycle. The settle time is the one that
+  // the start count takes at the same edge, and it runs out whatever is written meanwhile.
   assign settle_length = (settle < 16'd16) ? 16'd16 : settle;
 
   always_ff @(posedge clk) begin
@@ -708,7 +705,7 @@ module amc_sequencer #(
     state_command <= valid_q;
     // It reads 1 in the last cycle of the settle time
     settle_left <= retune_accept ? settle_length : settle_left - 16'd1;
-    state_settle <= settle_open && !cfg_write;
+    state_settle <= settle_open;
   end
 
   always_ff @(posedge clk) begin
@@ -716,7 +713,7 @@ module amc_sequencer #(
       settle_open <= 1'b0;
       state_sweep <= 1'b0;
     end else begin
-      settle_open <= retune_accept || (settle_open && settle_left != 16'd1 && !cfg_write);
+      settle_open <= retune_accept || (settle_open && settle_left != 16'd1);
       // A sweep runs from the opening of its first dwell until its command is valid, or until
       // a write cancels it; once its command is decided (pending), a write no longer can.
       state_sweep <= (state_sweep || (dwell_open && dwell == 3'd0)) && !valid_q && !(cfg_write && !pending);

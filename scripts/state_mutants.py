@@ -9,21 +9,20 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
-# Each mutant replaces one text of the sequencer, which must occur exactly once. The
-# settle bit's own write term acts only on a header in the cycle after a write, and no header
-# can stand there, since that cycle carries on the write's packet or ends it: that mutant
-# cannot change an output and is listed as equivalent, not as caught.
-EQUIVALENT = {"settle bit ignores a write"}
+# Each mutant replaces one text of the sequencer, which must occur exactly once. A mutant
+# named in EQUIVALENT cannot change an output and is listed as such, not as caught.
+EQUIVALENT = set()
 MUTANTS = [
     ("settle end one cycle late", "settle_left != 16'd1", "settle_left != 16'd0"),
     ("settle floor of 17", "(settle < 16'd16) ? 16'd16", "(settle < 16'd17) ? 16'd17"),
     ("counter steps by two", "settle_left - 16'd1", "settle_left - 16'd2"),
     ("transfer does not open the settle time", "settle_open <= retune_accept ||",
      "settle_open <= 1'b0 ||"),
-    ("write does not end the settle time",
-     "settle_open && settle_left != 16'd1 && !cfg_write", "settle_open && settle_left != 16'd1"),
-    ("settle bit ignores a write", "state_settle <= settle_open && !cfg_write;",
-     "state_settle <= settle_open;"),
+    ("write ends the settle time",
+     "settle_open && settle_left != 16'd1);", "settle_open && settle_left != 16'd1 && !cfg_write);"),
+    ("write without a command cuts the count",
+     "if (cfg_write && start_next < 16'(RESTART_COUNT))",
+     "if (cfg_write && (!pending || start_next < 16'(RESTART_COUNT)))"),
     ("sweep bit ignores the issue", "&& !valid_q &&", "&&"),
     ("every write cancels", "!(cfg_write && !pending)", "!cfg_write"),
     ("sweep starts at dwell 1", "(dwell_open && dwell == 3'd0)", "(dwell_open && dwell == 3'd1)"),

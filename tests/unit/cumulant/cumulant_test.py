@@ -2,12 +2,14 @@
 # Cumulant engine stimulus and result check
 
 import argparse
+import math
 import os
 import random
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
 from model.amc_model import dwell_statistics  # noqa: E402
+from model.gen_cases import exact_cumulants  # noqa: E402
 
 RESET_CYCLES = 6
 POWER_DELAY = 55
@@ -20,6 +22,11 @@ def dwell_symbols(rng, count, style):
         return [(rng.choice(values), rng.choice(values)) for _ in range(count)]
     if style == "largest":
         return [(-2048, -2048)] * count
+    if style == "constant":
+        return [(2047, 2047)] * count
+    if style in ("corner2047", "qpsk2500"):
+        a = 2047 if style == "corner2047" else 1768
+        return [(rng.choice([a, -a]), rng.choice([a, -a])) for _ in range(count)]
     if style == "qpsk":
         a = rng.randrange(100, 2048)
         return [(rng.choice([a, -a]), rng.choice([a, -a])) for _ in range(count)]
@@ -47,11 +54,11 @@ def build(rng, dwells):
     for _ in range(30):
         cycle()
 
-    styles = ["uniform", "corner", "qpsk", "small", "uniform"]
+    styles = ["uniform", "corner", "qpsk", "small", "qpsk2500", "corner2047", "constant"]
     for number in range(dwells):
         last_dwell = number == dwells - 1
         exponent = 16 if last_dwell else rng.choice([8, 8, 9, 10, 11])
-        style = rng.choice(["largest", "corner"]) if last_dwell else styles[number % len(styles)]
+        style = rng.choice(["largest", "corner", "constant"]) if last_dwell else styles[number % len(styles)]
         cancelled = (not last_dwell) and number % 4 == 3
         symbols = dwell_symbols(rng, 1 << exponent, style)
         if cancelled:
@@ -144,6 +151,12 @@ def check(log_path, plan, rows):
     for n, (got, want) in enumerate(zip(got_words, expected_words)):
         if got != want:
             failures.append(f"publish {n}: {got} expected {want}")
+
+    # Each published part is the exact cumulant divided by 2^25 and rounded down
+    for n, (d, got) in enumerate(zip(plan, got_words[1:])):
+        exact = [math.floor(c / (1 << 25)) & 0xffffff for c in exact_cumulants(d["symbols"])]
+        if got[2:] != exact:
+            failures.append(f"publish {n + 1}: cumulant words {got[2:]}, exact {exact}")
     if len(got_words) != len(expected_words):
         failures.append(f"{len(got_words)} publishes seen, expected {len(expected_words)}")
     latency = max((r[0] - d["done"] for d, r in zip(plan, events["R"])), default=0)
