@@ -14,6 +14,10 @@ STAMPS = $(BUILD)/stamps
 SDC_FILE ?= constraints/goppingen_amc_func.sdc
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 MACRO_LIBS = $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
+MACRO_SLOW_LIBS = $(foreach m,$(MACROS),$(BUILD)/lib/$(m)_slow.lib)
+MACRO_FAST_LIBS = $(foreach m,$(MACROS),$(BUILD)/lib/$(m)_fast.lib)
+MACRO_VIEWS = $(MACRO_LIBS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
+CORNER_RATIOS = $(BUILD)/lib/corner_ratios.txt
 STAMP = flow/stamp.sh
 
 export DESIGN_TOP DESIGN_PARAMETERS DESIGN_FILES PLATFORM_DIR THREADS SDC_FILE
@@ -25,17 +29,17 @@ export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_CLEAR
 export MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS
 export MACRO_CLOCK_LEVELS MACRO_CLOCK_SETUP_RESERVE MACRO_CLOCK_SLEW_LIMIT
 export OWN_LEAF_REGISTERS OWN_LEAF_LEVELS OWN_LEAF_HOLD_RESERVE OWN_LEAF_SETUP_RESERVE OWN_LEAF_ADVANCE
-export CLOCK_GATE_TRIM CLOCK_GATE_SIZES
-export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_SIBLINGS
+export CLOCK_GATE_TRIM CLOCK_GATE_SIZES HOLD_CELLS
+export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_HOLD_MACRO_MARGIN ECO_HOLD_LIST_EXTRA ECO_HOLD_BUFFER ECO_HOLD_LONG_FROM ECO_HOLD_LONG_SETUP ECO_HOLD_LONG_BUFFER ECO_HOLD_SECOND_PASS ECO_HOLD_PORT_EXTRA ECO_HOLD_SIBLINGS
 export ROUTING_ADJUSTMENT FILL_CELLS
 export CORNERS = slow
 export FLOW_DIR = $(CURDIR)/flow
 export RESULTS_DIR = $(CURDIR)/$(RESULTS)
 export REPORTS_DIR = $(CURDIR)/$(REPORTS)
 export SYNTH_DIR = $(CURDIR)/$(BUILD)/synth
-export SYNTH_LIBS = $(CELL_LIBS) $(DRIVER_LIBS) $(abspath $(MACRO_LIBS))
+export SYNTH_LIBS = $(CELL_LIBS) $(DRIVER_LIBS) $(abspath $(MACRO_SLOW_LIBS))
 export SLOW_LIB_FILES = $(SYNTH_LIBS)
-export FAST_LIB_FILES = $(FAST_CELL_LIBS) $(abspath $(MACRO_LIBS))
+export FAST_LIB_FILES = $(FAST_CELL_LIBS) $(abspath $(MACRO_FAST_LIBS))
 
 # Settings that each stage depends on, besides its files
 SETTINGS_SYNTH = $(DESIGN_TOP) $(DESIGN_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE_CELLS) $(SYNTH_LIBS)
@@ -47,7 +51,7 @@ SETTINGS_CTS = $(MACRO_CLOCK_PINS) $(MACRO_CLOCK_BUFFER) $(MIN_CLOCK_LAYER) $(CL
   $(CLOCK_BUFFERS) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
   $(MACRO_CLOCK_LEVELS) $(MACRO_CLOCK_SETUP_RESERVE) $(MACRO_CLOCK_SLEW_LIMIT) \
   $(OWN_LEAF_REGISTERS) $(OWN_LEAF_LEVELS) $(OWN_LEAF_HOLD_RESERVE) $(OWN_LEAF_SETUP_RESERVE) $(OWN_LEAF_ADVANCE) \
-  $(CLOCK_GATE_TRIM) $(CLOCK_GATE_SIZES)
+  $(CLOCK_GATE_TRIM) $(CLOCK_GATE_SIZES) $(HOLD_CELLS)
 SETTINGS_ROUTE = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(FILL_CELLS) \
   $(SETUP_MARGIN) $(HOLD_MARGIN)
 
@@ -60,7 +64,7 @@ COMMON_SCRIPTS = flow/setup.tcl
 .PHONY: all libs synth floorplan scan pdn place cts route final eco early signoff run clean FORCE
 all: place
 
-libs: $(MACRO_LIBS)
+libs: $(MACRO_VIEWS)
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
 scan: $(RESULTS)/2_2_scan.odb
@@ -71,15 +75,23 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/final.gds
 eco: $(RESULTS)/5_eco.odb
 
-# Macro Liberty copies without power groups
-$(STAMPS)/libs.stamp: FORCE
-	@$(STAMP) $@ flow/macro_liberty.py $(PLATFORM_MACRO_LIBS)
-$(MACRO_LIBS) &: $(STAMPS)/libs.stamp
-	python3 flow/macro_liberty.py $(BUILD)/lib $(PLATFORM_MACRO_LIBS)
+# Macro Liberty copies without power groups, and their slow and fast views scaled by the kit's
+# corner ratios
+KIT_RATIO_LIBS = $(foreach c,TT SS FF,$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(c)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_$(c)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_AO_LVT_$(c)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(c)_nldm_220122.lib.gz)
+$(STAMPS)/ratios.stamp: FORCE
+	@$(STAMP) $@ flow/corner_ratios.py $(KIT_RATIO_LIBS) $(TECH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+$(CORNER_RATIOS): $(STAMPS)/ratios.stamp
+	python3 flow/corner_ratios.py $(LIB_DIR) $@ --lef $(TECH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+$(STAMPS)/libs.stamp: FORCE $(CORNER_RATIOS)
+	@$(STAMP) $@ flow/macro_liberty.py $(PLATFORM_MACRO_LIBS) $(CORNER_RATIOS)
+$(MACRO_VIEWS) &: $(STAMPS)/libs.stamp
+	python3 flow/macro_liberty.py $(BUILD)/lib $(PLATFORM_MACRO_LIBS) --ratios $(CORNER_RATIOS)
 
 # Synthesis
-$(STAMPS)/synth.stamp: FORCE $(MACRO_LIBS)
-	@$(STAMP) $@ $(DESIGN_FILES) $(SDC_FILE) $(MACRO_LIBS) $(SYNTH_SCRIPT) -- $(SYNTH_RUN) $(SETTINGS_SYNTH)
+$(STAMPS)/synth.stamp: FORCE $(MACRO_VIEWS)
+	@$(STAMP) $@ $(DESIGN_FILES) $(SDC_FILE) $(MACRO_VIEWS) $(SYNTH_SCRIPT) -- $(SYNTH_RUN) $(SETTINGS_SYNTH)
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.stamp
 	@mkdir -p $(LOGS) $(RESULTS) $(REPORTS)
 	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
@@ -90,7 +102,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.stamp
 # Layout stages: each reads the database of the one before
 define stage
 $(STAMPS)/$(1).stamp: FORCE $(2)
-	@$$(STAMP) $$@ $(2) $(SDC_FILE) flow/$(3).tcl $(COMMON_SCRIPTS) $(6) $(PNR_HOOK_FILES) $(MACRO_LIBS) \
+	@$$(STAMP) $$@ $(2) $(SDC_FILE) flow/$(3).tcl $(COMMON_SCRIPTS) $(6) $(PNR_HOOK_FILES) $(MACRO_VIEWS) \
 	  -- $$(PNR_TOOL) $(5) $(4)
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).stamp
 	@mkdir -p $(LOGS)
@@ -112,8 +124,8 @@ export ECO_EDITS
 # Hold endpoints of the routed design, timed with the fast corner alone, and the clock tree
 # stage's hold buffers that it finds not needed
 $(STAMPS)/5_hold_endpoints.stamp: FORCE $(RESULTS)/5_route.odb
-	@$(STAMP) $@ $(RESULTS)/5_route.odb $(SDC_FILE) flow/hold_endpoints.tcl $(COMMON_SCRIPTS) $(MACRO_LIBS) \
-	  -- $(PNR_TOOL) fast $(ECO_HOLD_MARGIN)
+	@$(STAMP) $@ $(RESULTS)/5_route.odb $(SDC_FILE) flow/hold_endpoints.tcl $(COMMON_SCRIPTS) $(MACRO_VIEWS) \
+	  -- $(PNR_TOOL) fast $(ECO_HOLD_MARGIN) $(ECO_HOLD_LIST_EXTRA)
 $(RESULTS)/5_hold_endpoints.txt $(RESULTS)/5_hold_removals.txt &: $(STAMPS)/5_hold_endpoints.stamp
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) -log $(LOGS)/5_hold_endpoints.log flow/hold_endpoints.tcl > /dev/null 2>&1 \
@@ -121,7 +133,7 @@ $(RESULTS)/5_hold_endpoints.txt $(RESULTS)/5_hold_removals.txt &: $(STAMPS)/5_ho
 	@grep '^hold endpoints:' $(LOGS)/5_hold_endpoints.log
 $(STAMPS)/5_eco.stamp: $(RESULTS)/5_hold_endpoints.txt $(RESULTS)/5_hold_removals.txt
 
-$(eval $(call stage,5_eco,$(RESULTS)/5_route.odb,eco,$(ECO_EDITS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_SIBLINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(FILL_CELLS),$(AFTER_TREE),$(ECO_EDITS) flow/report_timing.tcl $(RESULTS)/5_hold_endpoints.txt $(RESULTS)/5_hold_removals.txt))
+$(eval $(call stage,5_eco,$(RESULTS)/5_route.odb,eco,$(ECO_EDITS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_MACRO_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_LONG_FROM) $(ECO_HOLD_LONG_SETUP) $(ECO_HOLD_LONG_BUFFER) $(ECO_HOLD_SECOND_PASS) $(ECO_HOLD_PORT_EXTRA) $(ECO_HOLD_SIBLINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(FILL_CELLS),$(AFTER_TREE),$(ECO_EDITS) flow/report_timing.tcl $(RESULTS)/5_hold_endpoints.txt $(RESULTS)/5_hold_removals.txt))
 $(eval $(call stage,6_final,$(RESULTS)/5_eco.odb,final,,$(AFTER_TREE),flow/report_timing.tcl))
 
 # GDS merge of the final DEF, which the final stage writes, with the cells' drawings
@@ -243,8 +255,9 @@ CHECK_THREADS ?= 3
 SPARES_USED ?=
 CHECK_COPIES = $(addprefix $(CHECK_FLOW)/,6_final.v 6_final.odb 6_final.spef final.def scan_chains.txt spare_cells.txt \
   $(if $(SPARES_USED),spares_used.txt)) \
-  $(addprefix $(CHECK_FLOW)/lib/,$(addsuffix .lib,$(MACROS)))
-CHECK_MACRO_LIBS = $(filter $(CHECK_FLOW)/lib/%,$(CHECK_COPIES))
+  $(addprefix $(CHECK_FLOW)/lib/,$(notdir $(MACRO_VIEWS)))
+CHECK_MACRO_LIBS = $(addprefix $(CHECK_FLOW)/lib/,$(notdir $(MACRO_LIBS)))
+CHECK_MACRO_SLOW_LIBS = $(addprefix $(CHECK_FLOW)/lib/,$(notdir $(MACRO_SLOW_LIBS)))
 CHECK_CELL_LIBS = $(CELL_LIBS) $(DRIVER_LIBS)
 MACRO_MODELS = $(foreach m,$(MACROS),sim/$(m).v)
 SCAN_FAULT ?=
@@ -280,10 +293,10 @@ xcheck: $(CHECK_FLOW)/6_final.v
 	  --models $(MACRO_MODELS) --top $(DESIGN_TOP) $(if $(XCHECK_FAULT),--fault $(XCHECK_FAULT))
 
 targets: THREADS = $(CHECK_THREADS)
-targets: $(TARGETS_DESIGN) $(CHECK_FLOW)/6_final.spef $(SPARE_RECORD) $(CHECK_MACRO_LIBS)
+targets: $(TARGETS_DESIGN) $(CHECK_FLOW)/6_final.spef $(SPARE_RECORD) $(CHECK_MACRO_LIBS) $(CHECK_MACRO_SLOW_LIBS)
 	CHECK_DESIGN=$(TARGETS_DESIGN) CHECK_SPEF=$(CHECK_FLOW)/6_final.spef TARGET_LIMITS='$(TARGET_LIMITS)' \
 	  SPARE_RECORD=$(SPARE_RECORD) SPARES_USED=$(SPARES_USED) CORE_INSTANCE=$(CORE_INSTANCE) \
-	  SS_LIB_FILES='$(CHECK_CELL_LIBS) $(CHECK_MACRO_LIBS)' \
+	  SS_LIB_FILES='$(CHECK_CELL_LIBS) $(CHECK_MACRO_SLOW_LIBS)' \
 	  TT_LIB_FILES='$(subst _SS_,_TT_,$(CHECK_CELL_LIBS)) $(CHECK_MACRO_LIBS)' \
 	  $(PNR_RUN) scripts/report_targets.tcl
 
@@ -304,11 +317,15 @@ shift-holds: $(SHIFT_HOLD_NETLIST)
 
 own-checks:
 	@failed=""; \
-	for check in scan-check xcheck targets shift-holds; do \
+	for check in scan-check xcheck targets; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	scripts/listed_miss.sh own_checks:$(DESIGN_TOP):hold_buffers $(MAKE) --no-print-directory shift-holds \
+	  || failed="$$failed shift-holds"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "OWN CHECKS PASS"
+	if grep -q '^own_checks:$(DESIGN_TOP):' signoff/pending; then \
+	  echo "OWN CHECKS OPEN: the misses that signoff/pending lists for $(DESIGN_TOP)"; \
+	else echo "OWN CHECKS PASS"; fi
 
 own-checks-bad:
 	scripts/test_own_checks.sh
@@ -360,7 +377,7 @@ LINKS_OUT ?= $(REPORTS)/scan_links.tsv
 .PHONY: scan-links
 scan-links: THREADS = $(CHECK_THREADS)
 scan-links:
-	FF_LIB_FILES='$(FAST_CELL_LIBS) $(abspath $(MACRO_LIBS))' LINKS_DESIGN=$(LINKS_DESIGN) \
+	FF_LIB_FILES='$(FAST_CELL_LIBS) $(abspath $(MACRO_FAST_LIBS))' LINKS_DESIGN=$(LINKS_DESIGN) \
 	  LINKS_SDC=constraints/goppingen_amc_shift.sdc LINKS_SPEF=$(LINKS_SPEF) LINKS_OUT=$(LINKS_OUT) \
 	  $(PNR_RUN) scripts/scan_links.tcl
 

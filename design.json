@@ -15,7 +15,7 @@
     "rtl/goppingen_amc.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.666, "target_ns": 0.666}],
+  "clocks": [{"port": "clk", "period_ns": 0.709, "target_ns": 0.709}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "goppingen_amc_tb",

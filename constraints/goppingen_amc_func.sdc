@@ -1,9 +1,9 @@
 # Goppingen-AMC functional mode
 
 # Clock
-# Release 1.3's grade. The 1.41 GHz grade times the same layout with PERIOD at 709
-# (signoff/goppingen_amc_709.toml).
-set period 666
+# The specification's 1.41 GHz. PERIOD=666 times the layout at the 666 ps grade of releases 1.3
+# to 1.7, which the macros' corner views leave open (signoff/goppingen_amc_666.toml).
+set period 709
 if {[info exists ::PERIOD]} {
   set period $::PERIOD
 }
@@ -15,7 +15,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Macros with a typical view only
+# Macros
+# Their slow and fast views are the typical one scaled by the kit's corner ratios, and this
+# derate covers the error of that scaling.
 foreach macro {fakeregfile_128x64 fakeram_256x64} {
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]

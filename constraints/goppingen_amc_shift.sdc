@@ -10,7 +10,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Macros with a typical view only
+# Macros
+# Their slow and fast views are the typical one scaled by the kit's corner ratios, and this
+# derate covers the error of that scaling.
 foreach macro {fakeregfile_128x64 fakeram_256x64} {
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]

@@ -19,8 +19,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.666,
-      "target_ns": 0.666
+      "period_ns": 0.709,
+      "target_ns": 0.709
     }
   ],
   "reset": {

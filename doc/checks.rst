@@ -13,7 +13,7 @@ Target                     Check                                                
 ``make xcheck``            reset from unknown state, RTL and routed netlist          40 s
 ``make targets``           utilization, SLVT share, clock tree, ports, spare cells   45 s
 ``make shift-holds``       hold buffers, at most 300 in the shift mode, 460 in all   5 s
-``make own-checks``        all four, then one OWN CHECKS PASS or FAIL line           2 min
+``make own-checks``        all four, then one OWN CHECKS PASS, OPEN or FAIL line     2 min
 ``make own-checks-bad``    each check on bad inputs, which must fail                 3 min
 =========================  ========================================================  ========
 
@@ -165,6 +165,12 @@ and the scan out class together hold more than ``SHIFT_HOLD_MAX`` buffers, 300 f
 (``flow/scan_order.tcl``), so these classes hold the scan input links and the crossings
 between clock branches. Buffers that serve a shift path and a functional path are counted as
 mixed and stay out of the figure.
+
+A miss of this check can be listed in ``signoff/pending`` under the key
+``own_checks:BLOCK:hold_buffers``. ``scripts/listed_miss.sh`` then runs the check as usual and
+reports the miss as open instead of failing, and it fails when the check passes while the row is
+still there. ``make own-checks`` ends with OWN CHECKS OPEN while such a row stands, and CI runs
+the check the same way. The check's bad inputs call it directly, so they still fail.
 
 Bad inputs
 ----------

@@ -26,13 +26,32 @@ Setting                                      Value
 Setup uncertainty                            21 ps
 Hold uncertainty                             8 ps
 Derate on every cell and net                 0.95 early, 1.05 late
-Derate on ``fakeregfile_128x64`` and         0.90 early, 1.10 late (cell delays)
-``fakeram_256x64``
+Derate on ``fakeregfile_128x64`` and         0.90 early, 1.10 late (cell delays), on
+``fakeram_256x64``                            their slow and fast views
 ===========================================  ===========================================
 
-The platform ships a single, typical Liberty view for each of the two macros, so the slow and
-fast corners time them with typical delays. The wider derate on their cells covers that gap.
-If you replace a macro by one with slow and fast views, its derate can drop to 5%.
+The platform ships a single, typical Liberty view for each of the two macros. The flow and the
+sign-off time them at the slow and fast corners by views of their own, which
+``flow/corner_ratios.py`` and ``flow/macro_liberty.py`` write into the build's ``lib/`` folder:
+the typical view with its delays and output slews, its setup times and its hold times each
+multiplied by the kit's own ratio from TT to that corner. The ratios come from a short LVT path
+of the kit (``DFFHQNx1``, ``NAND2x1``, ``XOR2x1``, ``AO22x1``, ``DFFHQNx1``), timed at TT, SS
+and FF with no wires:
+
+======  ====================  ============  ===========  =============================
+Corner  Path delay            Setup time    Hold time    Register file at the corner
+======  ====================  ============  ===========  =============================
+TT      84.31 ps              9.19 ps       3.30 ps      218 ps out, 50 ps setup/hold
+SS      120.62 ps (x 1.4307)  16.17 ps      5.91 ps      312 ps out, 88.0 ps setup,
+                              (x 1.7601)    (x 1.7905)   89.5 ps hold
+FF      63.75 ps (x 0.7562)   10.03 ps      8.07 ps      165 ps out, 54.6 ps setup,
+                              (x 1.0910)    (x 2.4471)   122.4 ps hold
+======  ====================  ============  ===========  =============================
+
+A memory's own paths need not scale as logic does, so the 10% derate on the macros' cell
+delays stays on top of their corner views. The macros' timing checks take the views' values.
+Note that the fast view's hold time is larger than the typical one, as the kit's flop's is, so
+the macro inputs need their clock early rather than more hold buffers (Clock tree in the plan).
 
 Drivers and loads
 -----------------

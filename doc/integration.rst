@@ -385,7 +385,7 @@ Timing views
 ~~~~~~~~~~~~
 
 Each timing view is written in a session of its own, which reads only that corner's cell
-libraries, the macros' typical Liberty and the extracted parasitics. The kit has one set of
+libraries, the macros' view of that corner and the extracted parasitics. The kit has one set of
 extraction rules, so every corner reads the same SPEF. The views come from the functional
 constraints without the port drivers, which name a slow-corner cell and which a timing model can
 count into every arc. ``scan_en`` is held at 0 in that mode, so it has no arcs in the views.
@@ -395,9 +395,10 @@ clock-to-output arcs do not, so the top's cell derates apply to those arcs. Time
 propagated clock, because with an ideal clock the timer takes the block's insertion delay out of
 its arcs.
 
-The register files and template RAMs have a typical Liberty view only, which the SS and FF
-sessions read as well. Any SS or FF figure whose path passes through one of these macros is
-therefore an estimate, and the read-back check marks it as one.
+The register files and template RAMs have a typical Liberty view only. The SS and FF sessions
+read their slow and fast views, which scale it by the kit's corner ratios (the constraints
+guide, Clock margins and derates). Any SS or FF figure whose path passes through one of these
+macros is therefore an estimate, and the read-back check marks it as one.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~

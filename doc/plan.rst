@@ -340,8 +340,8 @@ net's slew is back within the limit. The register files and template RAMs hang o
 tree, not on a tree of their own: each macro's clock buffer taps the net above the nearest
 leaf buffer of its own clock from beside that leaf, and a second buffer at the macro drives its
 clock pins, so the wire to the macro loads neither the tree net nor the pins' edge. The
-template RAMs hang right after their own clock gates through one buffer. A buffer taps a net further up the tree where the macro's 50 ps input hold
-calls for an earlier clock and its input setup and the tapped net's clock slew allow it
+template RAMs hang right after their own clock gates through one buffer. A buffer taps a net further up the tree where the macro's input hold (122 ps in
+its fast view) calls for an earlier clock and its input setup and the tapped net's clock slew allow it
 (``flow/macro_clock.tcl``). The template RAMs' own clock gates move up the tree for them. The clock gates
 (one a lane, one a template RAM and a few in the statistics units) sit higher in the tree, so
 their enable paths see an earlier clock than the flops behind them. Clock gates that drive their registers directly, with no tree below them, step down in size

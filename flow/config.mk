@@ -65,9 +65,11 @@ CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # Each macro's clock buffer may move up to this many levels of the register tree above the
-# nearest leaf, keeping this much setup slack at its inputs above SETUP_MARGIN (flow/macro_clock.tcl)
+# nearest leaf, keeping this much setup slack at its inputs above SETUP_MARGIN (flow/macro_clock.tcl).
+# No reserve: the macros' fast-view hold and their slow-view clock-to-output both call for
+# the earliest clock that the inputs' setup allows.
 MACRO_CLOCK_LEVELS = 6
-MACRO_CLOCK_SETUP_RESERVE = 20
+MACRO_CLOCK_SETUP_RESERVE = 0
 # and at most this clock slew on the loads of the net it taps, at the slow corner on the
 # placement's estimates, in ps: the own check allows 60 ps at TT, and a clock gate read at
 # 75.6 ps here ended at 61.9 ps at TT
@@ -85,6 +87,9 @@ OWN_LEAF_ADVANCE = 8
 CLOCK_GATE_TRIM = 5
 CLOCK_GATE_SIZES = ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_L \
   ICGx2p67DC_ASAP7_75t_L
+# The hold repair may use the kit's hold buffers, which give about 2.8 times the delay of a
+# BUFx2 at FF: the macros' fast views ask 122 ps of hold at their inputs
+HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 CLOCK_CLUSTER_SIZE = 24
 CLOCK_CLUSTER_DIAMETER = 40
 SETUP_MARGIN = 10
@@ -93,6 +98,25 @@ HOLD_MARGIN = 5
 # amount by which the flow's extraction read hold above sign-off's (2.2 ps, runs/hold_correlation.rst)
 ECO_HOLD_MARGIN = 7.5
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
+# Macro inputs are repaired to a margin of their own: after their buffers were placed and routed,
+# the sign-off read the register files' mask pins up to 10 ps below this stage
+ECO_HOLD_MACRO_MARGIN = 17.5
+# Endpoints up to this many ps above the margin are listed too, for the setup repair's changes
+# and the macro inputs' margin
+ECO_HOLD_LIST_EXTRA = 20
+# Every pin of the endpoint's net that enters the same cell gets an ECO hold buffer too, up to
+# this many pins
+ECO_HOLD_SIBLINGS = 16
+# An endpoint short of the margin by more than this many ps takes a hold cell instead (36 ps at
+# FF, 66 ps at SS on a short wire), where it has this much setup slack above SETUP_MARGIN: on
+# the long wires to the register files' read addresses the hold cell took up to 165 ps at SS
+ECO_HOLD_LONG_FROM = 8
+ECO_HOLD_LONG_SETUP = 150
+ECO_HOLD_LONG_BUFFER = HB4xp67_ASAP7_75t_L
+# A second pass times the routed changes and pads the endpoints still short, those of paths from
+# input ports to this much above the margin
+ECO_HOLD_SECOND_PASS = 1
+ECO_HOLD_PORT_EXTRA = 9
 
 # Routing
 ROUTING_ADJUSTMENT = 0.25

@@ -160,7 +160,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Repair hold with scan_en timed, so that the shift paths are padded too
 unset_case_analysis [get_ports scan_en]
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup again where the hold padding took it, then the limits

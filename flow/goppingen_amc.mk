@@ -34,8 +34,5 @@ PIN_FILE = flow/release_1_1_pins.def
 # Registers that may get their own clock leaves (flow/own_leaf.tcl)
 OWN_LEAF_REGISTERS = u_sequencer.snap_c4* u_sequencer.snap_power* u_sequencer.snap_symbols*
 
-# The ECO stage buffers each hold endpoint alone, as for release 1.6
-ECO_HOLD_SIBLINGS = 0
-
 # Spare groups that stand in a lane fence are pushed out of it, as in release 1.6
 SPARE_JOIN_FENCES = 0

@@ -38,13 +38,6 @@ PIN_ORDER = flow/release_1_1_pins.def
 # Registers that may get their own clock leaves (flow/own_leaf.tcl)
 OWN_LEAF_REGISTERS = u_core.u_sequencer.snap_c4* u_core.u_sequencer.snap_power* u_core.u_sequencer.snap_symbols*
 
-# Macro clock buffers may tap nets up to the flow's setup margin at the macro inputs, without
-# the base block's 20 ps reserve (runs/release_1_7.rst)
-MACRO_CLOCK_SETUP_RESERVE = 0
-
-# One ECO hold buffer takes every pin of a net that enters the same cell as the endpoint
-ECO_HOLD_SIBLINGS = 1
-
 # Hold buffers at most release 1.6's share, 406 in 15,802 flops, of the 12,208 flops, and the
 # shift mode's at the same share of release 1.3's 300
 HOLD_BUFFER_MAX = 313

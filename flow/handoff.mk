@@ -20,13 +20,15 @@ HANDOFF_NO_ARCS = scan_en
 # Name the flow's results by absolute path, so that make never reruns a layout stage for a view
 # and stops where a result is missing.
 HANDOFF_RESULTS = $(abspath $(RESULTS))
-HANDOFF_MACRO_LIBS = $(abspath $(MACRO_LIBS))
+HANDOFF_MACRO_LIBS = $(abspath $(MACRO_VIEWS))
+HANDOFF_MACRO_SS = $(abspath $(MACRO_SLOW_LIBS))
+HANDOFF_MACRO_TT = $(abspath $(MACRO_LIBS))
+HANDOFF_MACRO_FF = $(abspath $(MACRO_FAST_LIBS))
 
-# Libraries of each corner, cells and macros
-# The macros have a typical view alone, which every corner reads.
-HANDOFF_LIBS_SS = $(CELL_LIBS) $(HANDOFF_MACRO_LIBS)
-HANDOFF_LIBS_TT = $(subst _SS_,_TT_,$(CELL_LIBS)) $(HANDOFF_MACRO_LIBS)
-HANDOFF_LIBS_FF = $(subst _SS_,_FF_,$(CELL_LIBS)) $(HANDOFF_MACRO_LIBS)
+# Libraries of each corner, cells and macros, the macros by their corner views
+HANDOFF_LIBS_SS = $(CELL_LIBS) $(HANDOFF_MACRO_SS)
+HANDOFF_LIBS_TT = $(subst _SS_,_TT_,$(CELL_LIBS)) $(HANDOFF_MACRO_TT)
+HANDOFF_LIBS_FF = $(subst _SS_,_FF_,$(CELL_LIBS)) $(HANDOFF_MACRO_FF)
 
 # Constraints of each mode and corner, as the views' readers get them
 HANDOFF_MODES = func shift
@@ -119,7 +121,7 @@ handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
 handoff_session = HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_MODE_SDC=$(call handoff_mode_sdc,$(call handoff_mode,$(1))) \
   HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_MACROS='$(MACROS)' HANDOFF_TYPICAL_CORNER=$(HANDOFF_TYPICAL_CORNER) \
-  HANDOFF_LIB_FILES='$(subst _SS_,_$(call handoff_corner,$(1))_,$(CELL_LIBS) $(DRIVER_LIBS)) $(HANDOFF_MACRO_LIBS)' \
+  HANDOFF_LIB_FILES='$(subst _SS_,_$(call handoff_corner,$(1))_,$(CELL_LIBS) $(DRIVER_LIBS)) $(HANDOFF_MACRO_$(call handoff_corner,$(1)))' \
   openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_LAYOUT = $(HANDOFF_RESULTS)/final.def $(HANDOFF_SPEF) $(HANDOFF_MACRO_LIBS) $(HANDOFF_SDCS)
 

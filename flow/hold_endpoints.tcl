@@ -95,9 +95,12 @@ if {[llength $removals]} {
   }
 }
 
+# List the endpoints some way above the margin as well, since the ECO stage's setup repair can
+# take their hold below it
 set out [open $results/5_hold_endpoints.txt.tmp w]
 set count 0
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::env(ECO_HOLD_MARGIN) \
+foreach path [find_timing_paths -path_delay min -corner fast \
+    -slack_max [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_LIST_EXTRA)}] \
     -group_path_count 100000 -endpoint_path_count 1] {
   puts $out [format "%s\t%.3f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   incr count
@@ -105,4 +108,4 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::env(E
 close $out
 file rename -force $results/5_hold_removals.txt.tmp $results/5_hold_removals.txt
 file rename -force $results/5_hold_endpoints.txt.tmp $results/5_hold_endpoints.txt
-puts "hold endpoints: $count below $::env(ECO_HOLD_MARGIN) ps at the fast corner alone"
+puts "hold endpoints: $count below $::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_LIST_EXTRA) ps at the fast corner alone"

@@ -2,7 +2,7 @@
 #
 # cts.tcl hangs each macro's clock buffer on the input net of the nearest leaf buffer of the
 # register tree, and where the buffer stands beside that leaf, a second buffer at the macro
-# drives its clock pins. A macro's inputs have a library hold time of 50 ps, so where the
+# drives its clock pins. A macro's inputs have a hold time of 122 ps in its fast view, so where the
 # macro's clock arrives as late as the registers that drive it, hold repair pads each input with
 # several buffers. This script tries each macro's clock buffer on the nets above that one, up to
 # the clock gate or the root, and keeps for each macro the lowest level at which the hold slack
@@ -11,7 +11,9 @@
 # SETUP_MARGIN + MACRO_CLOCK_SETUP_RESERVE or more, the hold slack of its outputs at HOLD_MARGIN
 # or more, and the slew at the slow corner on the loads of the net it hangs on at
 # MACRO_CLOCK_SLEW_LIMIT or less, since the buffer's input wire loads that net. The level where
-# the buffer hangs now is always allowed. Where the buffer hangs right after a clock gate that
+# the buffer hangs now is always allowed. Where the level so chosen leaves the setup slack of the
+# macro's outputs below the same floor, the level with the best balance of input and output setup
+# is taken instead. Where the buffer hangs right after a clock gate that
 # drives macro clock buffers alone (the template RAMs), the gate's clock input moves instead,
 # and the gate's enable counts with the macro's inputs.
 #
@@ -243,6 +245,25 @@ dict for {name entry} $buffers {
       }
       if {$hold_in >= $hold_target} {
         break
+      }
+    }
+  }
+
+  # Where the level so chosen leaves the outputs' setup below the floor, take the level that
+  # best balances the setup of inputs and outputs instead, since the macros' slow-view
+  # clock-to-output can cost more setup than hold buffers cost
+  set setup_out [lindex [dict get $table $name $best] 2]
+  if {$setup_out < $setup_floor} {
+    set best_balance -1e9
+    dict for {level slacks} [dict get $table $name] {
+      lassign $slacks hold_in setup_in setup_out hold_out slew
+      if {$level > 0 && ($hold_out < $hold_target || $slew > $slew_limit)} {
+        continue
+      }
+      set balance [expr {min($setup_in, $setup_out)}]
+      if {$balance > $best_balance} {
+        set best $level
+        set best_balance $balance
       }
     }
   }

@@ -136,7 +136,7 @@ foreach corner $corners {
 set tolerance 4.0
 puts "timing views: against the flat timing of the committed constraints, tolerance $tolerance ps"
 puts "timing views: at [join [lsearch -all -inline -not $corners $::env(HANDOFF_TYPICAL_CORNER)] { and }],\
-  figures through the register files and template RAMs rest on their typical views and are estimates"
+  figures through the register files and template RAMs rest on their views scaled from typical and are estimates"
 foreach corner $corners {
   set flat_file $::env(HANDOFF_FLAT)_$corner.txt
   set flat {}

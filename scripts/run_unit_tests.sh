@@ -27,6 +27,12 @@ run model-phase python3 -m model.tests.test_phase
 # Check the layout pictures' DEF reader
 run layout-map python3 scripts/test_layout_map.py
 
+# Check the macros' corner views
+run macro-views python3 scripts/test_macro_views.py
+
+# Check the listed misses of the own checks
+run listed-miss scripts/test_listed_miss.sh
+
 # Compare each unit with its reference
 run phase make -C tests/unit/phase test BUILD="$PWD/$build/phase"
 run phase-bad make -C tests/unit/phase fail-check BUILD="$PWD/$build/phase"

@@ -10,16 +10,17 @@ synth = "$results/1_synth.v"
 def = "$results/final.def"
 gds = "$results/final.gds"
 
-# Macros, timed by run-time Liberty copies without power groups
+# Macros, timed by run-time Liberty copies without power groups, with slow and fast views
+# scaled from the typical one by the kit's corner ratios (flow/corner_ratios.py)
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
-lib = "$lib/fakeregfile_128x64.lib"
+lib = { typical = "$lib/fakeregfile_128x64.lib", slow = "$lib/fakeregfile_128x64_slow.lib", fast = "$lib/fakeregfile_128x64_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
-lib = "$lib/fakeram_256x64.lib"
+lib = { typical = "$lib/fakeram_256x64.lib", slow = "$lib/fakeram_256x64_slow.lib", fast = "$lib/fakeram_256x64_fast.lib" }
 
 # The counters run takes 520 dwells to carry the dwell count past bit 9. It runs for the
 # coverage and mutant checks only, since gate-level simulation repeats every bench run eight times.
@@ -48,11 +49,9 @@ reason = "scan flops are swapped in and chained after the floorplan; scan_out is
 [power]
 mode = "func"
 
-# Release 1.3 is the 1.50 GHz speed grade of release 1.2's function: its functional clock is
-# 666 ps (constraints/goppingen_amc_func.sdc, design.json). The locked limits keep 709 ps as the
-# longest period, so this goal stops a layout timed at the old clock from passing as release 1.3.
-# Release 1.2's goals on cell area and power are not carried over: release 1.3 sets no bar on
-# either, and records both against release 1.2.
+# Releases 1.3 to 1.7 are the 1.50 GHz speed grade, 666 ps. The locked limits keep 709 ps as the
+# longest period, which release 1.8 is timed at (constraints/goppingen_amc_func.sdc, design.json)
+# since the macros' corner views leave the 666 ps grade open (signoff/pending).
 [[goal]]
 figure = "period_ns"
 max = 0.666

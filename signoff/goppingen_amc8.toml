@@ -10,16 +10,17 @@ synth = "$results/1_synth.v"
 def = "$results/final.def"
 gds = "$results/final.gds"
 
-# Macros, timed by run-time Liberty copies without power groups
+# Macros, timed by run-time Liberty copies without power groups, with slow and fast views
+# scaled from the typical one by the kit's corner ratios (flow/corner_ratios.py)
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
-lib = "$lib/fakeregfile_128x64.lib"
+lib = { typical = "$lib/fakeregfile_128x64.lib", slow = "$lib/fakeregfile_128x64_slow.lib", fast = "$lib/fakeregfile_128x64_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
-lib = "$lib/fakeram_256x64.lib"
+lib = { typical = "$lib/fakeram_256x64.lib", slow = "$lib/fakeram_256x64_slow.lib", fast = "$lib/fakeram_256x64_fast.lib" }
 
 # The counters run takes 520 dwells to carry the dwell count past bit 9. It runs for the
 # coverage and mutant checks only, as in the base block.
@@ -48,8 +49,9 @@ reason = "scan flops are swapped in and chained after the floorplan; scan_out is
 [power]
 mode = "func"
 
-# The derivative runs at the base block's 666 ps grade, with setup at SS in the functional mode
-# and hold at FF in both modes at or above zero and the base block's skew bound.
+# The derivative keeps the base block's 666 ps grade as a goal, open from release 1.8 on as for
+# the base block, with setup at SS in the functional mode and hold at FF in both modes at or
+# above zero and the base block's skew bound.
 [[goal]]
 figure = "period_ns"
 max = 0.666

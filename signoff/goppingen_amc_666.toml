@@ -1,7 +1,6 @@
-# Release 1.3's layout timed at release 1.2's grade, 709 ps (1.41 GHz)
+# The base block's layout timed at the 666 ps grade (1.50 GHz) of releases 1.3 to 1.7
 #
-# Run with --only timing: the design's own target is 666 ps, so the sdc check's target item
-# reads this grade as short of it. The layout, netlist, macros and modes are those of
+# Run with --only slack or timing. The layout, netlist, macros and modes are those of
 # signoff/goppingen_amc.toml, with the functional period set by the mode's PERIOD.
 include = "signoff/goppingen_amc.limits.toml"
 design = "design.json"
@@ -18,17 +17,17 @@ gds = "$results/final.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
-lib = "$lib/fakeregfile_128x64.lib"
+lib = { typical = "$lib/fakeregfile_128x64.lib", slow = "$lib/fakeregfile_128x64_slow.lib", fast = "$lib/fakeregfile_128x64_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
-lib = "$lib/fakeram_256x64.lib"
+lib = { typical = "$lib/fakeram_256x64.lib", slow = "$lib/fakeram_256x64_slow.lib", fast = "$lib/fakeram_256x64_fast.lib" }
 
 [[mode]]
 name = "func"
 sdc = ["constraints/goppingen_amc_func.sdc"]
-vars = { PERIOD = "709" }
+vars = { PERIOD = "666" }
 
 [[mode]]
 name = "shift"
