@@ -381,7 +381,7 @@ scan-links:
 	  LINKS_SDC=constraints/goppingen_amc_shift.sdc LINKS_SPEF=$(LINKS_SPEF) LINKS_OUT=$(LINKS_OUT) \
 	  $(PNR_RUN) scripts/scan_links.tcl
 
-# Checks that served release 1.5's fold, run at a release rather than in CI: the fold compare
+# Checks that served release 1.5's fold, run at 036f847 rather than in CI: the fold compare
 # and the containment of the routed netlist against release 1.4's RTL, with its two bad inputs
 .PHONY: fold-checks
 fold-checks:

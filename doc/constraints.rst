@@ -2,20 +2,24 @@ Constraints
 ===========
 
 Goppingen-AMC has one clock, ``clk``, entering on the west edge, and two timing modes. The
-functional mode runs the clock at 666 ps (1.50 GHz) from release 1.3 on, and at 709 ps
-(1.41 GHz) up to release 1.2. The scan shift mode runs it at 5 ns with ``scan_en``
-free, so that both the shift paths and the functional paths are timed at the slower clock. Each
-mode has its own SDC in ``constraints/``, written in ps and fF as the ASAP7 libraries are.
+functional mode runs the clock at the specification's 709 ps (1.41 GHz). The scan shift mode
+runs it at 5 ns with ``scan_en`` free, so that both the shift paths and the functional paths
+are timed at the slower clock. Each mode has its own SDC in ``constraints/``, written in ps and
+fF as the ASAP7 libraries are.
 
 =========  =================================  ======  ================================
 Mode       SDC                                Period  ``scan_en``
 =========  =================================  ======  ================================
-``func``   ``goppingen_amc_func.sdc``         666 ps  held at 0 by case analysis
+``func``   ``goppingen_amc_func.sdc``         709 ps  held at 0 by case analysis
 ``shift``  ``goppingen_amc_shift.sdc``        5 ns    timed as an input (40% budget)
 =========  =================================  ======  ================================
 
 Both files set the same clock margins, derates, drivers and loads, and differ in the period,
-the port budgets and the case analysis.
+the port budgets and the case analysis. The functional SDC takes its period from a Tcl variable
+``PERIOD`` where one is set before it is read. ``PERIOD`` = 666 times a layout at the 666 ps
+(1.50 GHz) grade of releases 1.3 to 1.7, as ``signoff/goppingen_amc_666.toml`` and
+``signoff/goppingen_amc8_666.toml`` do. That grade is an open goal, for the reason that Clock
+margins and derates gives.
 
 Clock margins and derates
 -------------------------
@@ -51,7 +55,10 @@ FF      63.75 ps (x 0.7562)   10.03 ps      8.07 ps      165 ps out, 54.6 ps set
 A memory's own paths need not scale as logic does, so the 10% derate on the macros' cell
 delays stays on top of their corner views. The macros' timing checks take the views' values.
 Note that the fast view's hold time is larger than the typical one, as the kit's flop's is, so
-the macro inputs need their clock early rather than more hold buffers (Clock tree in the plan).
+the macro inputs need their clock early rather than more hold buffers (Clocking in the plan).
+
+The two views leave the register files' write data and mask pins no room for hold padding at
+666 ps, between the slow view's 88 ps setup and the fast view's 122 ps hold.
 
 Drivers and loads
 -----------------
@@ -72,19 +79,19 @@ exists, with ``clock_tree_built`` set to 1.
 
 What is left inside the block is the period minus the budget and the setup uncertainty. It
 must cover the port buffer, the wire to or from the port register, and the register's setup
-time or clock-to-output delay. For ``s_axis`` you get 666 - 320 - 21 = 325 ps, for example. The budgets are the
-same number of picoseconds in both speed grades, so the 43 ps that release 1.3 takes from the
-period come out of what is left inside.
+time or clock-to-output delay. For ``s_axis`` you get 709 - 320 - 21 = 368 ps, for example.
+The budgets are the same number of picoseconds at the 666 ps grade, so there the 43 ps come
+out of what is left inside.
 
 =====================================  =========  ==========  ==========  ===========
 Ports (functional mode)                Direction  Max budget  Min budget  Left inside
 =====================================  =========  ==========  ==========  ===========
-``s_axis_*``                           in         320 ps      0           325 ps
-``retune_ready``                       in         355 ps      0           290 ps
-``retune_valid``, ``retune_data``      out        355 ps      0           290 ps
-``m_axis_*``                           out        285 ps      0           360 ps
-``rst_n``, ``scan_en``, ``scan_in``    in         333 ps      0           312 ps
-``scan_out``                           out        333 ps      0           312 ps
+``s_axis_*``                           in         320 ps      0           368 ps
+``retune_ready``                       in         355 ps      0           333 ps
+``retune_valid``, ``retune_data``      out        355 ps      0           333 ps
+``m_axis_*``                           out        285 ps      0           403 ps
+``rst_n``, ``scan_en``, ``scan_in``    in         354.5 ps    0           333.5 ps
+``scan_out``                           out        354.5 ps    0           333.5 ps
 =====================================  =========  ==========  ==========  ===========
 
 The stream budgets follow the neighbours. The channelizer on the west and the demodulator on

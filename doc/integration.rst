@@ -8,6 +8,26 @@ the same layout. This guide says what the top must provide and what it may assum
 come from the clean ``make signoff`` of release 1.0 (``runs/release.rst``) unless another run
 is named.
 
+Release 1.8
+-----------
+
+Release 1.8 lays both blocks, ``goppingen_amc`` and ``goppingen_amc8``, out anew. For the top:
+
+* The functional clock is the specification's 709 ps (1.41 GHz), and the top must time the
+  block at 709 ps, because the 666 ps grade of releases 1.3 to 1.7 is not met (the constraints
+  guide, Clock margins and derates). Scan shift stays at 5 ns. The port budgets keep their
+  picoseconds, and the reset and scan ports get half the period, 354.5 ps.
+* The register files and template RAMs are timed at SS and FF by slow and fast views that scale
+  their typical Liberty by the kit's corner ratios (Timing views).
+* Each cumulant part in words 3 to 7 of the status report is *C* >> 25 (the implementation plan,
+  Cumulant engine), and the settle time after a transfer runs to its end whatever is written
+  during it (Goppingen-AMC interface, Sweep state). Software that scales the cumulants must take
+  the new shift.
+* The block's hand-off views have not been written again for release 1.8. The views of releases
+  1.6 and 1.7 do not describe its layouts, so do not time a top with them.
+
+``runs/release_1_8.rst`` gives the runs and figures.
+
 Release 1.6
 -----------
 
@@ -191,7 +211,7 @@ Connections
 =====================  =====================================================================
 Interface              What the top must provide
 =====================  =====================================================================
-``clk``                the core clock, 666 ps in functional mode and 5 ns in scan shift,
+``clk``                the core clock, 709 ps in functional mode and 5 ns in scan shift,
                        on the west edge
 ``rst_n``              a synchronous active-low reset on the west edge
 ``s_axis_*``           the channelizer output, on the west edge within the 320 ps budget
@@ -272,7 +292,7 @@ order with its clock leaf.
 =========  ======  ===========  =========================================================
 Mode       Period  ``scan_en``  What the top must do
 =========  ======  ===========  =========================================================
-``func``   666 ps  0            hold ``scan_en`` at 0, which the views assume
+``func``   709 ps  0            hold ``scan_en`` at 0, which the views assume
 ``shift``  5 ns    1 to shift   drive ``scan_en``, ``scan_in`` and the clock at 200 MHz
 =========  ======  ===========  =========================================================
 
@@ -395,10 +415,11 @@ clock-to-output arcs do not, so the top's cell derates apply to those arcs. Time
 propagated clock, because with an ideal clock the timer takes the block's insertion delay out of
 its arcs.
 
-The register files and template RAMs have a typical Liberty view only. The SS and FF sessions
-read their slow and fast views, which scale it by the kit's corner ratios (the constraints
-guide, Clock margins and derates). Any SS or FF figure whose path passes through one of these
-macros is therefore an estimate, and the read-back check marks it as one.
+The platform gives the register files and template RAMs a typical Liberty view only. The SS
+and FF sessions read the slow and fast views that the flow scales from it by the kit's corner
+ratios (the constraints guide, Clock margins and derates). Any SS or FF figure whose path
+passes through one of these macros is therefore an estimate, and the read-back check marks it
+as one.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -464,7 +485,7 @@ item to fail. Give it the same settings as ``make views``::
 Eight-lane derivative
 ---------------------
 
-``goppingen_amc8`` is release 1.6's function with eight hypothesis lanes in place of sixteen,
+``goppingen_amc8`` is the base block's function with eight hypothesis lanes in place of sixteen,
 for a receiver that can accept a slower sweep in return for a smaller block. Its top module has
 the base block's ports and holds the base block's RTL as ``u_core`` with ``LANES`` = 8. It is a
 hard block of its own, with its own outline, pin positions, views and cell name, so it cannot
@@ -483,7 +504,8 @@ RTL (``amc_sequencer`` at ``LANES`` = 8) and the top modules, against the Goppin
 interface document (Status report, Sweep timing). The layout figures of the derivative come from
 ``make release-views BLOCK=goppingen_amc8`` at commit 97ed1ce on the development layout of
 release 1.7's settings, as the first lines of its hand-off constraints record, and those of the base
-block from release 1.6's abstract, which equals release 1.5's.
+block from release 1.6's abstract, which equals release 1.5's. Neither describes the layouts of
+release 1.8 (Release 1.8).
 
 Sweep
 ~~~~~
@@ -496,7 +518,7 @@ lane count, so only the number of dwells changes.
 
 A sweep therefore takes twice as long, and the retune commands come at about half the rate. With a
 data symbol in every cycle, a sweep takes 6 (2\ :sup:`k` + 1023) cycles from the start of
-dwell 0 to the issue of its command, which is 55,290 cycles (36.8 us at 666 ps) at the reset
+dwell 0 to the issue of its command, which is 55,290 cycles (39.2 us at 709 ps) at the reset
 value *k* = 13, against 27,645 cycles in the base block. The settle time after the transfer is
 unchanged. Word 0 bit 3 (sweep in progress) stays set over all six dwells, and a configuration
 write cancels a sweep over the whole of that longer time.

@@ -23,7 +23,7 @@ Ports
 ===================  ====  =====  =====  ==============================================
 Port                 Dir   Width  Edge   Use
 ===================  ====  =====  =====  ==============================================
-``clk``              in    1      west   clock, 666 ps in functional mode
+``clk``              in    1      west   clock, 709 ps in functional mode
 ``rst_n``            in    1      west   reset, active low, synchronous
 ``s_axis_tvalid``    in    1      west   beat valid
 ``s_axis_tuser``     in    1      west   beat is a configuration word

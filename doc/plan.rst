@@ -9,9 +9,10 @@ a histogram of the symbols over amplitude ring and phase sector, the histograms 
 against eight templates, and the best candidate of each sweep is sent upstream as a retune
 command. A cumulant engine measures the fourth-order statistics of every dwell alongside.
 
-The block is ``goppingen_amc``, a flat ASAP7 block with one clock, ``clk``, at 666 ps
-(1.50 GHz) in functional mode and 5 ns in scan shift. Releases up to 1.2 ran the functional
-clock at 709 ps (1.41 GHz), with the same function and port timing. Everything visible at the ports is
+The block is ``goppingen_amc``, a flat ASAP7 block with one clock, ``clk``, at 709 ps
+(1.41 GHz) in functional mode and 5 ns in scan shift. The 666 ps (1.50 GHz) grade of releases
+1.3 to 1.7 is an open goal, which the macros' slow and fast views leave no room for (the
+constraints guide, Clock margins and derates). Everything visible at the ports is
 specified in the interface description (``doc/interface.rst``). This plan gives the
 arithmetic behind it, which the reference model in ``model/`` follows bit for bit, and the
 implementation: units, memories, floorplan, clocking, reset and modes.
@@ -233,9 +234,10 @@ The platform's models of these macros are not usable (the register file's model 
 wrong ports, and the RAM model ORs writes into the array), so the project has its own in
 ``sim/``. Both return the old word on a read of an address written in the same cycle and
 hold their read data while the read port is idle. The platform's Liberty power tables for
-the macros are placeholders. The flow gives sign-off a run-time copy of each macro's
-Liberty with the same timing and no power groups, and sign-off adds the specification's
-macro power (1.5 mW a register file, 1.0 mW a template RAM). Power and IR figures that rest
+the macros are placeholders. The flow gives sign-off run-time copies of each macro's
+Liberty without power groups, the typical view with the same timing and slow and fast views
+scaled from it (the constraints guide, Clock margins and derates), and sign-off adds the
+specification's macro power (1.5 mW a register file, 1.0 mW a template RAM). Power and IR figures that rest
 on this are estimates.
 
 Reset and modes
@@ -249,7 +251,7 @@ gates are open while reset is asserted, so the synchronous reset reaches gated r
 =========  ============  ===========  ==========================================================
 Mode       Clock period  ``scan_en``  Use
 =========  ============  ===========  ==========================================================
-``func``   666 ps        0            normal operation
+``func``   709 ps        0            normal operation
 ``shift``  5 ns          timed        scan shift through 32 chains of at most 500 flops
 =========  ============  ===========  ==========================================================
 
@@ -347,8 +349,18 @@ its fast view) calls for an earlier clock and its input setup and the tapped net
 their enable paths see an earlier clock than the flops behind them. Clock gates that drive their registers directly, with no tree below them, step down in size
 while their registers clock ahead of the median (``flow/gate_trim.tcl``), and the sequencer's
 snapshot registers may take a leaf buffer of their own where their hold on the shared leaf is
-short (``flow/own_leaf.tcl``). Both keep the register spread at SS within 25 ps. Registers on port paths
-stay within 30 ps of the mean clock arrival, and the clock-pin slew at TT stays within 60 ps.
+short (``flow/own_leaf.tcl``). Both aim at a register spread at SS within 25 ps, which the
+base block misses with the macros' corner views, an open item of the sign-off. Registers on
+port paths stay within 30 ps of the mean clock arrival, and the clock-pin slew at TT stays within 60 ps.
+
+Hold is repaired twice. The clock tree stage pads it with buffers and the kit's hold cells
+(``HB1`` to ``HB4``, ``HOLD_CELLS``). The ECO stage (``flow/eco.tcl``) times the routed wires and
+gives each endpoint still short, and every pin of its net that enters the same cell, a buffer of
+its own. An endpoint far short takes a hold cell where its setup slack allows, and the macro
+inputs are repaired to a margin of their own (``ECO_HOLD_MACRO_MARGIN``). A second pass times the
+routed changes and pads what they still leave short. The macros' fast-view hold takes about
+4,800 hold buffers in the base block and about 2,000 in the derivative (``runs/release_1_8.rst``),
+against goals of 460 and 313. Both misses are open items of the sign-off.
 
 Spare cells
 -----------
@@ -405,8 +417,8 @@ buffers stand. 22 of the 135 grid points fall on macros, which leaves 113 groups
 and 229 um\ :sup:`2`, or 2.2% of the placed cells and 1.7% of the cell area. The customary
 budget is 1 to 2% of the cell area.
 
-The pitch follows from how far an ECO net may run at 666 ps. A reconnected gate adds a net
-from its driver to the spare and one from the spare to the old load. Wire on M2 to M4 adds
+The pitch follows from how far an ECO net may run at the functional clock. A reconnected gate
+adds a net from its driver to the spare and one from the spare to the old load. Wire on M2 to M4 adds
 about 0.17 fF/um, and an x1 gate at SS slows by about 5 ps/fF, so each micrometre of ECO net
 costs about 0.9 ps at a spare gate's output. Inside the grid no point lies more than half a
 pitch in each direction, 14.6 um Manhattan, from a group's centre. Beside the macros, where
@@ -543,8 +555,8 @@ pin's end. The files stay upright.
 Each lane's logic is fenced west of its file's pins in a 12.0 x 35.6 um box (298 um\
 :sup:`2` of cells, scan flops counted, at the fence density of 0.70). The scan swap keeps the
 new scan flops in their lane's fence (``FENCE_SCAN_FLOPS``). The base block's flow lost them
-there, so its lane flops are placed by their wires alone; its setting keeps that, since the
-base block must rebuild to release 1.6's layout.
+there, so its lane flops are placed by their wires alone, and its setting keeps that as in
+release 1.6's layout.
 
 Pins
 ~~~~
@@ -557,15 +569,11 @@ the north register files on M5 tracks, each with the base block's pin shape.
 Power grid, clock and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The power grid and the constraints are the base block's, and so are the clock tree settings
-but three. The tree may use ``BUFx12f`` below the root, which brings the register spread at SS
-from 26.5 to 21.7 ps. The macro clock buffers tap nets up to the flow's setup margin at the macro
-inputs, with no further reserve (``MACRO_CLOCK_SETUP_RESERVE`` = 0), since the register files
-and template RAMs otherwise clocked 15 to 20 ps after the registers that write them and their
-50 ps input hold took about 190 buffers. One ECO hold buffer takes every pin of a net that
-enters the same cell (``ECO_HOLD_SIBLINGS``), and spare groups that stand in a fence join it
-(``SPARE_JOIN_FENCES``). The grid
+The power grid and the constraints are the base block's, and so are the clock tree and hold
+repair settings but one. The tree may use ``BUFx12f`` below the root, which brought the register
+spread at SS from 26.5 to 21.7 ps on release 1.7's layout. Spare groups that stand in a fence
+join it (``SPARE_JOIN_FENCES``). The grid
 scripts read the macros by master, the clock scripts find the macros' clock pins and the
 snapshot registers by name under ``u_core``, and the spare grid covers the new core at the
-same pitch. The functional clock is 666 ps and the block must also meet 709 ps.
+same pitch. The functional clock is the base block's 709 ps.
 The 32 scan chains hold about 382 flops each.

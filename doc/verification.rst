@@ -39,8 +39,8 @@ Sign-off builds the testbench with Verilator and runs all twelve runs::
 
 To run one by hand, build the same files and start the binary from the project's root with
 ``+test=NAME``, and with ``+cases=FOLDER`` for vectors outside ``tests/cases``. The clock
-period is ``+period_ns``. The testbench's default is 0.709, and the sign-off passes 0.666, the
-period of ``design.json``.
+period is ``+period_ns``. The sign-off passes the period of the first clock in ``design.json``,
+0.709, which is also the testbench's default.
 
 The first four cycles, before reset has acted, are not compared. In every later cycle the
 testbench compares ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tdata``, ``retune_valid``
@@ -137,7 +137,10 @@ Latest results
 --------------
 
 Sign-off's design, bench, coverage and mutant checks ran at commit 7005547
-(``--only design,bench,coverage`` and ``--only mutants``, four jobs).
+(``--only design,bench,coverage`` and ``--only mutants``, four jobs), on release 1.0's RTL. The
+figures below are that run's. The RTL has changed since (the sweep state, the packet error
+counters that stop at 255, the eight-lane top module, the settle time kept over writes and the
+cumulant field), and this table has not been made again on the present RTL.
 
 ====================  ==============================================  ========  ======
 Check                 Figure                                          Bar       Result
@@ -149,11 +152,12 @@ mutants, all          29 of 30 caught, 2 equivalent, 2 set aside      26 of 30  
 mutants, control      19 of 20 caught, 3 equivalent, 1 set aside      14 of 20  pass
 ====================  ==============================================  ========  ======
 
-The lines and branches not reached are in the sequencer. One is the default item of the
-phase case, which no input reaches because the phase register holds six of its eight codes.
-The other is the branch in which a write leaves a start more than 1,021 cycles away in place
-while a command is pending. The count cannot exceed 1,021 while a command is pending, so no
-input reaches it either.
+The lines and branches not reached at 7005547 are in the sequencer. One is the default item
+of the phase case, which no input reaches because the phase register holds six of its eight
+codes. The other is the branch in which a write leaves a start more than 1,021 cycles away in
+place while a command is pending, which that RTL never reached. The present RTL leaves every
+count above 1,021 in place on a write, and the ``state`` run's writes during a settle time of
+2,100 cycles do so.
 
 Surviving mutants
 -----------------

@@ -40,6 +40,7 @@ Record                      RTL       Flow      Result
 ``release_1_6.rst``         c7ae416   c53441e   release 1.6: anew with a smaller tree; skew 24.2 ps, 89.90 mW, 406 hold buffers
 ``release_1_7.rst``         c7ae416   3a516d1   eight-lane block: 62,844 cells, skew 21.7 ps, 67.79 mW, 310 hold buffers
 ``spare_trial_amc8.rst``    c7ae416   3a516d1   eight-lane spare trial: frozen, routing and slack pass
+``release_1_8.rst``         0e5e4b0   be63eb9   release 1.8 at 709 ps: macro corner views; 4,790 and 2,091 hold buffers
 ==========================  ========  ========  ==============================================
 
 Release 1.1's RTL is a4ffe8a with the status state patch applied, and its layout is the ECO
