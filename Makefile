@@ -152,7 +152,9 @@ ECO_START ?= build/$(BUILD_NAME)
 ECO_BUILD ?= build/$(ECO_BUILD_NAME)
 ECO_CHANGES ?=
 ECO_DIR = $(abspath $(ECO_BUILD))
-ECO_LIBS = $(foreach m,$(MACROS),$(ECO_DIR)/lib/$(m).lib)
+ECO_SLOW_LIBS = $(foreach m,$(MACROS),$(ECO_DIR)/lib/$(m)_slow.lib)
+ECO_FAST_LIBS = $(foreach m,$(MACROS),$(ECO_DIR)/lib/$(m)_fast.lib)
+ECO_LIBS = $(foreach m,$(MACROS),$(ECO_DIR)/lib/$(m).lib) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS)
 ifneq ($(filter metal-eco spare-trial,$(MAKECMDGOALS)),)
 ifneq ($(filter $(ECO_DIR),$(abspath $(ECO_START) $(BUILD))),)
 $(error ECO_BUILD must be a folder of its own, apart from ECO_START and BUILD)
@@ -181,7 +183,7 @@ $(ECO_DIR)/stamps/metal_eco.stamp: FORCE $(ECO_DIR)/results/6_start.odb $(ECO_DI
 $(ECO_DIR)/results/6_final.odb: $(ECO_DIR)/stamps/metal_eco.stamp
 	@mkdir -p $(ECO_DIR)/logs
 	ECO_CHANGES=$(abspath $(ECO_CHANGES)) RESULTS_DIR=$(ECO_DIR)/results REPORTS_DIR=$(ECO_DIR)/reports \
-	  SLOW_LIB_FILES="$(CELL_LIBS) $(DRIVER_LIBS) $(ECO_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(ECO_LIBS)" \
+	  SLOW_LIB_FILES="$(CELL_LIBS) $(DRIVER_LIBS) $(ECO_SLOW_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(ECO_FAST_LIBS)" \
 	  $(AFTER_TREE) $(PNR_RUN) -log $(ECO_DIR)/logs/metal_eco.log flow/metal_eco.tcl > /dev/null 2>&1 \
 	  || (tail -30 $(ECO_DIR)/logs/metal_eco.log; exit 1)
 	@cat $(ECO_DIR)/reports/metal_eco.txt

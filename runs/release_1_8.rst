@@ -182,4 +182,14 @@ Not run or left open
   describe these layouts.
 * The macros' corner views scale a typical view by the ratios of logic cells. A memory's own
   paths need not scale so, which the 10% derate on the macros covers only in part.
-* The spare trial and the own checks' bad inputs run in CI on these layouts.
+* CI on 6709a0f (27 minutes at 5 threads a lane) failed four steps: the spare trial's frozen
+  check and the own checks' bad inputs on both blocks. The metal-only change copied only the
+  macros' typical views into its build and timed both corners with them, so the frozen check
+  (which reads the slow and fast views) and the own checks' trial copies found no slow view.
+  It now copies all three views and times SS and FF with their own. Rerun on both release
+  layouts in that clone, the trial took spares ``spare_g032_sdfh_0`` and ``spare_g032_xor2_0``
+  (base) and ``spare_g027_*`` (derivative) and routed 6 nets again, and the stage read setup
+  +14.3 and +11.8 ps at SS, hold +1.9 and +7.7 ps at FF. The sign-off's ``frozen`` (5 of 5, 0
+  cells added, removed, resized or moved), ``routing`` (6 of 6, 0 violations) and ``slack``
+  (36 of 36, setup +21.9 and +16.2 ps, hold +0.2 and +6.3 ps, the unchanged layouts' figures)
+  passed on both trials, and the own checks' bad inputs missed 0 on both blocks.
