@@ -4,9 +4,10 @@ Goppingen-AMC testbench
 The testbench ``goppingen_amc_tb`` (``tb/goppingen_amc_tb.sv``) drives the ports of
 ``goppingen_amc`` from a vector file and compares every output in every cycle with the
 outputs that the reference model gives for the same inputs. It knows nothing of the design's
-inside. Each run reads one pair of vector files, selected with ``+test=NAME``, and there are
-twelve runs. The model (``model/amc_model.py``) is written from the interface description
-and the implementation plan and follows the plan's arithmetic bit for bit.
+inside. Each run reads one pair of vector files, selected with ``+test=NAME``. There are
+twelve runs, and a thirteenth, ``counters``, for the coverage and mutant checks. The model
+(``model/amc_model.py``) is written from the interface description and the implementation
+plan and follows the plan's arithmetic bit for bit.
 
 Vectors
 -------
@@ -95,6 +96,9 @@ Run             Cycles    Content                                               
                           symbols on and near the phase sector edges and ring edges,
                           CORDIC edge points, an SOF metric at the threshold, equal
                           transform magnitudes, an SOF during PLS collection
+``state``       131,908   one-word status reads around every change of the sweep state:    \-
+                          publications, transfers, settle times of 5 to 2,100 cycles with
+                          writes during them, cancels, late writes and resets
 ``counters``    670,276   520 dwells back to back on one repeated block of symbols,
                           which take the dwell count past bit 9, the command count past
                           bit 7 and the sequence number through a wrap
@@ -111,9 +115,9 @@ the tags or the next dwell's start. The report is read after every publication.
 
 The counters run repeats one block of 64 symbols, so its input file holds the block once
 with a repeat count. It runs as an extra testbench run (``[[extra_bench]]`` in the sign-off
-configuration) for the coverage and mutant checks only, not among the eleven runs of the
-bench and gate-level checks, because it alone has 1.8 times the cycles of the other eleven
-and the gate-level check repeats every run eight times.
+configuration) for the coverage and mutant checks only, not among the twelve runs of the
+bench and gate-level checks, because it alone has 1.3 times the cycles of the other twelve
+together and the gate-level check repeats every run eight times.
 
 Findings R6, R7, R9, R10, R11 and R13 are covered outside this testbench, as the design
 review says. The exhaustive phase test of R4 is a unit test, and the 18-lane check of R5
@@ -129,8 +133,9 @@ symbols a cycle            1.0000    ``workload``: 24,576 data beats in 24,576 c
                                      three dwells of its sweep
 latency                    13        ``workload``: cycles from the marked beat on ``s_axis`` to
                                      ``m_axis``
-simulation time            19.0 s    all twelve runs in Verilator, of which ``counters`` 12.4 s and
-                                     ``saturation`` 2.3 s
+simulation time            5.4 s     the sign-off's figure ``rtl_simulation_s`` for the twelve
+                                     runs in Verilator, from its bench check in CI on commit
+                                     6709a0f at 5 threads
 =========================  ========  ===========================================================
 
 Latest results
