@@ -226,7 +226,8 @@ include tools/equivalence.mk
 
 # Whole sign-off from a fresh build: the layout to GDS, its whole sign-off and the own checks
 # of its layout. It refuses to start beside another sign-off run, because one takes about 20
-# minutes and 14 GB.
+# minutes and 14 GB. It ends in OPEN, not PASS, while the sign-off or the own checks are open.
+SIGNOFF_OUT = build/signoff/$(DESIGN_TOP)
 .PHONY: signoff
 signoff:
 	@if pgrep -f '[/]opt/signoff run' > /dev/null; then \
@@ -234,10 +235,16 @@ signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory checks-copy
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) -D lib=$(BUILD)/lib || failed="$$failed sign-off"; \
+	@failed=""; open=""; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) -D lib=$(BUILD)/lib --out $(SIGNOFF_OUT) \
+	  || failed="$$failed sign-off"; \
+	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	  $(SIGNOFF_OUT)/report.json) || failed="$$failed sign-off-report"; \
+	[ -z "$$verdict" ] || [ "$$verdict" = PASS ] || open="$$open sign-off $$verdict,"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if grep -q '^own_checks:$(DESIGN_TOP):' signoff/pending; then open="$$open own checks OPEN,"; fi; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "SIGNOFF TARGET OPEN:$${open%,} (signoff/pending lists the misses)"; exit 0; fi; \
 	echo "SIGNOFF TARGET PASS"
 
 # Run any layout script in the flow's settings, such as an ECO (make run SCRIPT=...)
