@@ -123,6 +123,14 @@ The register spread at SS read 31.7, 32.5 and 34.1 ps on T1, T2 and T5
 (``scripts/clock_sinks.tcl``), against 24.2 ps in release 1.6. The sign-off reads 30.2 ps on
 the release layout. No layout aimed at the spread itself was tried.
 
+On the release layout (``scripts/clock_sinks.tcl`` on the SS parasitics of the release commit's
+clean sign-off), 15,660 of the 15,808 registers lie between 282.5 and 307.5 ps. Of the rest, 64
+lie later, on five leaves: ``clkbuf_leaf_229_clk`` (21 registers of u_sequencer, u_header and
+lane 6, 309.4 to 311.0 ps), three leaves behind lane 7's clock gate and ``clkbuf_leaf_162_clk``.
+The 84 earlier ones lie on u_header's leaves ``clkbuf_leaf_143_clk`` and ``clkbuf_leaf_139_clk``
+(280.8 to 282.1 ps), a leaf behind the cumulant engine's gate and eight leaves of the
+sequencer and the ports, 16 leaves in all. A change of those leaf drivers was not tried.
+
 Sign-off
 --------
 
@@ -169,6 +177,40 @@ Coverage, lines and branches   99.7%, 99.6%          99.7%, 99.8%          99.7%
 =============================  ====================  ====================  ====================  ====================
 
 The functional clock is longer, so the power at the workload is lower despite the hold buffers.
+
+Release runs
+------------
+
+The release commit c50ea90 was cloned afresh, and ``make signoff`` and then ``make signoff
+BLOCK=goppingen_amc8`` ran there one after the other at the default 8 threads. Both rebuilt the
+development builds' final DEF exactly (sha256 9b351098b34a5478... and 15daf5c9c452248d...), so
+every figure above holds for the release commit.
+
+===============  ================================  ===========  ========================  ==========
+Block            Sign-off                          Own checks   Final DEF                 Time
+===============  ================================  ===========  ========================  ==========
+goppingen_amc    SIGNOFF OPEN, 29 passed, goals    OPEN         the development build's   23 min 46 s
+                 open (period, skew, cell area)
+goppingen_amc8   SIGNOFF OPEN, 28 passed, goals    OPEN         the development build's   17 min 30 s
+                 open (period)
+===============  ================================  ===========  ========================  ==========
+
+.. code-block:: text
+
+   SIGNOFF OPEN goppingen_amc (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+   OWN CHECKS OPEN: the misses that signoff/pending lists for goppingen_amc
+   SIGNOFF OPEN goppingen_amc8 (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   OWN CHECKS OPEN: the misses that signoff/pending lists for goppingen_amc8
+
+At the release commit ``make signoff`` still ended both runs with ``SIGNOFF TARGET PASS``,
+because neither the sign-off nor the own checks exit with an error when they are open. It now
+reads the sign-off's verdict and the pending rows, and ends in ``SIGNOFF TARGET OPEN`` with the
+open parts named. The release runs passed 29 and 28 checks, where the development builds' runs
+with ``--record`` had passed 28 and 27. The release runs pass the ``record`` check (16 of 16
+items), and the difference was not traced further.
+
+CI on c50ea90 passed in 31 min 45 s at 3 threads a lane, beside the base block's sign-off, in a
+clone of its own. ``signoff run --release`` was not run, since both sign-offs are open.
 
 Not run or left open
 --------------------
