@@ -69,7 +69,9 @@ It writes ``sinks.tsv`` (every sink with its leaf, clock gate, unit, depth and t
 above it), ``paths.tsv`` (the tree path of the earliest and latest register and macro pin, with
 each cell's master, level, fanout and delay), ``groups.tsv`` (the registers by the tree cell
 above them at each level, by clock gate, unit, leaf and depth) and ``tree.tsv``. With
-``SINKS_SPEF=placement`` it times a stage before the route on the placement's estimates. It
+``SINKS_SPEF=placement`` it times a stage before the route on the placement's estimates, and
+``SINKS_RESIZE`` names a file of instance and master pairs that it resizes in place first, for a
+what-if without legalization or routing. It
 stops with a failure when a variable is missing, the SPEF cannot be read, a tree net has no
 parasitics in the SPEF (a SPEF of the other release gave 804 such nets) or no register hangs on
 the tree. On the sign-off's SS parasitics it reads a spread of 31.51 and 42.27 ps and a mean of

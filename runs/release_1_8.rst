@@ -129,7 +129,28 @@ lie later, on five leaves: ``clkbuf_leaf_229_clk`` (21 registers of u_sequencer,
 lane 6, 309.4 to 311.0 ps), three leaves behind lane 7's clock gate and ``clkbuf_leaf_162_clk``.
 The 84 earlier ones lie on u_header's leaves ``clkbuf_leaf_143_clk`` and ``clkbuf_leaf_139_clk``
 (280.8 to 282.1 ps), a leaf behind the cumulant engine's gate and eight leaves of the
-sequencer and the ports, 16 leaves in all. A change of those leaf drivers was not tried.
+sequencer and the ports, 16 leaves in all.
+
+A what-if on that layout resized those 16 leaf drivers in place (``runs/skew_whatif_1_8.txt``,
+read by ``scripts/clock_sinks.tcl`` as ``SINKS_RESIZE``, on the same SS parasitics, without
+legalization, routing or new extraction). Each size had first been tried on one leaf at a time.
+Together they brought the spread to 26.62 ps (282.14 to 308.76 ps), not below 25 ps. The late
+end is lane 7's clock-gate branch as a whole: its gate is the latest of the 16 lane gates (243.9
+ps at its output, against 229.9 ps for lane 13), and the three larger leaf drivers load the
+branch's buffers, so its other leaves moved later. A change must therefore reach the branch
+above the leaves. It was not tried in a layout, so the layout's timing with it is not known.
+
+.. code-block:: text
+
+   SINKS_RESIZE=runs/skew_whatif_1_8.txt SINKS_DESIGN=build/flow/results/6_final.odb \
+     SINKS_SPEF=build/signoff/goppingen_amc/parasitics/SS.spef \
+     SINKS_SDC=constraints/goppingen_amc_func.sdc SINKS_OUT=<folder> \
+     make run SCRIPT=scripts/clock_sinks.tcl BUILD=build/flow THREADS=2
+   clock sinks: 16 tree cells resized in place from runs/skew_whatif_1_8.txt
+   clock sinks: register  15808 pins, earliest 282.14 ps, mean 293.52 ps, latest 308.76 ps, spread 26.62 ps
+
+The script stops with a failure on a resize line that names no instance or master, as it did on
+a copy of the list with an unknown master.
 
 Sign-off
 --------

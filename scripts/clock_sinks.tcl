@@ -29,6 +29,31 @@ if {[require SINKS_SPEF] eq "placement"} {
 set ::clock_tree_built 1
 read_sdc [require SINKS_SDC]
 set_propagated_clock [all_clocks]
+
+# Resize tree cells in place first, for a what-if without legalization, routing or extraction
+# (SINKS_RESIZE: a file of instance and master pairs, one a line, # for comments)
+if {[info exists ::env(SINKS_RESIZE)] && $::env(SINKS_RESIZE) ne ""} {
+  set resize_file [open $::env(SINKS_RESIZE)]
+  set resized 0
+  foreach line [split [read $resize_file] "\n"] {
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      fail "resize line '$line' is not an instance and a master"
+    }
+    lassign $line name master
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1 || [llength [get_lib_cells -quiet */$master]] == 0} {
+      fail "resize line '$line' names no instance or no master"
+    }
+    replace_cell $cell $master
+    incr resized
+  }
+  close $resize_file
+  puts "clock sinks: $resized tree cells resized in place from $::env(SINKS_RESIZE)"
+}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set out_dir [require SINKS_OUT]
