@@ -23,10 +23,24 @@ Release 1.8 lays both blocks, ``goppingen_amc`` and ``goppingen_amc8``, out anew
   Cumulant engine), and the settle time after a transfer runs to its end whatever is written
   during it (Goppingen-AMC interface, Sweep state). Software that scales the cumulants must take
   the new shift.
-* The block's hand-off views have not been written again for release 1.8. The views of releases
-  1.6 and 1.7 do not describe its layouts, so do not time a top with them.
+* The base block's abstract (LEF) is byte for byte release 1.5's, with its comment lines left
+  out, so its outline, pins and pin order stand. The derivative's abstract keeps its outline
+  (186.408 x 117.450 um) and its 201 signal pins on the same edges and layers. It was not
+  compared with release 1.7's file.
+* Everything else is new and must be taken again: the GDS, the netlist, the SPEF, the timing
+  views at SS, TT and FF, the hand-off constraints of both modes and the scan chain record. The
+  wider cumulant sum adds six flops, so the base block has 15,808 scan flops and the derivative
+  12,214, and the patterns must be generated again from the new records.
+* The mean clock arrival at the registers reads 293.6, 214.7 and 170.3 ps at SS, TT and FF in the
+  base block (286.1 ps at SS in release 1.6) and 266.1, 197.8 and 159.1 ps in the derivative
+  (247.5, 184.4 and 149.2 ps in release 1.7). Balance the top's tree again to the new views.
 
-``runs/release_1_8.rst`` gives the runs and figures.
+The views were written by ``make release-views`` and ``make release-views BLOCK=goppingen_amc8``
+on the clean ``make signoff`` builds of the release commit c50ea90. Every read-back check passed
+on both blocks. The timing views agree with the flat timing within 2.6 ps (base) and 3.8 ps
+(derivative, against the check's 4 ps), and the hand-off constraints read back with slacks equal
+to those of the committed constraints to 0.01 ps. ``scripts/test_views.sh`` caught all ten of
+its spoiled inputs on both blocks. ``runs/release_1_8.rst`` gives the runs and figures.
 
 Release 1.6
 -----------
@@ -280,7 +294,7 @@ reset and hold whatever was last written, so reload the templates after a scan t
 Scan
 ----
 
-Every flop of the block is a scan flop, in 32 chains of at most 494 flops (15,802 in all).
+Every flop of the block is a scan flop, in 32 chains of at most 494 flops (15,808 in all).
 From release 1.2 on, the chains are ordered by clock leaf: the flops of one leaf of the clock
 tree follow each other, and a chain steps from later to earlier clock arrivals, so its shift
 paths need few hold buffers. ``scan_in`` and ``scan_out`` are 32 bits wide, one bit a chain,
@@ -502,10 +516,9 @@ these name ports only.
 The facts on the sweep, the report and the candidates below were read from the sequencer's
 RTL (``amc_sequencer`` at ``LANES`` = 8) and the top modules, against the Goppingen-AMC
 interface document (Status report, Sweep timing). The layout figures of the derivative come from
-``make release-views BLOCK=goppingen_amc8`` at commit 97ed1ce on the development layout of
-release 1.7's settings, as the first lines of its hand-off constraints record, and those of the base
-block from release 1.6's abstract, which equals release 1.5's. Neither describes the layouts of
-release 1.8 (Release 1.8).
+``make release-views BLOCK=goppingen_amc8`` on the clean sign-off build of release 1.8's commit
+c50ea90, as the first lines of its hand-off constraints record, and those of the base block from
+its release 1.8 abstract, which equals release 1.5's.
 
 Sweep
 ~~~~~
@@ -638,12 +651,12 @@ Hierarchy, scan and clock
 
 Every cell of the base design sits one level down, under ``u_core``, so the names in the
 netlist, the SPEF, the scan chain record and the hand-off constraints start with ``u_core.``.
-The block has the same 32 scan chains on the same ports, which hold 12,208 flops. Chains 0 to 30
-have 382 flops each and chain 31 has 366. Generate the patterns from the derivative's netlist
+The block has the same 32 scan chains on the same ports, which hold 12,214 flops. Chains 0 to 30
+have 382 flops each and chain 31 has 372. Generate the patterns from the derivative's netlist
 and scan chain record, because the base block's patterns do not fit.
 
-The hand-off sessions of that run read a mean clock arrival at the registers of 247.5 ps at
-SS, 184.4 ps at TT and 149.2 ps at FF, against 286.1 ps at SS in release 1.6, and the hand-off
+The hand-off sessions of that run read a mean clock arrival at the registers of 266.1 ps at
+SS, 197.8 ps at TT and 159.1 ps at FF, against 293.6 ps at SS in the base block, and the hand-off
 constraints count the port budgets from a register at that arrival. No sign-off figure of the
 derivative (hold at FF, skew, power or IR drop) is given in this guide, and the base block's
 figures do not carry over.
@@ -677,6 +690,6 @@ as the Read-back checks section describes.
 
 In the run named at the start of this section, every read-back check passed. The abstract is
 186.408 x 117.450 um with the 201 signal pins where the DEF places them. The three timing views
-agree with the flat timing within 2.6 ps, and all six hand-off constraint files read back with
+agree with the flat timing within 3.8 ps, and all six hand-off constraint files read back with
 slacks equal to those of the committed constraints to 0.01 ps. The bad-input test caught all
 ten of its spoiled inputs.

@@ -233,6 +233,24 @@ items), and the difference was not traced further.
 CI on c50ea90 passed in 31 min 45 s at 3 threads a lane, beside the base block's sign-off, in a
 clone of its own. ``signoff run --release`` was not run, since both sign-offs are open.
 
+``make release-views`` (22 min 19 s) and ``make release-views BLOCK=goppingen_amc8`` (13 min 16 s)
+then wrote the hand-off views from those builds, and every read-back check passed:
+
+.. code-block:: text
+
+   abstract: PASS, size 216.972 x 136.620 um, equal to the outline and to the DEF's die
+   abstract: PASS, 201 signal pins as the DEF places them, 86 west and 50 east on M4, 65 north on M5
+   timing views: PASS, SS setup of retune_ready -135.6 ps, flat -133.1, 2.5 apart
+   timing views: PASS, FF clock-to-output of retune_valid 266.0 ps, flat 263.4, 2.6 apart
+   views compare: PASS, the abstract equals release 1.5's byte for byte (comment lines left out)
+   abstract: PASS, size 186.408 x 117.450 um, equal to the outline and to the DEF's die
+
+The base block's timing views agree with the flat timing within 2.6 ps and the derivative's
+within 3.8 ps, near the check's 4 ps. Every hand-off constraint file reads back with the
+committed constraints' slacks to 0.01 ps. The mean clock arrival at the registers is 293.6,
+214.7 and 170.3 ps at SS, TT and FF (base) and 266.1, 197.8 and 159.1 ps (derivative).
+``scripts/test_views.sh`` missed 0 of its 10 spoiled inputs on each block.
+
 Not run or left open
 --------------------
 
@@ -241,8 +259,6 @@ Not run or left open
   layout at 666 ps, and were not run on the release layouts.
 * The hold buffer counts, the base block's register spread and its cell area miss their goals
   and stand in ``signoff/pending``.
-* The hand-off views were not written again, so the views of releases 1.6 and 1.7 do not
-  describe these layouts.
 * The macros' corner views scale a typical view by the ratios of logic cells. A memory's own
   paths need not scale so, which the 10% derate on the macros covers only in part.
 * CI on 6709a0f (27 minutes at 5 threads a lane) failed four steps: the spare trial's frozen
