@@ -1,8 +1,8 @@
 Own checks
 ==========
 
-Goppingen-AMC is signed off as a routed ASAP7 block, and sign-off judges timing, layout and
-function from the project's files. Four checks of the project's own cover what it does not
+Goppingen-AMC's sign-off judges the routed ASAP7 block's timing, layout and function from the
+project's files. Four checks of the project's own cover what it does not
 measure: the scan chains of the routed netlist, the reset from an unknown state, the layout
 targets of the physical plan and the hold buffers of the shift mode. You run them from the project's root with make.
 

@@ -5,9 +5,10 @@ Release 1.8 mends two faults of the design and times the register files and temp
 the slow and fast corners, then lays out both blocks anew. A configuration write no longer ends
 the settle time after a retune command, and the cumulant engine's report words 3 to 7 hold
 every value with its sign (``C >> 25``). The macros are timed by slow and fast views scaled from
-their typical view by the kit's own ratios, and both blocks are signed off at the
-specification's 709 ps. The 666 ps grade of releases 1.3 to 1.7 is not met with these views and
-stays open, as do the hold buffer counts and the base block's register spread and cell area.
+their typical view by the kit's own ratios, and both blocks meet timing at the specification's
+709 ps. Release 1.8 is not signed off: both sign-offs end in SIGNOFF OPEN and the own checks in
+OWN CHECKS OPEN. The 666 ps grade of releases 1.3 to 1.7 is not met with these views and stays
+open, as do the hold buffer counts and the base block's register spread and cell area.
 
 Unless a run is named, the figures are those of the development builds of be63eb9 (``make
 final`` and ``make final BLOCK=goppingen_amc8``) and of ``signoff run ... --record`` on them.
